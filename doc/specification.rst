@@ -1,0 +1,427 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Suzhou-TFOE block specification
+.. ----------------------------------------------------------------------------
+
+==========================================
+Suzhou-TFOE timing and frequency estimator
+==========================================
+
+1. Design
+=========
+
+Suzhou-TFOE estimates the timing and frequency offset of each uplink user from the two SRS
+symbols of the front-end channel estimator. A user is 128 RB-pair estimates for each of 64
+antennas in each of two symbols, 16-bit I and Q. The block stores the user in a ping-pong
+snapshot buffer, derotates it by the current estimate, correlates across tones and across the
+two symbols, combines the antennas by the dominant eigenvector of the sub-band correlations, and
+turns the combined correlations into a new estimate with a CORDIC. It does this in two or three
+passes, each at a longer tone lag. The last pass streams the corrected, symbol-averaged snapshot
+to the beam-weight computer, and a 64-bit report carries the final estimate.
+
+The block is one flat ASAP7 level, ``tfoe``, clocked by ``clk_core`` at 1.35 GHz (0.740 ns) at
+the SS corner (0.63 V, 100 C). The register port runs on ``clk_reg`` (100 MHz), asynchronous to
+the core. The baseband chip carries two copies, one per 100 MHz carrier. The ports, the register
+map and the behaviour at the ports are given in the interface specification (Suzhou-TFOE
+interface specification).
+
+The number of antenna lanes is the parameter ``NUM_LANES``. It is 2 or 4, and any other value
+stops elaboration. Four lanes are built, as the trial synthesis result in the run records shows.
+
+1.1 Units
+---------
+
+The units below are one module each. Their instance names are fixed, because the floorplan
+scripts find the macros and the unit regions by them.
+
+=============================  ======================  ==============================================
+Module                         Instance                Function
+=============================  ======================  ==============================================
+``tfoe_ingest``                ``u_ingest``            AXI4-Stream sink, beat count, framing check
+``tfoe_snapshot_buffer``       ``u_snapshot_buffer``   16 snapshot SRAMs, write registers, read mux
+``tfoe_lane``                  ``g_lane[l].u_lane``    derotate, round, correlate, accumulate, average
+``tfoe_phase_generator``       ``u_phase_generator``   phase accumulator, phasor table, quadrant fold
+``tfoe_correlation_store``     ``u_correlation_store`` two correlation SRAMs, write queue, read port
+``tfoe_combiner``              ``u_combiner``          power iteration and antenna combination
+``tfoe_angle_unit``            ``u_angle_unit``        normalisation, CORDIC, estimate update
+``tfoe_output``                ``u_output``            beat packing, output FIFO, report register
+``tfoe_sequencer``             ``u_sequencer``         user queue, snapshot ownership, pass control
+``tfoe_register_file``         ``u_register_file``     register map, register port crossing
+``tfoe_memory_bist``           ``u_memory_bist``       March C- controller over all 19 SRAMs
+``tfoe_sram_*``                ``u_sram`` and others   SRAM wrapper, BIST mux, compare, access gate
+``tfoe_clock_gate``            various                 integrated clock gate wrapper
+``tfoe_synchronizer``          various                 two-flop synchronizer wrapper
+``tfoe_reset_synchronizer``    ``u_*_reset_sync``      reset synchronizer and reset pipeline
+=============================  ======================  ==============================================
+
+2. Arithmetic
+=============
+
+The processing is defined bit-exactly below, and the reference model in model/ follows it. All
+values are two's complement. The following operations are used:
+
+* ``v >>> n`` is an arithmetic shift right, which rounds toward minus infinity.
+* ``rnd(v, n)`` is ``(v + 2^(n-1)) >>> n`` for n of 1 or more, and ``v`` for n of 0.
+* ``satW(v)`` clamps v to the range of a W-bit signed number.
+* A complex value has an I part and a Q part. Shifts, ``rnd`` and ``sat`` act on both parts alone.
+  ``a * b`` is the complex product with ``(aI bI - aQ bQ, aI bQ + aQ bI)``, and ``conj(a)`` is
+  ``(aI, -aQ)``.
+* Phases are 24-bit words, in which 2^24 is one turn. Phase arithmetic is modulo 2^24.
+
+2.1 Input samples
+-----------------
+
+Beat n of a user (0 to 2047) is n = 1024 s + 8 k + g, for symbol s (0, 1), tone k (0 to 127) and
+antenna group g (0 to 7). It holds antennas 8 g to 8 g + 7. Antenna a takes bits
+[32 (a mod 8) + 15 : 32 (a mod 8)] as I and the next 16 bits as Q. The sample is x(s, k, a).
+
+2.2 Derotation
+--------------
+
+Pass p uses the estimate (tau, nu), a timing slope in phase per RB-pair and a frequency offset in
+phase per symbol interval. The first pass of every user starts from (0, 0). The phase of a sample
+is measured from tone 64:
+
+``theta(s, k) = tau (k - 64) + nu s``  (modulo 2^24)
+
+The phasor table holds 256 entries of a quarter wave. Entry i holds the cosine in bits [15:0] and
+the sine in bits [31:16], both signed, for the angle 2 pi i / 1024. The register port writes the
+table, so its content is the software's. The table is read at index i = theta[21:14], and the
+quadrant q = theta[23:22] folds the entry (c, s) into a 17-bit phasor (C, S):
+
+=========  ========  ========
+q          C         S
+=========  ========  ========
+0          c         s
+1          -s        c
+2          -c        -s
+3          s         -c
+=========  ========  ========
+
+The derotated sample is the product with the conjugate phasor, rounded to 12 bits:
+
+``yI = xI C + xQ S``, ``yQ = xQ C - xI S``, and ``y(s, k, a) = sat12(rnd(y, 19))``.
+
+2.3 Lane correlations
+---------------------
+
+Sub-band b (0 to 15) holds tones 8 b to 8 b + 7. The tone lag of pass p is L = 2^lag_p RB-pairs
+(1, 2 or 4), set by register. For each antenna and sub-band the lane accumulates two correlations
+in 36 bits:
+
+* tone-lag: ``At(b, a) = sum over s in {0, 1} and k in sub-band b with k >= L of y(s, k, a) conj(y(s, k - L, a))``
+* symbol-lag: ``As(b, a) = sum over k in sub-band b of y(1, k, a) conj(y(0, k, a))``
+
+A term with k < L is left out. No sum can overflow 36 bits.
+
+2.4 Correlation store format
+----------------------------
+
+Each correlation is stored in block floating point. For a value v, the exponent e is the least e
+from 0 to 24 for which both ``vI >>> e`` and ``vQ >>> e`` lie in [-2048, 2047]. The mantissa is
+``m = sat12(rnd(v, e))``. A slot holds the mantissa I in bits [11:0], the mantissa Q in bits
+[23:12] and e in bits [28:24]; bits [31:29] are zero. Word address 16 b + a / 4 holds antennas
+4 (a / 4) to 4 (a / 4) + 3 of sub-band b, antenna a in slot a mod 4 at bits [32 (a mod 4) + 31 :
+32 (a mod 4)]. The tone-lag macro holds At and the symbol-lag macro holds As. Each pass overwrites
+both. The largest exponent written in a pass is Et for the tone-lag macro and Es for the
+symbol-lag macro.
+
+2.5 Combiner
+------------
+
+The combiner iterates a sub-band vector sigma of 16 complex 12-bit entries. The first pass of a
+user starts from sigma(b) = (1024, 0) for every b. A later pass starts from the vector that the
+pass before it left. Pass p makes N_p sweeps (1 to 15, set by register, defaults 3, 2 and 2). Let
+(mt, et) be the stored tone-lag slot of (b, a), (ms, es) the symbol-lag slot, dt = Et - et and
+ds = Es - es. Each sweep computes, in this order:
+
+* ``Y(a) = sum over b of (mt(b, a) * sigma(b)) >>> dt(b, a)``, and ``w(a) = sat12(rnd(Y(a), 16))``
+* ``Z(b) = sum over a of (conj(mt(b, a)) * w(a)) >>> dt(b, a)``
+* the next sigma: the exponent f is the least f of 0 or more for which every ``Z(b) >>> f`` lies in
+  [-2048, 2047] in both parts, and ``sigma(b) = sat12(rnd(Z(b), f))``. If every Z(b) is zero, sigma
+  keeps its value.
+
+The shift by dt acts on the complex product, part by part. The last sweep of a pass also forms
+the combined correlations from the antenna weights w(a) of that sweep:
+
+* ``T(a) = sum over b of (mt(b, a) << 12) >>> dt(b, a)``, and ``t(a) = sat12(rnd(T(a), 16))``
+* ``U(a) = sum over b of (ms(b, a) << 12) >>> ds(b, a)``, and ``u(a) = sat12(rnd(U(a), 16))``
+* ``Ct = sum over a of conj(w(a)) * t(a)``, ``Cs = sum over a of conj(w(a)) * u(a)`` and
+  ``W = sum over a of w(a)``
+* ``Gt = n16(Ct) * n16(W)`` and ``Gs = n16(Cs) * n16(W)``, where ``n16(v) = v >>> e`` for the least
+  e of 0 or more for which both parts fit in 16 bits.
+
+The eigenvector has no phase of its own, so the combined correlation is multiplied by the antenna
+sum W of the weights. This makes the result independent of the phase that power iteration leaves
+on w, and keeps the angles of Gt and Gs equal to the tone-lag and symbol-lag angles (design review
+finding R10).
+
+2.6 Angle unit
+--------------
+
+The angle of a complex value G (Gt or Gs) is found by a vectoring CORDIC:
+
+1. If both parts of G are zero, the angle is 0.
+2. Normalise: ``(x, y) = G >>> e`` for the least e of 0 or more for which both parts lie in
+   [-2^17, 2^17).
+3. Pre-rotate: if x < 0, then ``(x, y) = (-x, -y)`` and z = 2^23; else z = 0.
+4. For i from 0 to 15: if y >= 0, then ``(x, y, z) = (x + (y >>> i), y - (x >>> i), z + alpha(i))``;
+   else ``(x, y, z) = (x - (y >>> i), y + (x >>> i), z - alpha(i))``. x and y are 21-bit signed.
+5. The angle is z modulo 2^24, read as a signed 24-bit number.
+
+The table below gives alpha(i) = round(2^24 atan(2^-i) / (2 pi)).
+
+===  =========  ===  ======  ===  =====  ===  ====
+i    alpha(i)   i    alpha   i    alpha  i    alpha
+===  =========  ===  ======  ===  =====  ===  ====
+0    2097152    4    166669  8    10430  12   652
+1    1238021    5    83416   9    5215   13   326
+2    654136     6    41718   10   2608   14   163
+3    332050     7    20860   11   1304   15   81
+===  =========  ===  ======  ===  =====  ===  ====
+
+2.7 Estimate update
+-------------------
+
+After pass p, with phit the angle of Gt and phis the angle of Gs:
+
+``tau = tau + (phit >>> lag_p)`` and ``nu = nu + phis``  (modulo 2^24)
+
+2.8 Corrected snapshot and report
+---------------------------------
+
+The last pass derotates with the estimate of the passes before it. Its output sample for tone k
+and antenna a is the sum of the two derotated symbols, scaled to 16 bits:
+
+``r(k, a) = 8 (y(0, k, a) + y(1, k, a))``
+
+This is exact, so no rounding is needed. Beat j of the corrected stream (0 to 2047) is
+j = 1024 h + 8 k + q for half h (0, 1), tone k and quad q (0 to 7), and holds antennas
+32 h + 4 q to 32 h + 4 q + 3, antenna 32 h + 4 q + i in bits [32 i + 15 : 32 i] (I) and
+[32 i + 31 : 32 i + 16] (Q). The report carries the estimate after the last pass.
+
+3. Schedule and throughput
+==========================
+
+3.1 Lane schedule
+-----------------
+
+Each lane processes one sample a cycle. With four lanes, lane l owns antenna groups l and l + 4.
+With two lanes, lane l owns groups l, l + 2, l + 4 and l + 6, and interleaves the two groups of
+the same half tone by tone, so the output order is the same. All lanes work in lock step on the
+same tone and symbol, so one phasor serves all of them. The order of samples in a lane is, from
+the outermost loop: half h, tone k, group of the half, symbol s, antenna a mod 8. A lane reads one
+snapshot word every eight cycles, and registers it in the cycle after the read.
+
+The symbol-lag product needs the same antenna's sample of symbol 0 from eight samples earlier.
+The tone-lag product at lag L needs the sample from 16 L G samples earlier, where G is the number
+of groups that the lane interleaves in a half (1 with four lanes, 2 with two). The delay line
+therefore holds 64 G samples. The accumulators are rotating registers of 8 G entries, one per
+antenna of the current tone, and each addition is a single-cycle loop of 36 bits.
+
+Delay lines, accumulators and the phase generator advance only on valid samples. The sequencer
+issues snapshot reads only while the output FIFO has room for every sample in flight, and stops
+at a tone boundary, so backpressure on the corrected stream stalls the lanes without loss
+(design review finding R11).
+
+3.2 Combiner schedule
+---------------------
+
+A sweep reads the tone-lag macro once, one word a cycle, antenna quad by antenna quad: for quad q
+from 0 to 15 it reads the addresses 16 b + q for b from 0 to 15. Lane j takes slot j of
+each word: it accumulates Y on its tone-lag multiplier and, for the quad before, Z on its
+symbol-lag multiplier from the mantissas that it kept. The last sweep also reads the symbol-lag
+macro at the same address, and the derotation multiplier forms the terms of Ct and Cs. With two
+lanes a word is taken in two cycles.
+
+3.3 Cycle budget
+----------------
+
+The budget below is for four lanes and the default of three passes with 3, 2 and 2 sweeps.
+
+=======================================  ============
+Step                                     Cycles
+=======================================  ============
+Lane passes, 3 x 4,096                   12,288
+Sweeps, 7 x (256 + 16 + 10)              1,974
+Angle unit and turnaround, 3 x 25        75
+Pipeline fill and drain, 3 x 40          120
+Total per user                           14,457
+=======================================  ============
+
+The requirement is one user in at most 16,000 cycles, so about 10% is spare. Two lanes double the
+lane and sweep rows, to about 28,500 cycles against 32,000. The testbench measures the
+steady-state interval between reports in a continuous stream (figure ``user_cycles``).
+
+3.4 Turnaround
+--------------
+
+From the combined correlation entering the arctangent to the first sample derotated with the new
+estimate takes at most 25 cycles:
+
+==========================================  ======
+Stage                                       Cycles
+==========================================  ======
+Normalise                                   2
+CORDIC, 16 iterations at two per stage      8
+Scale by lag and update estimate            2
+Phase of the first word                     1
+Table address, SRAM read, output register   3
+Quadrant fold                               1
+Derotating multiply and rounding            5
+Total                                       22
+==========================================  ======
+
+4. Memories
+===========
+
+The 19 macros are the platform's SRAM views, each behind a wrapper. The wrapper holds the BIST
+multiplexer, a compare stage with a fail flag, and an access clock gate and chip enable, both
+closed in any cycle in which the macro is not accessed. The platform's Liberty charges 1.345 pJ on
+every clock edge whatever the chip enable does, so without the gate the 19 macros would draw about
+69 mW at all times (design review finding R6).
+
+=========================  =====  ====================================================
+Macro                      Count  Use
+=========================  =====  ====================================================
+``fakeram7_256x256``       16     macro 8 S + g holds group g of snapshot S, address 128 s + k
+``fakeram_256x128``        2      tone-lag and symbol-lag correlations of the current pass
+``fakeram7_256x32``        1      phasor table, loaded through the register port
+=========================  =====  ====================================================
+
+The platform's simulation models OR each write into the old word and drive X on the cycle after a
+cycle without access. The project simulates with its own model of each macro (tb/sram_models),
+which overwrites and drives X when not read, and every read word is registered in the cycle after
+the read (design review finding R1). The macros have a typical view only, so they are derated by
+10% at every corner. For IR analysis the requirement's figures apply: 2.0 mW for a 256x256 macro,
+1.2 mW for a 256x128 and 0.5 mW for the 256x32 when accessed every cycle, and 0.05 mW when
+disabled. These are estimates.
+
+5. Clocks, resets and test
+==========================
+
+5.1 Clocks
+----------
+
+=============  ========  ==========================================================
+Clock          Period    Use
+=============  ========  ==========================================================
+``clk_core``   0.740 ns  every unit except the register-port side of the crossing
+``clk_reg``    10 ns     register port side of the request and acknowledge crossing
+``clk_test``   10 ns     shift mode, created on both clock ports
+=============  ========  ==========================================================
+
+The core clock tree is balanced to 60 ps over every sink, register and SRAM clock pins alike. Each
+unit has a root clock gate, each lane has gates per pipeline group, each SRAM has its own access
+gate, and synthesis gates registers with enables. At least 95% of flip-flops are behind a gate.
+While a domain's reset is asserted, every clock gate enable of that domain is forced open, so that
+the synchronous reset reaches every register (design review finding R5). Every gate's test enable
+is ``scan_en``.
+
+5.2 Resets
+----------
+
+Each reset input passes a two-flop synchronizer with asynchronous assertion and then two plain
+flip-flops, and only the output of the last flop is used, synchronously, by the registers and by
+the clock-gate enables. The plain stages keep the asynchronous assertion edge away from any D
+input or gate enable (design review finding R12). ``test_mode`` bypasses the synchronizers. No
+ASAP7 scan flip-flop has an asynchronous reset, so every other register resets synchronously.
+
+Each domain's reset is also synchronized into the other domain, and the register-port handshake is
+held clear while either domain is in reset. The handshake toggles pass three synchronizer stages,
+one more than the resets, so a toggle never arrives before the reset that clears its receiver has
+been released on both sides. The minimum reset length (10 ``clk_reg`` cycles) and the behaviour of
+each reset alone are given in the interface specification.
+
+5.3 Scan
+--------
+
+The design has full scan with 16 chains, each within one clock domain, the ``clk_reg`` domain on
+chain 15. Flip-flops are swapped to scan flip-flops after the floorplan and stitched by location
+after a first global placement. The reset synchronizers stay out of the chains. In shift mode
+``clk_test`` drives both clock ports, ``test_mode`` is 1 and ``scan_en`` is timed as a signal.
+SRAM chip enables are held low while ``scan_en`` is high.
+
+5.4 Memory BIST
+---------------
+
+Memory BIST runs in functional mode and is started from the register port. It applies March C-
+(up or down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up or down r0) to all 19 macros in
+parallel, with four data backgrounds: solid (all zeros), checkerboard (0101 pattern, inverted on
+odd addresses), walking one (word w holds a single one at bit w mod width) and walking zero (its
+complement). The walking patterns are the register patterns of the read-write test in
+High-Level Decision Diagram Tests, slide "Test Data Generation for READ-WRITE Test". A read
+compares the registered read word with the expected word in the wrapper and sets the macro's fail
+flag on a mismatch. BIST takes 4 x 10 x 256 cycles plus a few cycles of overhead, and overwrites
+both snapshots, the correlations and the phasor table.
+
+6. Floorplan
+============
+
+The outline is a 1.5:1 rectangle, long side south, sized for 62% utilization of the core by the
+trial netlist (cells and macros over the core area) and fixed at RTL freeze. The estimate below
+comes from the plan. The measured figures are in the run records.
+
+=========================================================  ==============
+Item                                                       Area (um2)
+=========================================================  ==============
+16 x ``fakeram7_256x256`` (33.25 x 84 um)                  44,688
+2 x ``fakeram_256x128`` (16.72 x 84 um)                    2,809
+1 x ``fakeram7_256x32`` (8.36 x 42 um)                     351
+Standard cells, about 80,000 instances                     about 14,000
+Core at 62%                                                about 100,000
+=========================================================  ==============
+
+The core is then about 390 x 260 um. The macro pins are all on the 84 um west edge, on M4, so the
+macros sit in face-to-face pairs (MY and R0) around a vertical pin channel and are not rotated.
+The snapshot macros form four lane columns in the north two thirds, two macros high, snapshot 0 in
+the upper row. Column l holds groups l and l + 4 of both snapshots, so a lane's four macros are
+next to its read multiplexer, word registers and write registers in the channel. The correlation
+pair and the phasor table sit in a central column. The macros take 299 um of the 390 um width,
+which leaves about 14 um for each of the five channels, and those channel rows get taps placed by
+script (design review finding R9). Signals may cross the macros on M5 to M7.
+
+The lanes lie in the south band under their columns, with ingest to the south-west, the combiner,
+angle unit and phase generator in the centre, and the output and report units to the south-east.
+The register file, sequencer and BIST controller sit at the west end of the south band, next to
+the west-edge pins. The south edge carries, from west to east, the snapshot input, the report and
+the corrected output, in the order of the pin list (pins/). The west edge carries the clocks,
+resets, register port and test pins. Signals use M1 to M7. M8 and M9 carry only the supply grid.
+
+7. Power and IR drop
+====================
+
+The grid is fed from bumps on a 50 um pitch over the block, VDD and VSS alternating. Full load is
+a continuous user stream, with ingest of the next user overlapping the three passes of the
+current one. The IR limit is 3% per rail at 1.25 times full-load power. Static drop scales with
+current, so the sign-off limit is 2.4% at full-load power, and the project's own map at 1.25 times
+full load takes the SRAM power from the requirement's figures, marked as estimates. Both are
+binding.
+
+Standard-cell power at idle (clocks running, no users) must be at most 15% of full load, and at
+one-quarter load at most 40%. No macro is enabled at idle.
+
+8. Timing targets
+=================
+
+The targets below are the specification's sign-off limits.
+
+=============================================  =====================================
+Target                                         Limit
+=============================================  =====================================
+Setup and hold, SS and FF, 5% OCV, both modes  met; uncertainty 22 ps setup, 8 ps hold
+Stream input delay                             300 ps
+Stream output and report delay                 330 ps
+Register port delay                            5 ns
+SLVT share of instances                        at most 25%
+Core clock skew                                at most 60 ps
+Static IR drop at 1.25 x full load             at most 3% per rail
+Idle and quarter-load standard-cell power      at most 15% and 40% of full load
+Flip-flops behind clock gates                  at least 95%
+Macros enabled at idle                         none
+=============================================  =====================================
+
+The SRAM inputs need 50 ps of hold plus derate and uncertainty, against about 25 to 35 ps of
+clock-to-output at FF. Any lead given to the SRAM clocks must stay within the 60 ps skew, so the
+rest is met with delay cells, budgeted at about one per SRAM input (4,600 instances), with the
+launch registers placed in the channels (design review finding R8).
