@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Review findings against the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+=======================
+Design review findings
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed by working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix taken (or the reason for none) and the test or run that covers it.
+Findings R1 to R9 came from the first review of the plan. R10 to R13 came from a second reading
+of the plan against the requirements, in which nothing was run, and were settled while the
+specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The platform's SRAM models OR each write into the old word, so a second user in a snapshot,
+       the second pass's correlations and March C- read wrong data. They also drive X in the cycle
+       after a cycle without access, so a word used for eight cycles is X from the second.
+     - serious
+     - The project simulates with its own macro models (overwrite, X when not read), named in the
+       sign-off configuration. Every read word is registered in the cycle after the read.
+     - Workload run with more users than snapshots; BIST run on RTL and on the final netlist; the
+       SRAM model's unit test that a second write overwrites.
+   * - R2
+     - With two lanes the corrected stream's order differed from four lanes, so the beam-weight
+       computer's view depended on trial synthesis.
+     - moderate
+     - One output order for every ``NUM_LANES``. Two lanes interleave two groups of a half per tone.
+     - Testbench compares the stream order with the model; the output unit's unit test packs for
+       four and for two lanes.
+   * - R3
+     - Three lanes leave lane 2 idle a third of each pass and correlation slot 3 without a
+       multiplier, for 22,300 cycles against a pro-rata 21,333.
+     - moderate
+     - ``NUM_LANES`` is 2 or 4, and any other value stops elaboration.
+     - Elaboration with ``NUM_LANES = 3`` fails (run record of the trial synthesis).
+   * - R4
+     - After a core reset alone with both toggles at 1, the core sees request and acknowledge
+       toggles unequal, as for a new request, and repeats the last write (a BIST start) or drops
+       one. With even parity a request made during the core reset is taken while the core is in
+       reset.
+     - serious
+     - Each domain's reset is synchronized into the other. While either is in reset both ends of
+       the handshake are cleared, ``reg_ack`` stays low and no request is taken. The minimum
+       reset length is specified.
+     - Testbench runs ``reset_core``, ``reset_reg`` and ``reset_both``.
+   * - R5
+     - Every register resets synchronously, but clock gates reset closed, so from a random start a
+       valid flag behind a closed gate keeps its value through reset and ``corr_tvalid`` rises
+       with garbage.
+     - serious
+     - While a domain's reset is asserted every clock gate enable of that domain is forced open.
+       Every gate's test enable is ``scan_en``.
+     - ``reset_both`` from a random start; sign-off gate-level runs from random starts; the
+       four-state simulation with no unknown control output after reset.
+   * - R6
+     - The SRAM Liberty charges 1.345 pJ on every clock edge whatever the chip enable does, so
+       sign-off's power and IR would see about 69 mW of SRAM load at all times, against about
+       2.4 mW from the requirement's figures.
+     - serious
+     - Each SRAM clock is gated in its wrapper by the access enable. Sign-off's IR and the
+       project's map at 1.25 times full load are both binding.
+     - Sign-off power and IR; the project's IR map; the idle-macro check.
+   * - R7
+     - With one pass the corrected stream carries no correction, and with two it carries only the
+       lag-1 estimate while the report carries more.
+     - moderate
+     - Two or three passes. The stream carries the estimate of the passes before the last, and the
+       report the final estimate, as the interface specification states.
+     - Testbench run ``passes`` compares stream and report with the model at two and three passes.
+   * - R8
+     - SRAM inputs need about 63 ps of hold against 25 to 35 ps of clock-to-output at FF. A lead on
+       the SRAM clocks large enough to meet it breaks the 60 ps skew, and hold buffers at five an
+       input would add 23,000 instances.
+     - serious
+     - Skew is counted over every sink, SRAM clock pins included. Hold is met with delay cells,
+       about one per SRAM input, and launch registers placed in the channels.
+     - Skew script over register and SRAM clock pins at every corner; hold at FF in sign-off; the
+       delay-cell count in the run record.
+   * - R9
+     - The plan put the macro pins on a short side, but they lie on the 84 um west edge. Four lane
+       columns and the central column take 299 um of 390, so five channels get about 14 um each,
+       where stock tap insertion leaves rows untapped.
+     - moderate
+     - Channels of about 14 um with taps placed by script. The correlation macros are not rotated,
+       because their M4 pins and M4 supply straps would then run against the direction of M4.
+     - Floorplan check script (orientation, channel width, taps); the early sign-off tap rule; the
+       placement congestion map in the run record.
+   * - R10
+     - The eigenvector has no phase of its own. With every tone-lag correlation at e^(j theta) and a
+       start vector of ones, weighting the antennas by the eigenvector in the usual way gives a real
+       combined correlation, so the timing angle is lost, and the symbol-lag angle comes out as
+       phi - theta.
+     - serious
+     - The antennas are weighted by conj(w), and both combined correlations are multiplied by the
+       antenna sum W of the weights before the arctangent (specification section 2.5).
+     - Model case with all antennas equal (user 3 of the test cases) reaches the true angle; the
+       testbench compares the report of that user with the model.
+   * - R11
+     - Nothing stops the lanes while the corrected stream is held. With ``corr_tready`` low for
+       1,000 cycles about 500 beats reach an output FIFO of flip-flops, which overflows.
+     - serious
+     - The sequencer issues snapshot reads only while the output FIFO has room for every sample in
+       flight, and stops at a tone boundary. Delay lines, accumulators and the phase generator
+       advance only on valid samples.
+     - Testbench run ``backpressure`` with ``corr_tready`` held low for 1,000 cycles.
+   * - R12
+     - A reset asserted just before a clock edge reaches D inputs and gate enables inside their
+       setup windows. The phasor table's address can clear while its write enable stays set, so
+       the next edge writes entry 128's data into entry 0, and a gate enable that changes in the
+       window can make a short clock pulse.
+     - serious
+     - Each synchronized reset passes two more plain flip-flops before any synchronous or gate
+       use. The handshake toggles get one more synchronizer stage than the resets, and the minimum
+       reset length covers it.
+     - Not shown by RTL simulation; covered by structure (the crossing check's reset scheme in
+       sign-off) and by ``reset_core`` during a phasor table write.
+   * - R13
+     - Memory BIST started during traffic takes the macros while ingest still accepts beats. The
+       rest of the user is accepted and not stored, and the sequencer then processes BIST's last
+       background and reports it under the user's tag.
+     - serious
+     - A BIST start is held pending. Ingest takes no new user, the accepted users are processed
+       and reported, and BIST then owns the memories, with ``snap_tready`` low until it ends.
+     - Testbench run ``bist`` with a start during ingest.
+
+2. Results
+==========
+
+The result of each covering test or run is entered in the run records (runs/) as it is made.
