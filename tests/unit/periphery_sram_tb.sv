@@ -1,0 +1,138 @@
+// ----------------------------------------------------------------------------
+// periphery_sram_tb.sv
+// SRAM wrapper and macro model unit test
+// ----------------------------------------------------------------------------
+
+module periphery_sram_tb;
+
+    localparam int WIDTH = 256;
+
+    logic             clk = 1'b0;
+    logic             reset = 1'b1;
+    logic             scan_en = 1'b0;
+    logic             access = 1'b0;
+    logic             write = 1'b0;
+    logic [7:0]       address = '0;
+    logic [WIDTH-1:0] write_data = '0;
+    logic [WIDTH-1:0] read_data;
+    logic             fail;
+    int               misses = 0;
+    int               macro_edges = 0;
+
+    tfoe_sram #(.WIDTH(WIDTH)) dut (
+        .clk             (clk),
+        .reset           (reset),
+        .scan_en         (scan_en),
+        .access          (access),
+        .write           (write),
+        .address         (address),
+        .write_data      (write_data),
+        .read_data       (read_data),
+        .bist_active     (1'b0),
+        .bist_access     (1'b0),
+        .bist_write      (1'b0),
+        .bist_address    (8'd0),
+        .bist_background (2'd0),
+        .bist_invert     (1'b0),
+        .bist_clear      (1'b0),
+        .fail            (fail)
+    );
+
+    always #1 clk = !clk;
+
+    always @(posedge dut.macro_clk) macro_edges++;
+
+    // ------------------------------------------------------------------------
+    // Stimulus helpers, driven on the falling edge
+    // ------------------------------------------------------------------------
+
+    task automatic idle();
+        @(negedge clk);
+        access = 1'b0;
+        write  = 1'b0;
+    endtask
+
+    task automatic store(input logic [7:0] word_address, input logic [WIDTH-1:0] word);
+        @(negedge clk);
+        access     = 1'b1;
+        write      = 1'b1;
+        address    = word_address;
+        write_data = word;
+    endtask
+
+    task automatic load(input logic [7:0] word_address);
+        @(negedge clk);
+        access  = 1'b1;
+        write   = 1'b0;
+        address = word_address;
+    endtask
+
+    task automatic expect_word(input string name, input logic [WIDTH-1:0] word);
+        if (read_data !== word) begin
+            $display("MISS %s: read %h, expected %h", name, read_data, word);
+            misses++;
+        end
+    endtask
+
+    localparam logic [WIDTH-1:0] FIRST  = {8{32'h0F0F_1234}};
+    localparam logic [WIDTH-1:0] SECOND = {8{32'hA050_0001}};
+    localparam logic [WIDTH-1:0] OTHER  = {8{32'h5555_AAAA}};
+
+    initial begin
+        repeat (4) @(negedge clk);
+        reset = 1'b0;
+
+        // A second write to one address overwrites the first
+        store(8'd5, FIRST);
+        store(8'd5, SECOND);
+        store(8'd6, OTHER);
+        load(8'd5);
+        idle();
+        @(negedge clk);
+        expect_word("overwrite", SECOND);
+
+        // Read data appears two cycles after the read and is held
+        load(8'd6);
+        @(negedge clk);
+        expect_word("held before next read", SECOND);
+        access = 1'b0;
+        @(negedge clk);
+        expect_word("latency two", OTHER);
+        repeat (5) @(negedge clk);
+        expect_word("held while idle", OTHER);
+
+        // Back-to-back reads
+        load(8'd5);
+        load(8'd6);
+        idle();
+        expect_word("first of two", SECOND);
+        @(negedge clk);
+        expect_word("second of two", OTHER);
+
+        // Macro clock closed while idle and during scan shift
+        macro_edges = 0;
+        repeat (10) idle();
+        scan_en = 1'b1;
+        load(8'd5);
+        load(8'd6);
+        idle();
+        scan_en = 1'b0;
+        repeat (2) @(negedge clk);
+        if (macro_edges != 0) begin
+            $display("MISS macro clock: %0d edges while idle or in scan shift", macro_edges);
+            misses++;
+        end
+        if (dut.macro_access !== 1'b0) begin
+            $display("MISS chip enable high while idle");
+            misses++;
+        end
+
+        if (misses == 0) begin
+            $display("PASS periphery_sram");
+        end else begin
+            $fatal(1, "FAIL periphery_sram: %0d misses", misses);
+        end
+        $finish;
+    end
+
+endmodule
