@@ -78,7 +78,7 @@ module tfoe_sram #(
         walking[int'(word_address) % WIDTH] = 1'b1;
         case (background)
             BACKGROUND_SOLID:        word = '0;
-            BACKGROUND_CHECKERBOARD: word = {(WIDTH / 2){2'b10}} ^ {WIDTH{word_address[0]}};
+            BACKGROUND_CHECKERBOARD: word = {(WIDTH / 2){2'b01}} ^ {WIDTH{word_address[0]}};
             BACKGROUND_WALKING_ONE:  word = walking;
             BACKGROUND_WALKING_ZERO: word = ~walking;
         endcase
