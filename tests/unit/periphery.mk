@@ -7,7 +7,8 @@ ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD      ?= $(ROOT)/build/rtl_periphery/unit
 THREADS    ?= 4
 FLOW_HOME  ?= /opt/orfs/flow
-CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
 
@@ -15,13 +16,21 @@ SRAM_MODELS := $(wildcard $(ROOT)/tb/sram_models/*.v)
 WRAPPERS    := $(ROOT)/rtl/tfoe_sram.sv $(ROOT)/rtl/tfoe_clock_gate.sv \
                $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_synchronizer.sv
 
-TESTS := periphery_sram
+PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv)
+
+TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes
 
 # ----------------------------------------------------------------------------
 # Sources per test
 # ----------------------------------------------------------------------------
 
 periphery_sram_SOURCES := $(WRAPPERS) $(SRAM_MODELS)
+
+periphery_snapshot_SOURCES := $(WRAPPERS) $(SRAM_MODELS) $(ROOT)/rtl/tfoe_snapshot_buffer.sv
+
+periphery_snapshot_two_lanes_BENCH   := periphery_snapshot
+periphery_snapshot_two_lanes_SOURCES := $(periphery_snapshot_SOURCES)
+periphery_snapshot_two_lanes_FLAGS   := -GNUM_LANES=2
 
 # ----------------------------------------------------------------------------
 # Build and run
@@ -34,6 +43,32 @@ all: $(TESTS)
 $(TESTS): %: $(CELL_MODEL)
 	rm -rf $(BUILD)/$@
 	mkdir -p $(BUILD)/$@
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ --top-module $@_tb \
-	    $(ROOT)/tests/unit/$@_tb.sv $($@_SOURCES) $(CELL_MODEL) $($@_FLAGS)
-	$(BUILD)/$@/V$@_tb
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ --top-module $(or $($@_BENCH),$@)_tb \
+	    $(ROOT)/tests/unit/$(or $($@_BENCH),$@)_tb.sv $($@_SOURCES) $(CELL_MODEL) $($@_FLAGS)
+	$(BUILD)/$@/V$(or $($@_BENCH),$@)_tb
+
+# ----------------------------------------------------------------------------
+# Lint of the periphery modules
+# ----------------------------------------------------------------------------
+
+LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2
+
+.PHONY: lint
+
+# The cell library has warnings of its own, so only lines naming rtl/ count.
+lint: $(CELL_MODEL) $(CELL_LIBERTY)
+	mkdir -p $(BUILD)/lint
+	status=0; \
+	for entry in $(LINT_TOPS); do \
+	    top=$${entry%%:*}; parameter=$${entry#*:}; \
+	    verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --Mdir $(BUILD)/lint \
+	        --top-module $$top -G$$parameter $(PERIPHERY) $(SRAM_MODELS) $(CELL_MODEL) \
+	        > $(BUILD)/lint/$$top.log 2>&1 || status=1; \
+	    if grep -E '^%(Warning|Error)' $(BUILD)/lint/$$top.log | grep -q '/rtl/'; then \
+	        grep -E '^%(Warning|Error)' $(BUILD)/lint/$$top.log | grep '/rtl/'; status=1; \
+	    fi; \
+	    yosys -q -l $(BUILD)/lint/$$top.yosys.log -p "read_liberty -lib $(CELL_LIBERTY); \
+	        read_verilog -lib $(SRAM_MODELS); read_slang --top $$top -G $$parameter $(PERIPHERY); \
+	        hierarchy -check -top $$top" || status=1; \
+	done; \
+	exit $$status
