@@ -146,15 +146,17 @@ the combined correlations from the antenna weights w(a) of that sweep:
 
 * ``T(a) = sum over b of (mt(b, a) << 12) >>> dt(b, a)``, and ``t(a) = sat12(rnd(T(a), 16))``
 * ``U(a) = sum over b of (ms(b, a) << 12) >>> ds(b, a)``, and ``u(a) = sat12(rnd(U(a), 16))``
-* ``Ct = sum over a of conj(w(a)) * t(a)``, ``Cs = sum over a of conj(w(a)) * u(a)`` and
-  ``W = sum over a of w(a)``
-* ``Gt = n16(Ct) * n16(W)`` and ``Gs = n16(Cs) * n16(W)``, where ``n16(v) = v >>> e`` for the least
-  e of 0 or more for which both parts fit in 16 bits.
+* ``Ct = sum over a of conj(w(a)) * t(a)``, ``W = sum over a of w(a)`` and
+  ``Cs = sum over a of u(a)``
+* ``Gt = n16(Ct) * n16(W)``, where ``n16(v) = v >>> e`` for the least e of 0 or more for which
+  both parts fit in 16 bits, and ``Gs = Cs``.
 
-The eigenvector has no phase of its own, so the combined correlation is multiplied by the antenna
-sum W of the weights. This makes the result independent of the phase that power iteration leaves
-on w, and keeps the angles of Gt and Gs equal to the tone-lag and symbol-lag angles (design review
-finding R10).
+The eigenvector has no phase of its own, so the combined tone-lag correlation is multiplied by the
+antenna sum W of the weights. This makes Gt independent of the phase that power iteration leaves
+on w, and keeps its angle equal to the tone-lag angle (design review finding R10). The symbol-lag
+correlation of every antenna already has the frequency angle, so the antennas are summed without
+weights. Weighting them by conj(w) and then by W would add the spread of the per-antenna tone-lag
+angles to the frequency estimate, a bias that grows with the lag.
 
 2.6 Angle unit
 --------------
