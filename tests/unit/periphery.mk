@@ -16,9 +16,9 @@ SRAM_MODELS := $(wildcard $(ROOT)/tb/sram_models/*.v)
 WRAPPERS    := $(ROOT)/rtl/tfoe_sram.sv $(ROOT)/rtl/tfoe_clock_gate.sv \
                $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_synchronizer.sv
 
-PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv)
+PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv)
 
-TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes
+TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes periphery_ingest
 
 # ----------------------------------------------------------------------------
 # Sources per test
@@ -27,6 +27,8 @@ TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes
 periphery_sram_SOURCES := $(WRAPPERS) $(SRAM_MODELS)
 
 periphery_snapshot_SOURCES := $(WRAPPERS) $(SRAM_MODELS) $(ROOT)/rtl/tfoe_snapshot_buffer.sv
+
+periphery_ingest_SOURCES := $(WRAPPERS) $(ROOT)/rtl/tfoe_ingest.sv
 
 periphery_snapshot_two_lanes_BENCH   := periphery_snapshot
 periphery_snapshot_two_lanes_SOURCES := $(periphery_snapshot_SOURCES)
@@ -51,7 +53,7 @@ $(TESTS): %: $(CELL_MODEL)
 # Lint of the periphery modules
 # ----------------------------------------------------------------------------
 
-LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2
+LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 tfoe_ingest
 
 .PHONY: lint
 
@@ -60,15 +62,16 @@ lint: $(CELL_MODEL) $(CELL_LIBERTY)
 	mkdir -p $(BUILD)/lint
 	status=0; \
 	for entry in $(LINT_TOPS); do \
-	    top=$${entry%%:*}; parameter=$${entry#*:}; \
+	    top=$${entry%%:*}; parameter=; \
+	    case $$entry in *:*) parameter="-G$${entry#*:}";; esac; \
 	    verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --Mdir $(BUILD)/lint \
-	        --top-module $$top -G$$parameter $(PERIPHERY) $(SRAM_MODELS) $(CELL_MODEL) \
+	        --top-module $$top $$parameter $(PERIPHERY) $(SRAM_MODELS) $(CELL_MODEL) \
 	        > $(BUILD)/lint/$$top.log 2>&1 || status=1; \
 	    if grep -E '^%(Warning|Error)' $(BUILD)/lint/$$top.log | grep -q '/rtl/'; then \
 	        grep -E '^%(Warning|Error)' $(BUILD)/lint/$$top.log | grep '/rtl/'; status=1; \
 	    fi; \
 	    yosys -q -l $(BUILD)/lint/$$top.yosys.log -p "read_liberty -lib $(CELL_LIBERTY); \
-	        read_verilog -lib $(SRAM_MODELS); read_slang --top $$top -G $$parameter $(PERIPHERY); \
+	        read_verilog -lib $(SRAM_MODELS); read_slang --top $$top $$parameter $(PERIPHERY); \
 	        hierarchy -check -top $$top" || status=1; \
 	done; \
 	exit $$status
