@@ -149,14 +149,16 @@ the combined correlations from the antenna weights w(a) of that sweep:
 * ``Ct = sum over a of conj(w(a)) * t(a)``, ``W = sum over a of w(a)`` and
   ``Cs = sum over a of u(a)``
 * ``Gt = n16(Ct) * n16(W)``, where ``n16(v) = v >>> e`` for the least e of 0 or more for which
-  both parts fit in 16 bits, and ``Gs = Cs``.
+  both parts fit in 16 bits, and ``Gs = Cs << 14``.
 
 The eigenvector has no phase of its own, so the combined tone-lag correlation is multiplied by the
 antenna sum W of the weights. This makes Gt independent of the phase that power iteration leaves
 on w, and keeps its angle equal to the tone-lag angle (design review finding R10). The symbol-lag
 correlation of every antenna already has the frequency angle, so the antennas are summed without
 weights. Weighting them by conj(w) and then by W would add the spread of the per-antenna tone-lag
-angles to the frequency estimate, a bias that grows with the lag.
+angles to the frequency estimate, a bias that grows with the lag. The shift by 14 gives Gs the
+width of Gt, because the normalisation of the angle unit only shifts right and the CORDIC loses
+precision on a small input.
 
 2.6 Angle unit
 --------------
