@@ -16,9 +16,10 @@ SRAM_MODELS := $(wildcard $(ROOT)/tb/sram_models/*.v)
 WRAPPERS    := $(ROOT)/rtl/tfoe_sram.sv $(ROOT)/rtl/tfoe_clock_gate.sv \
                $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_synchronizer.sv
 
-PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv)
+PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv output.sv)
 
-TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes periphery_ingest
+TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes periphery_ingest \
+         periphery_output periphery_output_two_lanes
 
 # ----------------------------------------------------------------------------
 # Sources per test
@@ -29,6 +30,12 @@ periphery_sram_SOURCES := $(WRAPPERS) $(SRAM_MODELS)
 periphery_snapshot_SOURCES := $(WRAPPERS) $(SRAM_MODELS) $(ROOT)/rtl/tfoe_snapshot_buffer.sv
 
 periphery_ingest_SOURCES := $(WRAPPERS) $(ROOT)/rtl/tfoe_ingest.sv
+
+periphery_output_SOURCES := $(WRAPPERS) $(ROOT)/rtl/tfoe_output.sv
+
+periphery_output_two_lanes_BENCH   := periphery_output
+periphery_output_two_lanes_SOURCES := $(periphery_output_SOURCES)
+periphery_output_two_lanes_FLAGS   := -GNUM_LANES=2
 
 periphery_snapshot_two_lanes_BENCH   := periphery_snapshot
 periphery_snapshot_two_lanes_SOURCES := $(periphery_snapshot_SOURCES)
@@ -53,7 +60,7 @@ $(TESTS): %: $(CELL_MODEL)
 # Lint of the periphery modules
 # ----------------------------------------------------------------------------
 
-LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 tfoe_ingest
+LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 tfoe_ingest tfoe_output:NUM_LANES=4 tfoe_output:NUM_LANES=2
 
 .PHONY: lint
 

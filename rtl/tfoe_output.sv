@@ -1,0 +1,215 @@
+// ----------------------------------------------------------------------------
+// tfoe_output.sv
+// Corrected stream packing, output FIFO and report register
+// ----------------------------------------------------------------------------
+
+module tfoe_output #(
+    parameter int NUM_LANES = 4
+) (
+    input  logic                        clk,
+    input  logic                        reset,
+    input  logic                        scan_en,
+
+    input  logic                        sample_valid,
+    input  logic [NUM_LANES-1:0][31:0]  sample_data,
+    input  logic [7:0]                  stream_tag,
+    input  logic                        stream_start,
+    output logic [5:0]                  fifo_space,
+
+    input  logic                        report_load,
+    input  logic [63:0]                 report_data,
+    output logic                        report_full,
+    output logic                        report_taken,
+
+    output logic [127:0]                corr_tdata,
+    output logic                        corr_tvalid,
+    input  logic                        corr_tready,
+    output logic                        corr_tlast,
+    output logic [7:0]                  corr_tuser,
+
+    output logic [63:0]                 rpt_data,
+    output logic                        rpt_valid,
+    input  logic                        rpt_ready
+);
+
+    // The FIFO holds four tones of eight beats; a tone is filled in place
+    // and becomes visible to the output when its last sample is written.
+    localparam int FIFO_DEPTH   = 32;
+    localparam int TONE_SLOTS   = FIFO_DEPTH / 8;
+    localparam int TONE_SAMPLES = 32 / NUM_LANES;
+    localparam int COUNT_BITS   = NUM_LANES == 4 ? 3 : 4;
+    localparam int LAST_TONE    = 255;
+
+    // ------------------------------------------------------------------------
+    // Root clock gate
+    // ------------------------------------------------------------------------
+
+    logic       unit_enable;
+    logic       unit_clk;
+    logic       samples_valid;
+    logic [5:0] occupancy;
+
+    assign unit_enable = reset || sample_valid || samples_valid || stream_start || occupancy != 6'd0
+                      || corr_tvalid || report_load || rpt_valid || report_taken;
+
+    tfoe_clock_gate u_root_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Sample register
+    // ------------------------------------------------------------------------
+
+    logic [NUM_LANES-1:0][31:0] samples;
+
+    always_ff @(posedge unit_clk) begin
+        if (reset) begin
+            samples_valid <= 1'b0;
+        end else begin
+            samples_valid <= sample_valid;
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (sample_valid) begin
+            samples <= sample_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tone position and commit
+    // ------------------------------------------------------------------------
+
+    logic [COUNT_BITS-1:0]           sample_count;
+    logic [1:0]                      write_slot;
+    logic [7:0]                      tone_count;
+    logic [7:0]                      held_tag;
+    logic                            commit;
+
+    assign commit = samples_valid && sample_count == COUNT_BITS'(TONE_SAMPLES - 1);
+
+    always_ff @(posedge unit_clk) begin
+        if (reset) begin
+            sample_count <= '0;
+            write_slot   <= '0;
+            tone_count   <= '0;
+        end else begin
+            if (stream_start) begin
+                sample_count <= '0;
+                tone_count   <= '0;
+            end else if (samples_valid) begin
+                sample_count <= sample_count + 1'b1;
+                if (commit) begin
+                    tone_count <= tone_count + 8'd1;
+                end
+            end
+            if (commit) begin
+                write_slot <= write_slot + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (stream_start) begin
+            held_tag <= stream_tag;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // FIFO storage
+    // ------------------------------------------------------------------------
+
+    // Word i of beat q in a tone is antenna 4 q + i of the half, which lane
+    // (A / 8) mod NUM_LANES delivers in tone cycle 8 ((A / 8) / NUM_LANES) + A mod 8.
+    logic [TONE_SLOTS-1:0][7:0][3:0][31:0] storage;
+    logic [TONE_SLOTS-1:0][7:0]            tone_tag;
+    logic [TONE_SLOTS-1:0]                 tone_last;
+
+    for (genvar t = 0; t < TONE_SLOTS; t++) begin : g_tone
+        for (genvar q = 0; q < 8; q++) begin : g_beat
+            for (genvar i = 0; i < 4; i++) begin : g_word
+                localparam int ANTENNA = 4 * q + i;
+                localparam int LANE    = (ANTENNA / 8) % NUM_LANES;
+                localparam int CYCLE   = 8 * ((ANTENNA / 8) / NUM_LANES) + ANTENNA % 8;
+
+                always_ff @(posedge unit_clk) begin
+                    if (samples_valid && write_slot == 2'(t) && sample_count == COUNT_BITS'(CYCLE)) begin
+                        storage[t][q][i] <= samples[LANE];
+                    end
+                end
+            end
+        end
+
+        always_ff @(posedge unit_clk) begin
+            if (commit && write_slot == 2'(t)) begin
+                tone_tag[t]  <= held_tag;
+                tone_last[t] <= tone_count == 8'(LAST_TONE);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    logic [4:0] read_pointer;
+    logic       pop;
+
+    assign pop = occupancy != 6'd0 && (corr_tready || !corr_tvalid);
+
+    always_ff @(posedge unit_clk) begin
+        if (reset) begin
+            corr_tvalid  <= 1'b0;
+            read_pointer <= '0;
+            occupancy    <= '0;
+            fifo_space   <= 6'(FIFO_DEPTH);
+        end else begin
+            if (pop) begin
+                corr_tvalid  <= 1'b1;
+                read_pointer <= read_pointer + 5'd1;
+            end else if (corr_tready) begin
+                corr_tvalid <= 1'b0;
+            end
+            occupancy  <= occupancy + (commit ? 6'd8 : 6'd0) - (pop ? 6'd1 : 6'd0);
+            fifo_space <= 6'(FIFO_DEPTH) - occupancy - (commit ? 6'd8 : 6'd0) + (pop ? 6'd1 : 6'd0);
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (pop) begin
+            corr_tdata <= storage[read_pointer[4:3]][read_pointer[2:0]];
+            corr_tuser <= tone_tag[read_pointer[4:3]];
+            corr_tlast <= tone_last[read_pointer[4:3]] && read_pointer[2:0] == 3'd7;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Report register
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge unit_clk) begin
+        if (reset) begin
+            rpt_valid    <= 1'b0;
+            report_taken <= 1'b0;
+        end else begin
+            report_taken <= rpt_valid && rpt_ready;
+            if (report_load) begin
+                rpt_valid <= 1'b1;
+            end else if (rpt_ready) begin
+                rpt_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (report_load) begin
+            rpt_data <= report_data;
+        end
+    end
+
+    assign report_full = rpt_valid;
+
+endmodule
