@@ -76,7 +76,7 @@ def phase_word(turns):
 
 
 def channel(case):
-    """Return the noise-free channel H[s][k][a] and the noisy one, as complex values."""
+    """Return the unscaled noise-free channel H[s][k][a] and the scaled noisy samples."""
     rng = random.Random(case.seed)
     timing = phase_word(case.timing)
     frequency = phase_word(case.frequency)
