@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# core.mk
+# Core datapath unit tests in Verilator
+# ----------------------------------------------------------------------------
+
+ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD      ?= $(ROOT)/build/rtl_core/unit
+THREADS    ?= 4
+PYTHON     ?= python3
+FLOW_HOME  ?= /opt/orfs/flow
+CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
+
+LANE_SOURCES := $(ROOT)/rtl/tfoe_lane.sv $(ROOT)/rtl/tfoe_complex_multiplier.sv \
+                $(ROOT)/rtl/tfoe_clock_gate.sv $(CELL_MODEL)
+
+# name: lanes, lane index, seed
+LANE_TESTS := core_lane_4_0 core_lane_4_3 core_lane_2_1
+
+core_lane_4_0_SETTINGS := 4 0 1
+core_lane_4_3_SETTINGS := 4 3 2
+core_lane_2_1_SETTINGS := 2 1 3
+
+TESTS := $(LANE_TESTS)
+
+.PHONY: all $(TESTS)
+
+all: $(TESTS)
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+$(LANE_TESTS): %:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@
+	set -- $($@_SETTINGS); \
+	$(PYTHON) $(ROOT)/tests/unit/lane_vectors.py --lanes $$1 --lane $$2 --seed $$3 \
+	    --out $(BUILD)/$@/vectors && \
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@/obj --top-module core_lane_tb \
+	    -GNUM_LANES=$$1 -GLANE_INDEX=$$2 $(ROOT)/tests/unit/core_lane_tb.sv $(LANE_SOURCES) \
+	    > $(BUILD)/$@/build.log 2>&1 || { tail -30 $(BUILD)/$@/build.log; exit 1; }
+	$(BUILD)/$@/obj/Vcore_lane_tb +vectors=$(BUILD)/$@/vectors
