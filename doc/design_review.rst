@@ -14,7 +14,7 @@ The plan was reviewed by working concrete cases through it. Each finding below g
 case, its severity, the fix taken (or the reason for none) and the test or run that covers it.
 Findings R1 to R9 came from the first review of the plan. R10 to R13 came from a second reading
 of the plan against the requirements, in which nothing was run, and were settled while the
-specification was written.
+specification was written. R14 was found by the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,8 @@ specification was written.
        combined correlation, so the timing angle is lost, and the symbol-lag angle comes out as
        phi - theta.
      - serious
-     - The antennas are weighted by conj(w), and both combined correlations are multiplied by the
-       antenna sum W of the weights before the arctangent (specification section 2.5).
+     - The antennas are weighted by conj(w), and the combined tone-lag correlation is multiplied
+       by the antenna sum W of the weights before the arctangent (specification section 2.5).
      - Model case with all antennas equal (user 3 of the test cases) reaches the true angle; the
        testbench compares the report of that user with the model.
    * - R11
@@ -136,6 +136,18 @@ specification was written.
      - A BIST start is held pending. Ingest takes no new user, the accepted users are processed
        and reported, and BIST then owns the memories, with ``snap_tready`` low until it ends.
      - Testbench run ``bist`` with a start during ingest.
+   * - R14
+     - Found by the reference model. With the symbol-lag correlation weighted by conj(w) and then
+       multiplied by W, as for the tone lag, the spread of the per-antenna tone-lag angles enters
+       the frequency estimate. A noise-free six-path channel reports frequency errors of +1.25,
+       +2.57 and +4.99 (1/1024 turn) after the passes at lags 1, 2 and 4. Weighting by the power
+       of w instead removes the bias without noise but doubles the error in noise (rms 0.57
+       against 0.28 at 12 dB over 12 channels).
+     - serious
+     - The frequency angle is taken from the plain antenna sum of the symbol-lag correlations,
+       shifted left by 14 to the width of Gt. The eigenvector weighting is kept for the timing
+       correlation, which needs it.
+     - Model self-test and the multipath users of the test cases; testbench compares the reports.
 
 2. Results
 ==========

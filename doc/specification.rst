@@ -156,7 +156,8 @@ antenna sum W of the weights. This makes Gt independent of the phase that power 
 on w, and keeps its angle equal to the tone-lag angle (design review finding R10). The symbol-lag
 correlation of every antenna already has the frequency angle, so the antennas are summed without
 weights. Weighting them by conj(w) and then by W would add the spread of the per-antenna tone-lag
-angles to the frequency estimate, a bias that grows with the lag. The shift by 14 gives Gs the
+angles to the frequency estimate, a bias that grows with the lag, and weighting them by the power
+of w doubles the error in noise (design review finding R14). The shift by 14 gives Gs the
 width of Gt, because the normalisation of the angle unit only shifts right and the CORDIC loses
 precision on a small input.
 
@@ -235,7 +236,8 @@ A sweep reads the tone-lag macro once, one word a cycle, antenna quad by antenna
 from 0 to 15 it reads the addresses 16 b + q for b from 0 to 15. Lane j takes slot j of
 each word: it accumulates Y on its tone-lag multiplier and, for the quad before, Z on its
 symbol-lag multiplier from the mantissas that it kept. The last sweep also reads the symbol-lag
-macro at the same address, and the derotation multiplier forms the terms of Ct and Cs. With two
+macro at the same address. The derotation multiplier forms the terms of Ct, and an adder forms
+Cs. With two
 lanes a word is taken in two cycles.
 
 3.3 Cycle budget
