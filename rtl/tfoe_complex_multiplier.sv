@@ -7,7 +7,7 @@ module tfoe_complex_multiplier #(
     parameter int A_WIDTH   = 12,
     parameter int B_WIDTH   = 12,
     parameter int TAG_WIDTH = 1,
-    parameter bit SPLIT     = 1'b0
+    parameter int PIECES    = 1
 ) (
     input  logic                             clk,
     input  logic                             reset,
@@ -27,8 +27,10 @@ module tfoe_complex_multiplier #(
 );
 
     localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
-    localparam int LOW_WIDTH     = B_WIDTH / 2;
-    localparam int HIGH_WIDTH    = B_WIDTH - LOW_WIDTH;
+    localparam int PIECE_WIDTH   = B_WIDTH / PIECES;
+    localparam int TOP_OFFSET    = PIECE_WIDTH * (PIECES - 1);
+    localparam int TOP_WIDTH     = B_WIDTH - TOP_OFFSET;
+    localparam int PART_WIDTH    = A_WIDTH + (PIECE_WIDTH + 1 > TOP_WIDTH ? PIECE_WIDTH + 1 : TOP_WIDTH);
 
     // ------------------------------------------------------------------------
     // Real products
@@ -42,50 +44,81 @@ module tfoe_complex_multiplier #(
     logic signed [PRODUCT_WIDTH-1:0] product_iq;
     logic signed [PRODUCT_WIDTH-1:0] product_qi;
 
-    if (SPLIT) begin : g_split
-        // Each product is taken in two halves of b, the low half unsigned,
-        // and the halves are added in the next stage.
-        logic                                  half_valid;
-        logic [TAG_WIDTH-1:0]                  half_tag;
-        logic                                  half_conjugate;
-        logic signed [A_WIDTH+HIGH_WIDTH-1:0]  high_ii;
-        logic signed [A_WIDTH+HIGH_WIDTH-1:0]  high_qq;
-        logic signed [A_WIDTH+HIGH_WIDTH-1:0]  high_iq;
-        logic signed [A_WIDTH+HIGH_WIDTH-1:0]  high_qi;
-        logic signed [A_WIDTH+LOW_WIDTH:0]     low_ii;
-        logic signed [A_WIDTH+LOW_WIDTH:0]     low_qq;
-        logic signed [A_WIDTH+LOW_WIDTH:0]     low_iq;
-        logic signed [A_WIDTH+LOW_WIDTH:0]     low_qi;
-        logic signed [HIGH_WIDTH-1:0]          b_i_high;
-        logic signed [HIGH_WIDTH-1:0]          b_q_high;
-        logic signed [LOW_WIDTH:0]             b_i_low;
-        logic signed [LOW_WIDTH:0]             b_q_low;
-
-        assign b_i_high = b_i[B_WIDTH-1:LOW_WIDTH];
-        assign b_q_high = b_q[B_WIDTH-1:LOW_WIDTH];
-        assign b_i_low  = {1'b0, b_i[LOW_WIDTH-1:0]};
-        assign b_q_low  = {1'b0, b_q[LOW_WIDTH-1:0]};
+    if (PIECES > 1) begin : g_pieces
+        // Each product is taken in pieces of b, the lower ones unsigned, and
+        // the pieces are added in the next stage.
+        logic                            piece_valid;
+        logic [TAG_WIDTH-1:0]            piece_tag;
+        logic                            piece_conjugate;
+        logic signed [PART_WIDTH-1:0]    part_ii [PIECES];
+        logic signed [PART_WIDTH-1:0]    part_qq [PIECES];
+        logic signed [PART_WIDTH-1:0]    part_iq [PIECES];
+        logic signed [PART_WIDTH-1:0]    part_qi [PIECES];
+        logic signed [PRODUCT_WIDTH-1:0] sum_ii  [PIECES];
+        logic signed [PRODUCT_WIDTH-1:0] sum_qq  [PIECES];
+        logic signed [PRODUCT_WIDTH-1:0] sum_iq  [PIECES];
+        logic signed [PRODUCT_WIDTH-1:0] sum_qi  [PIECES];
 
         always_ff @(posedge clk) begin
             if (reset) begin
-                half_valid <= 1'b0;
+                piece_valid <= 1'b0;
             end else begin
-                half_valid <= valid_in;
+                piece_valid <= valid_in;
             end
         end
 
         always_ff @(posedge clk) begin
             if (valid_in) begin
-                half_tag       <= tag_in;
-                half_conjugate <= conjugate;
-                high_ii        <= a_i * b_i_high;
-                high_qq        <= a_q * b_q_high;
-                high_iq        <= a_i * b_q_high;
-                high_qi        <= a_q * b_i_high;
-                low_ii         <= a_i * b_i_low;
-                low_qq         <= a_q * b_q_low;
-                low_iq         <= a_i * b_q_low;
-                low_qi         <= a_q * b_i_low;
+                piece_tag       <= tag_in;
+                piece_conjugate <= conjugate;
+            end
+        end
+
+        for (genvar p = 0; p < PIECES; p++) begin : g_piece
+            localparam int OFFSET = PIECE_WIDTH * p;
+
+            if (p == PIECES - 1) begin : g_top
+                logic signed [TOP_WIDTH-1:0] top_i;
+                logic signed [TOP_WIDTH-1:0] top_q;
+
+                assign top_i = b_i[B_WIDTH-1:OFFSET];
+                assign top_q = b_q[B_WIDTH-1:OFFSET];
+
+                always_ff @(posedge clk) begin
+                    if (valid_in) begin
+                        part_ii[p] <= PART_WIDTH'(a_i * top_i);
+                        part_qq[p] <= PART_WIDTH'(a_q * top_q);
+                        part_iq[p] <= PART_WIDTH'(a_i * top_q);
+                        part_qi[p] <= PART_WIDTH'(a_q * top_i);
+                    end
+                end
+            end else begin : g_lower
+                logic signed [PIECE_WIDTH:0] low_i;
+                logic signed [PIECE_WIDTH:0] low_q;
+
+                assign low_i = {1'b0, b_i[OFFSET +: PIECE_WIDTH]};
+                assign low_q = {1'b0, b_q[OFFSET +: PIECE_WIDTH]};
+
+                always_ff @(posedge clk) begin
+                    if (valid_in) begin
+                        part_ii[p] <= PART_WIDTH'(a_i * low_i);
+                        part_qq[p] <= PART_WIDTH'(a_q * low_q);
+                        part_iq[p] <= PART_WIDTH'(a_i * low_q);
+                        part_qi[p] <= PART_WIDTH'(a_q * low_i);
+                    end
+                end
+            end
+
+            if (p == 0) begin : g_first
+                assign sum_ii[p] = PRODUCT_WIDTH'(part_ii[p]);
+                assign sum_qq[p] = PRODUCT_WIDTH'(part_qq[p]);
+                assign sum_iq[p] = PRODUCT_WIDTH'(part_iq[p]);
+                assign sum_qi[p] = PRODUCT_WIDTH'(part_qi[p]);
+            end else begin : g_next
+                assign sum_ii[p] = sum_ii[p - 1] + (PRODUCT_WIDTH'(part_ii[p]) <<< OFFSET);
+                assign sum_qq[p] = sum_qq[p - 1] + (PRODUCT_WIDTH'(part_qq[p]) <<< OFFSET);
+                assign sum_iq[p] = sum_iq[p - 1] + (PRODUCT_WIDTH'(part_iq[p]) <<< OFFSET);
+                assign sum_qi[p] = sum_qi[p - 1] + (PRODUCT_WIDTH'(part_qi[p]) <<< OFFSET);
             end
         end
 
@@ -93,18 +126,18 @@ module tfoe_complex_multiplier #(
             if (reset) begin
                 real_valid <= 1'b0;
             end else begin
-                real_valid <= half_valid;
+                real_valid <= piece_valid;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (half_valid) begin
-                real_tag       <= half_tag;
-                real_conjugate <= half_conjugate;
-                product_ii     <= (PRODUCT_WIDTH'(high_ii) <<< LOW_WIDTH) + PRODUCT_WIDTH'(low_ii);
-                product_qq     <= (PRODUCT_WIDTH'(high_qq) <<< LOW_WIDTH) + PRODUCT_WIDTH'(low_qq);
-                product_iq     <= (PRODUCT_WIDTH'(high_iq) <<< LOW_WIDTH) + PRODUCT_WIDTH'(low_iq);
-                product_qi     <= (PRODUCT_WIDTH'(high_qi) <<< LOW_WIDTH) + PRODUCT_WIDTH'(low_qi);
+            if (piece_valid) begin
+                real_tag       <= piece_tag;
+                real_conjugate <= piece_conjugate;
+                product_ii     <= sum_ii[PIECES - 1];
+                product_qq     <= sum_qq[PIECES - 1];
+                product_iq     <= sum_iq[PIECES - 1];
+                product_qi     <= sum_qi[PIECES - 1];
             end
         end
     end else begin : g_single

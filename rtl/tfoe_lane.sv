@@ -328,7 +328,7 @@ module tfoe_lane #(
         .A_WIDTH   (16),
         .B_WIDTH   (17),
         .TAG_WIDTH ($bits(sample_tag_t)),
-        .SPLIT     (1'b1)
+        .PIECES    (3)
     ) u_derotation_multiplier (
         .clk       (derotation_clk),
         .reset     (reset),
@@ -598,7 +598,7 @@ module tfoe_lane #(
         .A_WIDTH   (12),
         .B_WIDTH   (12),
         .TAG_WIDTH ($bits(term_tag_t)),
-        .SPLIT     (1'b0)
+        .PIECES    (2)
     ) u_tone_multiplier (
         .clk       (correlation_clk),
         .reset     (reset),
@@ -693,7 +693,7 @@ module tfoe_lane #(
         .A_WIDTH   (12),
         .B_WIDTH   (12),
         .TAG_WIDTH ($bits(term_tag_t)),
-        .SPLIT     (1'b0)
+        .PIECES    (2)
     ) u_symbol_multiplier (
         .clk       (correlation_clk),
         .reset     (reset),
