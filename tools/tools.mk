@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands of the flow, included by the Makefile
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL   ?= gatesyn
+LAYOUT_TOOL  ?= laypnr
+SIM_TOOL     ?= poppy
+EQUIV_TOOL   ?= eqcheck
+
+# A new tool version counts as a changed input of every stage that it runs.
+SYNTH_TOOL_VERSION  := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+LAYOUT_TOOL_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null | head -1)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Cells that synthesis may not use: the platform's small and pin-dense cells,
+# scan flops (swapped in after the floorplan), flops without a scan twin,
+# latches, and every clock gate but the one it infers.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* \
+                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+
+SYNTH_CLOCK_GATE          := ICGx1_ASAP7_75t_R
+SYNTH_CLOCK_GATE_MIN_BITS := 4
+SYNTH_EFFORT              := medium
+
+SYNTH_SETTINGS = $(SYNTH_TOOL_VERSION) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) \
+                 $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_EFFORT)
+
+# run_synthesis OUT_DIR: writes OUT_DIR/$(TOP).v and its reports
+define run_synthesis
+	SYNTH_OUT_DIR=$(1) \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+	SYNTH_PARAMETERS="NUM_LANES=$(NUM_LANES)" \
+	SYNTH_RESETS="$(RESETS)" \
+	SYNTH_LIBERTY="$(LIBERTY_SS)" \
+	SYNTH_MACRO_LIBERTY="$(MACRO_LIBERTY)" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LAYOUT_SETTINGS = $(LAYOUT_TOOL_VERSION)
+
+# run_layout SCRIPT LOG: runs one stage script of flow/ and stops on its
+# first error
+define run_layout
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+endef
