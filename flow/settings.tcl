@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the estimator block by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die is a 1.5:1 rectangle, long side south. Its size follows from the
+# synthesized cell area and the macros at the target utilization, unless a
+# frozen core size is given here.
+set floorplan(utilization)   0.62
+set floorplan(aspect)        1.5
+set floorplan(core_size)     {}
+set floorplan(core_margin)   2.16
+set floorplan(site)          asap7sc7p5t
+
+# The die height is a whole number of row pairs, so its width at 1.5 times is
+# a whole number of sites. Macro corners snap to 2.16 um from the die origin,
+# the least common step of the rows (0.27 um), the M4 tracks (0.048 um) and
+# the sites (0.054 um), so every macro pin lands on an M4 track.
+set floorplan(height_step)   0.54
+set floorplan(grid)          2.16
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macros(snapshot)         fakeram7_256x256
+set macros(correlation)      fakeram_256x128
+set macros(phasor)           fakeram7_256x32
+set macros(min_channel)      14.0
+set macros(row_halo)         2.16
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set routing(signal_layers)   M2-M7
+set routing(clock_layers)    M4-M7
+set routing(supply_layers)   {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pins(south_layer)        M5
+set pins(west_layer)         M4
+set pins(edge_margin)        6.0
+set pins(group_gap)          4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Strap widths and pitches by layer, each pitch from one strap to the next of
+# the same net. M8 and M9 run at a pitch that puts two straps of each net
+# under every bump.
+set supply(rail_width)         0.018
+set supply(M5)                 {width 0.120 pitch 5.40  offset 0.300}
+set supply(M6)                 {width 0.288 pitch 5.40  offset 0.513}
+set supply(M7)                 {width 0.544 pitch 10.80 offset 1.000}
+set supply(M8)                 {width 1.600 pitch 8.00  offset 1.000}
+set supply(M9)                 {width 1.600 pitch 8.00  offset 1.000}
+
+# Wide via arrays above M5 break the cut spacing of the kit's deck, so these
+# pairs get an explicit cut pitch.
+set supply(cut_pitch_M6_M7)    0.080
+set supply(cut_pitch_M7_M8)    0.080
+set supply(cut_pitch_M8_M9)    0.114
+
+# Flip-chip bumps over the block, VDD and VSS alternating in both directions.
+set bumps(pitch)             50.0
+set bumps(pad)               16.0
+set bumps(points_per_strap)  3
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set taps(master)             TAPCELL_ASAP7_75t_R
+set taps(distance)           25.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan(chains)             16
+set scan(register_chain)     15
+set scan(enable_port)        scan_en
+
+# Plain flops and their scan twins, by drive strength. The threshold flavour
+# of each flop is kept.
+set scan(flop_map)           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Synchronizer and reset synchronizer instances are named *_sync. Their flops
+# stay plain and out of every chain, so that no chain passes through a stage
+# that the crossing check follows.
+set scan(exclude)            {{_sync\.}}
+
+# The enable tree fans out to at most this many scan flops per buffer.
+set scan(enable_fanout)      24
+set scan(enable_buffer)      BUFx4_ASAP7_75t_R
+
+# Stitching follows a serpentine over bands of this height.
+set scan(band)               10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place(density)           0.60
+set place(setup_margin)      0
+
+# Repair keeps to the cells that synthesis may use, and leaves flops and clock
+# gates to their own stages.
+set place(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
