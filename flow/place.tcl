@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Placement stage: scan stitch, global and detailed placement, repair
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/libraries.tcl
+
+read_db $::env(FLOW_START)
+read_sdc $::env(FLOW_SDC)
+set_wire_values
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+set_dont_use $place(dont_use)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -density $place(density)
+
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable_tree.tcl
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $place(density)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+repair_timing -setup -setup_margin $place(setup_margin)
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+
+set summary [open $::env(FLOW_RESULT).rpt w]
+foreach corner {SS FF} {
+    foreach side {max min} {
+        set line [format "%s %s  worst %8.1f ps  total %10.1f ps" $corner $side \
+            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+        puts $line
+        puts $summary $line
+    }
+}
+
+# Threshold flavours by instance, against the share of SLVT that the
+# specification allows.
+set flavours [dict create R 0 L 0 SL 0]
+set cells 0
+foreach inst [$block getInsts] {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+    dict incr flavours $flavour
+    incr cells
+}
+dict for {flavour count} $flavours {
+    set line [format "flavour %-2s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+    puts $line
+    puts $summary $line
+}
+close $summary
+
+report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_RESULT)_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db $::env(FLOW_RESULT).odb
+write_def $::env(FLOW_RESULT).def
+write_verilog $::env(FLOW_RESULT).v
