@@ -130,11 +130,13 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.key
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-CHECK_LOG = $(FLOW_DIR)/check_floorplan.log
+CHECK_DEF     ?= $(FLOW_DIR)/3_place.def
+CHECK_SUMMARY ?= $(FLOW_DIR)/2_floorplan.rpt
+CHECK_LOG      = $(FLOW_DIR)/check_floorplan.log
+export CHECK_DEF CHECK_SUMMARY
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	@CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_SUMMARY=$(FLOW_DIR)/2_floorplan.rpt \
-	    $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_LOG)); status=$$?; \
+	@$(call run_layout,scripts/check_floorplan.tcl,$(CHECK_LOG)); status=$$?; \
 	    grep -E '^(pass|FAIL|FLOORPLAN)' $(CHECK_LOG); exit $$status
 
 pictures: $(FLOW_DIR)/2_floorplan.jpg $(FLOW_DIR)/3_place.jpg
