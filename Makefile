@@ -78,7 +78,8 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.key
 	@rm -f $@
 	@echo "synth: $(TOP) with NUM_LANES=$(NUM_LANES), log in $(SYNTH_DIR)/synth.log"
 	@$(call run_synthesis,$(SYNTH_DIR))
-	@grep -v "^#" $(SYNTH_DIR)/synth_results.txt
+	@awk -f flow/cell_counts.awk $@ > $(SYNTH_DIR)/synth_counts.txt
+	@cat $(SYNTH_DIR)/synth_counts.txt
 
 # ----------------------------------------------------------------------------
 # Layout stages
