@@ -10,16 +10,19 @@ FLOW_HOME  ?= /opt/orfs/flow
 CELL_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CELL_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+                   --x-assign unique --x-initial unique
+SEED            ?= 1
+RUN_FLAGS       := +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 SRAM_MODELS := $(wildcard $(ROOT)/tb/sram_models/*.v)
 WRAPPERS    := $(ROOT)/rtl/tfoe_sram.sv $(ROOT)/rtl/tfoe_clock_gate.sv \
                $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_synchronizer.sv
 
-PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv output.sv)
+PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv output.sv register_file.sv)
 
 TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes periphery_ingest \
-         periphery_output periphery_output_two_lanes
+         periphery_output periphery_output_two_lanes periphery_register
 
 # ----------------------------------------------------------------------------
 # Sources per test
@@ -36,6 +39,8 @@ periphery_output_SOURCES := $(WRAPPERS) $(ROOT)/rtl/tfoe_output.sv
 periphery_output_two_lanes_BENCH   := periphery_output
 periphery_output_two_lanes_SOURCES := $(periphery_output_SOURCES)
 periphery_output_two_lanes_FLAGS   := -GNUM_LANES=2
+
+periphery_register_SOURCES := $(WRAPPERS) $(ROOT)/rtl/tfoe_register_file.sv
 
 periphery_snapshot_two_lanes_BENCH   := periphery_snapshot
 periphery_snapshot_two_lanes_SOURCES := $(periphery_snapshot_SOURCES)
@@ -54,13 +59,13 @@ $(TESTS): %: $(CELL_MODEL)
 	mkdir -p $(BUILD)/$@
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ --top-module $(or $($@_BENCH),$@)_tb \
 	    $(ROOT)/tests/unit/$(or $($@_BENCH),$@)_tb.sv $($@_SOURCES) $(CELL_MODEL) $($@_FLAGS)
-	$(BUILD)/$@/V$(or $($@_BENCH),$@)_tb
+	$(BUILD)/$@/V$(or $($@_BENCH),$@)_tb $(RUN_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Lint of the periphery modules
 # ----------------------------------------------------------------------------
 
-LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 tfoe_ingest tfoe_output:NUM_LANES=4 tfoe_output:NUM_LANES=2
+LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 tfoe_ingest tfoe_output:NUM_LANES=4 tfoe_output:NUM_LANES=2 tfoe_register_file:NUM_LANES=4
 
 .PHONY: lint
 
