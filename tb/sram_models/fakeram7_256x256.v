@@ -15,10 +15,6 @@ module fakeram7_256x256 (
     parameter BITS          = 256;
     parameter WORD_DEPTH    = 256;
     parameter ADDR_WIDTH    = 8;
-    parameter STUCK_ENABLE  = 0;
-    parameter STUCK_ADDRESS = 0;
-    parameter STUCK_BIT     = 0;
-    parameter STUCK_VALUE   = 0;
 
     output reg  [BITS-1:0]       rd_out;
     input  wire [ADDR_WIDTH-1:0] addr_in;
@@ -30,11 +26,16 @@ module fakeram7_256x256 (
     reg [BITS-1:0] memory [0:WORD_DEPTH-1];
     reg [BITS-1:0] stored_word;
 
-    // Stored word with the optional stuck bit
+    // A unit test sets these to place stuck bits, which are off by default.
+    reg                  stuck_enable  = 1'b0;
+    reg [ADDR_WIDTH-1:0] stuck_address = {ADDR_WIDTH{1'b0}};
+    reg [BITS-1:0]       stuck_mask    = {BITS{1'b0}};
+    reg                  stuck_value   = 1'b0;
+
     always @(*) begin
         stored_word = wd_in;
-        if (STUCK_ENABLE != 0 && addr_in == STUCK_ADDRESS) begin
-            stored_word[STUCK_BIT] = (STUCK_VALUE != 0);
+        if (stuck_enable && addr_in == stuck_address) begin
+            stored_word = (wd_in & ~stuck_mask) | (stuck_mask & {BITS{stuck_value}});
         end
     end
 

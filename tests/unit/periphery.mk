@@ -19,10 +19,12 @@ SRAM_MODELS := $(wildcard $(ROOT)/tb/sram_models/*.v)
 WRAPPERS    := $(ROOT)/rtl/tfoe_sram.sv $(ROOT)/rtl/tfoe_clock_gate.sv \
                $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_synchronizer.sv
 
-PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv output.sv register_file.sv)
+PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv output.sv register_file.sv memory_bist.sv)
 
 TESTS := periphery_sram periphery_snapshot periphery_snapshot_two_lanes periphery_ingest \
-         periphery_output periphery_output_two_lanes periphery_register
+         periphery_output periphery_output_two_lanes periphery_register \
+         periphery_bist periphery_bist_snapshot_fault periphery_bist_correlation_fault \
+         periphery_bist_table_fault
 
 # ----------------------------------------------------------------------------
 # Sources per test
@@ -41,6 +43,19 @@ periphery_output_two_lanes_SOURCES := $(periphery_output_SOURCES)
 periphery_output_two_lanes_FLAGS   := -GNUM_LANES=2
 
 periphery_register_SOURCES := $(WRAPPERS) $(ROOT)/rtl/tfoe_register_file.sv
+
+periphery_bist_SOURCES := $(WRAPPERS) $(SRAM_MODELS) $(ROOT)/rtl/tfoe_snapshot_buffer.sv \
+                          $(ROOT)/rtl/tfoe_memory_bist.sv
+
+periphery_bist_snapshot_fault_BENCH      := periphery_bist
+periphery_bist_snapshot_fault_SOURCES    := $(periphery_bist_SOURCES)
+periphery_bist_snapshot_fault_FLAGS      := -GFAULT=1
+periphery_bist_correlation_fault_BENCH   := periphery_bist
+periphery_bist_correlation_fault_SOURCES := $(periphery_bist_SOURCES)
+periphery_bist_correlation_fault_FLAGS   := -GFAULT=2
+periphery_bist_table_fault_BENCH         := periphery_bist
+periphery_bist_table_fault_SOURCES       := $(periphery_bist_SOURCES)
+periphery_bist_table_fault_FLAGS         := -GFAULT=3
 
 periphery_snapshot_two_lanes_BENCH   := periphery_snapshot
 periphery_snapshot_two_lanes_SOURCES := $(periphery_snapshot_SOURCES)
@@ -65,7 +80,7 @@ $(TESTS): %: $(CELL_MODEL)
 # Lint of the periphery modules
 # ----------------------------------------------------------------------------
 
-LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 tfoe_ingest tfoe_output:NUM_LANES=4 tfoe_output:NUM_LANES=2 tfoe_register_file:NUM_LANES=4
+LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 tfoe_ingest tfoe_output:NUM_LANES=4 tfoe_output:NUM_LANES=2 tfoe_register_file:NUM_LANES=4 tfoe_memory_bist
 
 .PHONY: lint
 
