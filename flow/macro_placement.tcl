@@ -33,14 +33,15 @@ proc macro_size {inst} {
 # Instances
 # ----------------------------------------------------------------------------
 
-# Snapshot macro m holds group m % 8 of snapshot m / 8.
+# Snapshot macro m holds group m % 8 of snapshot m / 8. The patterns allow
+# either hierarchy separator and generate blocks inside the SRAM wrapper.
 for {set m 0} {$m < 16} {incr m} {
     set snapshot_macro($m) [find_macro $macros(snapshot) \
-        "^u_snapshot_buffer\\.g_snapshot\\\\?\\\[$m\\\\?\\\]\\.u_sram\\.u_macro$"]
+        "^u_snapshot_buffer\[./\]g_snapshot\\\\?\\\[$m\\\\?\\\]\[./\]u_sram\[./\](.*\[./\])?u_macro$"]
 }
-set tone_macro [find_macro $macros(correlation) {^u_correlation_store\.u_tone_sram\.u_macro$}]
-set symbol_macro [find_macro $macros(correlation) {^u_correlation_store\.u_symbol_sram\.u_macro$}]
-set phasor_macro [find_macro $macros(phasor) {^u_phase_generator\.u_table_sram\.u_macro$}]
+set tone_macro [find_macro $macros(correlation) {^u_correlation_store[./]u_tone_sram[./](.*[./])?u_macro$}]
+set symbol_macro [find_macro $macros(correlation) {^u_correlation_store[./]u_symbol_sram[./](.*[./])?u_macro$}]
+set phasor_macro [find_macro $macros(phasor) {^u_phase_generator[./]u_table_sram[./](.*[./])?u_macro$}]
 
 # ----------------------------------------------------------------------------
 # Columns
