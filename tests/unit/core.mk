@@ -22,7 +22,9 @@ core_lane_4_0_SETTINGS := 4 0 1
 core_lane_4_3_SETTINGS := 4 3 2
 core_lane_2_1_SETTINGS := 2 1 3
 
-TESTS := $(LANE_TESTS)
+ANGLE_SOURCES := $(ROOT)/rtl/tfoe_angle_unit.sv $(ROOT)/rtl/tfoe_clock_gate.sv $(CELL_MODEL)
+
+TESTS := $(LANE_TESTS) core_angle
 
 .PHONY: all $(TESTS)
 
@@ -42,3 +44,16 @@ $(LANE_TESTS): %:
 	    -GNUM_LANES=$$1 -GLANE_INDEX=$$2 $(ROOT)/tests/unit/core_lane_tb.sv $(LANE_SOURCES) \
 	    > $(BUILD)/$@/build.log 2>&1 || { tail -30 $(BUILD)/$@/build.log; exit 1; }
 	$(BUILD)/$@/obj/Vcore_lane_tb +vectors=$(BUILD)/$@/vectors
+
+# ----------------------------------------------------------------------------
+# Angle unit
+# ----------------------------------------------------------------------------
+
+core_angle:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@
+	$(PYTHON) $(ROOT)/tests/unit/angle_vectors.py --seed 4 --out $(BUILD)/$@/vectors
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@/obj --top-module core_angle_tb \
+	    $(ROOT)/tests/unit/core_angle_tb.sv $(ANGLE_SOURCES) \
+	    > $(BUILD)/$@/build.log 2>&1 || { tail -30 $(BUILD)/$@/build.log; exit 1; }
+	$(BUILD)/$@/obj/Vcore_angle_tb +vectors=$(BUILD)/$@/vectors
