@@ -18,4 +18,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-save_image -area [list 0 0 $width $height] -resolution [expr {$width / 3000.0}] $::env(FLOW_PICTURE)
+save_image -area [list 0 0 $width $height] -resolution [expr {$width / 2000.0}] $::env(FLOW_PICTURE)

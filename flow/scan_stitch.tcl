@@ -52,30 +52,38 @@ foreach inst [$block getInsts] {
 # Order
 # ----------------------------------------------------------------------------
 
-# Flops are ordered along a serpentine over horizontal bands, west to east in
-# even bands and back in odd ones, and the core domain is cut into equal runs
-# along that path, so each chain stays in one part of the die.
-proc serpentine {flops band} {
+# The scan ports sit on the west edge, so every chain starts and ends there.
+# The core flops are cut into equal stripes from south to north, one a chain.
+# Each chain runs east through the southern half of its stripe and back west
+# through the northern half, in narrow columns that alternate up and down.
+proc columns {flops column ascending} {
     set keyed {}
     foreach flop $flops {
         lassign $flop inst x y
-        set row [expr {$y / $band}]
-        set along [expr {$row % 2 == 0 ? $x : -$x}]
-        lappend keyed [list $row $along $inst]
+        set index [expr {$x / $column}]
+        set along [expr {$index % 2 == 0 ? $y : -$y}]
+        lappend keyed [list [expr {$ascending ? $index : -$index}] $along $inst]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-set band [expr {round($scan(band) * $dbu)}]
-set core_order [serpentine $core_flops $band]
+proc round_trip {flops column} {
+    set sorted [lsort -integer -index 2 $flops]
+    set half [expr {[llength $sorted] / 2}]
+    concat [columns [lrange $sorted 0 [expr {$half - 1}]] $column 1] \
+        [columns [lrange $sorted $half end] $column 0]
+}
+
+set column_width [expr {round($scan(column) * $dbu)}]
+set core_flops [lsort -integer -index 2 $core_flops]
 set core_chains [expr {$scan(chains) - 1}]
-set total [llength $core_order]
+set total [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    set members($chain) [lrange $core_order $first $last]
+    set members($chain) [round_trip [lrange $core_flops $first $last] $column_width]
 }
-set members($scan(register_chain)) [serpentine $register_flops $band]
+set members($scan(register_chain)) [round_trip $register_flops $column_width]
 
 # ----------------------------------------------------------------------------
 # Stitching

@@ -103,8 +103,8 @@ set scan(exclude)            {{_sync\.}}
 set scan(enable_fanout)      24
 set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 
-# Stitching follows a serpentine over bands of this height.
-set scan(band)               10.8
+# Chains are stitched in columns of this width.
+set scan(column)             10.8
 
 # ----------------------------------------------------------------------------
 # Placement
