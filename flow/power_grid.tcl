@@ -94,9 +94,15 @@ for {set bump_column 0} {$bump_column < $bump_columns} {incr bump_column} {
     }
 }
 
+set rule "# [string repeat - 76]"
 set toml [open $::env(FLOW_DIR)/power_sources.toml w]
-puts $toml "# Feed points of the bump array, written by flow/power_grid.tcl for the"
-puts $toml "# sign-off configuration's \[power\] table: $bump_columns x $bump_rows bumps at a pitch of $bumps(pitch) um."
+puts $toml $rule
+puts $toml "# power_sources.toml"
+puts $toml "# Bump feed points of the supply grid"
+puts $toml $rule
+puts $toml "# Written by flow/power_grid.tcl from the floorplan: $bump_columns x $bump_rows bumps at a pitch"
+puts $toml "# of $bumps(pitch) um. These keys belong in the \[power\] table of the sign-off configuration."
+puts $toml ""
 foreach net_name {VDD VSS} {
     puts $toml "sources.$net_name = \["
     foreach point $sources($net_name) {
