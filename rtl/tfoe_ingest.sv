@@ -85,10 +85,12 @@ module tfoe_ingest (
     // Input register and beat index
     // ------------------------------------------------------------------------
 
+    // The index stops at 2048 for the rest of a long user, so those beats
+    // are not written and none of them can pass for beat 2047.
+
     logic         beat_valid;
     logic         beat_first;
     logic         beat_last;
-    logic         beat_beyond;
     logic         beat_snapshot;
     logic [10:0]  beat_index;
     logic [7:0]   beat_tag;
@@ -100,9 +102,11 @@ module tfoe_ingest (
 
     always_ff @(posedge unit_clk) begin
         if (reset) begin
-            beat_valid <= 1'b0;
+            beat_valid  <= 1'b0;
+            write_valid <= 1'b0;
         end else begin
-            beat_valid <= accept;
+            beat_valid  <= accept;
+            write_valid <= accept && !index_base[11];
         end
     end
 
@@ -110,7 +114,6 @@ module tfoe_ingest (
         if (accept) begin
             beat_first    <= !in_user;
             beat_last     <= snap_tlast;
-            beat_beyond   <= index_base[11];
             beat_index    <= index_base[10:0];
             beat_snapshot <= in_user ? user_snapshot_held : target_snapshot;
             beat_tag      <= snap_tuser;
@@ -123,7 +126,6 @@ module tfoe_ingest (
     // Snapshot write, beat n at address n / 8 of group n mod 8
     // ------------------------------------------------------------------------
 
-    assign write_valid    = beat_valid && !beat_beyond;
     assign write_snapshot = beat_snapshot;
     assign write_group    = beat_index[2:0];
     assign write_address  = beat_index[10:3];
@@ -141,7 +143,7 @@ module tfoe_ingest (
 
     assign beat_tag_changed = !beat_first && (tag_changed || beat_tag != first_tag);
     assign user_end         = beat_valid && beat_last;
-    assign well_formed      = beat_index == LAST_BEAT && !beat_beyond && !beat_tag_changed;
+    assign well_formed      = beat_index == LAST_BEAT && !beat_tag_changed;
 
     always_ff @(posedge unit_clk) begin
         if (beat_valid) begin

@@ -27,17 +27,20 @@ module tfoe_memory_bist (
     output logic [18:0] bist_fail
 );
 
-    // March C- elements; the first and last run upwards
+    // March C- elements; the first and last run upwards. Two cycles without
+    // access follow the last element, because a wrapper compares a read two
+    // cycles later on its write data lines, which the next write would take.
     localparam logic [2:0] ELEMENT_WRITE       = 3'd0;
     localparam logic [2:0] ELEMENT_UP_FIRST    = 3'd1;
     localparam logic [2:0] ELEMENT_UP_SECOND   = 3'd2;
     localparam logic [2:0] ELEMENT_DOWN_FIRST  = 3'd3;
     localparam logic [2:0] ELEMENT_DOWN_SECOND = 3'd4;
     localparam logic [2:0] ELEMENT_READ        = 3'd5;
+    localparam logic [2:0] ELEMENT_GAP         = 3'd6;
 
-    // The last compare lands in the wrapper flags five cycles after its read
+    // The last compare lands in the wrapper flags six cycles after its read
     // leaves here, and the flags are registered once on arrival.
-    localparam int DRAIN_CYCLES = 8;
+    localparam int DRAIN_CYCLES = 10;
 
     typedef enum logic [1:0] {
         STATE_IDLE,
@@ -77,9 +80,9 @@ module tfoe_memory_bist (
     logic       last_step;
     logic       last_element;
 
-    assign two_operations = element != ELEMENT_WRITE && element != ELEMENT_READ;
-    assign last_step      = step == 8'd255 && (second_operation || !two_operations);
-    assign last_element   = element == ELEMENT_READ;
+    assign two_operations = element != ELEMENT_WRITE && element != ELEMENT_READ && element != ELEMENT_GAP;
+    assign last_element   = element == ELEMENT_GAP;
+    assign last_step      = last_element ? step == 8'd1 : step == 8'd255 && (second_operation || !two_operations);
 
     always_ff @(posedge unit_clk) begin
         if (reset) begin
@@ -113,6 +116,7 @@ module tfoe_memory_bist (
                         step <= step + 8'd1;
                     end
                     if (last_step) begin
+                        step    <= 8'd0;
                         element <= last_element ? ELEMENT_WRITE : element + 3'd1;
                         if (last_element) begin
                             background <= background + 2'd1;
@@ -169,7 +173,7 @@ module tfoe_memory_bist (
             bist_clear  <= 1'b0;
         end else begin
             bist_active <= state != STATE_IDLE;
-            bist_access <= state == STATE_MARCH;
+            bist_access <= state == STATE_MARCH && element != ELEMENT_GAP;
             bist_clear  <= state == STATE_CLEAR;
         end
     end

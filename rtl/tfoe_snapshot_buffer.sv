@@ -46,6 +46,7 @@ module tfoe_snapshot_buffer #(
     // the column registers, the macro reads and the BIST compares finish.
     logic       activity;
     logic [2:0] hold_count;
+    logic       hold_active;
     logic       unit_enable;
     logic       unit_clk;
 
@@ -53,13 +54,15 @@ module tfoe_snapshot_buffer #(
 
     always_ff @(posedge clk) begin
         if (reset || activity) begin
-            hold_count <= 3'(HOLD_CYCLES);
+            hold_count  <= 3'(HOLD_CYCLES);
+            hold_active <= 1'b1;
         end else if (hold_count != 3'd0) begin
-            hold_count <= hold_count - 3'd1;
+            hold_count  <= hold_count - 3'd1;
+            hold_active <= hold_count != 3'd1;
         end
     end
 
-    assign unit_enable = reset || activity || hold_count != 3'd0;
+    assign unit_enable = reset || activity || hold_active;
 
     tfoe_clock_gate u_root_gate (
         .clk         (clk),

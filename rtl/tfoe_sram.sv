@@ -26,10 +26,55 @@ module tfoe_sram #(
     output logic             fail
 );
 
-    localparam logic [1:0] BACKGROUND_SOLID        = 2'd0;
     localparam logic [1:0] BACKGROUND_CHECKERBOARD = 2'd1;
-    localparam logic [1:0] BACKGROUND_WALKING_ONE  = 2'd2;
     localparam logic [1:0] BACKGROUND_WALKING_ZERO = 2'd3;
+    localparam int         BIT_INDEX_WIDTH         = WIDTH == 256 ? 8 : WIDTH == 128 ? 7 : 5;
+    localparam int         HIGH_GROUPS             = WIDTH / 16;
+    localparam int         CHUNKS                  = WIDTH / 32;
+
+    // ------------------------------------------------------------------------
+    // Test pattern
+    // ------------------------------------------------------------------------
+
+    // A pattern is held decoded: the values of even and odd bits, and the
+    // walking bit as a one-hot pair of its bit index mod 16 and index / 16.
+    typedef struct packed {
+        logic                   even;
+        logic                   odd;
+        logic [15:0]            low;
+        logic [HIGH_GROUPS-1:0] high;
+    } pattern_t;
+
+    function automatic pattern_t decode(
+        input logic [1:0] background,
+        input logic [7:0] word_address,
+        input logic       invert
+    );
+        pattern_t   result;
+        logic       polarity;
+        logic       checkerboard;
+        logic [7:0] bit_index;
+        polarity     = invert ^ (background == BACKGROUND_WALKING_ZERO);
+        checkerboard = background == BACKGROUND_CHECKERBOARD;
+        bit_index    = word_address & 8'((1 << BIT_INDEX_WIDTH) - 1);
+        result.even  = polarity ^ (checkerboard && !word_address[0]);
+        result.odd   = polarity ^ (checkerboard && word_address[0]);
+        result.low   = background[1] ? 16'(1) << bit_index[3:0] : 16'd0;
+        result.high  = HIGH_GROUPS'(1) << bit_index[7:4];
+        return result;
+    endfunction
+
+    // Within each 16-bit group the walking bit flips one of the even or odd
+    // values, so every bit is a choice between two shared signals.
+    function automatic logic [WIDTH-1:0] expand(input pattern_t pattern);
+        logic [WIDTH-1:0] word;
+        logic [15:0]      flipped;
+        flipped = {8{pattern.odd, pattern.even}} ^ pattern.low;
+        for (int b = 0; b < WIDTH; b++) begin
+            word[b] = pattern.high[b / 16] ? flipped[b % 16] : (b % 2 == 0 ? pattern.even : pattern.odd);
+        end
+        return word;
+    endfunction
 
     // ------------------------------------------------------------------------
     // BIST bus, registered at the macro
@@ -38,10 +83,9 @@ module tfoe_sram #(
     logic       test_active;
     logic       test_access;
     logic       test_write;
-    logic [7:0] test_address;
-    logic [1:0] test_background;
-    logic       test_invert;
     logic       test_clear;
+    logic [7:0] test_address;
+    pattern_t   test_pattern;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -58,36 +102,11 @@ module tfoe_sram #(
     end
 
     always_ff @(posedge clk) begin
-        test_address    <= bist_address;
-        test_background <= bist_background;
-        test_invert     <= bist_invert;
+        if (bist_active) begin
+            test_address <= bist_address;
+            test_pattern <= decode(bist_background, bist_address, bist_invert);
+        end
     end
-
-    // ------------------------------------------------------------------------
-    // Test pattern
-    // ------------------------------------------------------------------------
-
-    function automatic logic [WIDTH-1:0] pattern(
-        input logic [1:0] background,
-        input logic [7:0] word_address,
-        input logic       invert
-    );
-        logic [WIDTH-1:0] word;
-        logic [WIDTH-1:0] walking;
-        walking = '0;
-        walking[int'(word_address) % WIDTH] = 1'b1;
-        case (background)
-            BACKGROUND_SOLID:        word = '0;
-            BACKGROUND_CHECKERBOARD: word = {(WIDTH / 2){2'b01}} ^ {WIDTH{word_address[0]}};
-            BACKGROUND_WALKING_ONE:  word = walking;
-            BACKGROUND_WALKING_ZERO: word = ~walking;
-        endcase
-        return invert ? ~word : word;
-    endfunction
-
-    logic [WIDTH-1:0] test_word;
-
-    assign test_word = pattern(test_background, test_address, test_invert);
 
     // ------------------------------------------------------------------------
     // Macro inputs and access clock
@@ -99,11 +118,17 @@ module tfoe_sram #(
     logic [WIDTH-1:0] macro_write_data;
     logic [WIDTH-1:0] macro_read_data;
     logic             macro_clk;
+    pattern_t         source_pattern;
+    pattern_t         expected_pattern;
 
+    // Outside its own writes the BIST data word carries the expected word of
+    // the read two cycles back, which the compare below takes from here. The
+    // controller never writes in the cycle of a compare.
+    assign source_pattern   = test_access && test_write ? test_pattern : expected_pattern;
     assign macro_access     = (test_active ? test_access : access) && !scan_en;
     assign macro_write      = test_active ? test_write : write;
     assign macro_address    = test_active ? test_address : address;
-    assign macro_write_data = test_active ? test_word : write_data;
+    assign macro_write_data = test_active ? expand(source_pattern) : write_data;
 
     // The macro clock must stay closed during scan shift, so the test enable
     // is tied low here and scan_en closes the enable instead.
@@ -167,34 +192,48 @@ module tfoe_sram #(
     // BIST compare
     // ------------------------------------------------------------------------
 
-    logic             check_pending;
-    logic             check_valid;
-    logic [7:0]       check_address;
-    logic [1:0]       check_background;
-    logic             check_invert;
-    logic [WIDTH-1:0] expected_word;
+    // The expected pattern follows its read for two cycles, the word compare
+    // is registered per 32-bit chunk, and the flag is set one cycle later.
+    logic              check_pending;
+    logic              check_valid;
+    logic              mismatch_valid;
+    pattern_t          check_pattern;
+    logic [CHUNKS-1:0] mismatch;
+    logic [WIDTH-1:0]  difference;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            check_pending <= 1'b0;
-            check_valid   <= 1'b0;
+            check_pending  <= 1'b0;
+            check_valid    <= 1'b0;
+            mismatch_valid <= 1'b0;
         end else begin
-            check_pending <= test_active && test_access && !test_write && !scan_en;
-            check_valid   <= check_pending;
+            check_pending  <= test_active && test_access && !test_write && !scan_en;
+            check_valid    <= check_pending;
+            mismatch_valid <= check_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        check_address    <= test_address;
-        check_background <= test_background;
-        check_invert     <= test_invert;
-        expected_word    <= pattern(check_background, check_address, check_invert);
+        if (test_active) begin
+            check_pattern    <= test_pattern;
+            expected_pattern <= check_pattern;
+        end
+    end
+
+    assign difference = read_data ^ macro_write_data;
+
+    always_ff @(posedge clk) begin
+        if (check_valid) begin
+            for (int c = 0; c < CHUNKS; c++) begin
+                mismatch[c] <= |difference[32 * c +: 32];
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
         if (reset || test_clear) begin
             fail <= 1'b0;
-        end else if (check_valid && read_data != expected_word) begin
+        end else if (mismatch_valid && mismatch != '0) begin
             fail <= 1'b1;
         end
     end

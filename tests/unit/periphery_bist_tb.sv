@@ -154,7 +154,7 @@ module periphery_bist_tb #(
         if (bist_done || bist_active || !bist_ended) begin
             miss($sformatf("%s: end status", name));
         end
-        if (cycles < 10240 || cycles > 10240 + 16) begin
+        if (cycles < 10240 || cycles > 10240 + 24) begin
             miss($sformatf("%s: %0d cycles", name, cycles));
         end
         if (bist_fail !== (FAULT_MACRO < 0 ? 19'd0 : 19'd1 << FAULT_MACRO)) begin

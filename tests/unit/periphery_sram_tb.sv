@@ -16,6 +16,12 @@ module periphery_sram_tb;
     logic [WIDTH-1:0] write_data = '0;
     logic [WIDTH-1:0] read_data;
     logic             fail;
+    logic             bist_active = 1'b0;
+    logic             bist_access = 1'b0;
+    logic             bist_write = 1'b0;
+    logic [7:0]       bist_address = '0;
+    logic [1:0]       bist_background = '0;
+    logic             bist_invert = 1'b0;
     int               misses = 0;
     int               macro_edges = 0;
 
@@ -28,12 +34,12 @@ module periphery_sram_tb;
         .address         (address),
         .write_data      (write_data),
         .read_data       (read_data),
-        .bist_active     (1'b0),
-        .bist_access     (1'b0),
-        .bist_write      (1'b0),
-        .bist_address    (8'd0),
-        .bist_background (2'd0),
-        .bist_invert     (1'b0),
+        .bist_active     (bist_active),
+        .bist_access     (bist_access),
+        .bist_write      (bist_write),
+        .bist_address    (bist_address),
+        .bist_background (bist_background),
+        .bist_invert     (bist_invert),
         .bist_clear      (1'b0),
         .fail            (fail)
     );
@@ -74,9 +80,22 @@ module periphery_sram_tb;
         end
     endtask
 
+    // Background words as the specification gives them
+    function automatic logic [WIDTH-1:0] background_word(input int background, input int word_address, input bit invert);
+        logic [WIDTH-1:0] word;
+        case (background)
+            0: word = '0;
+            1: word = word_address % 2 == 0 ? {(WIDTH / 4){4'b0101}} : {(WIDTH / 4){4'b1010}};
+            2: word = WIDTH'(1) << (word_address % WIDTH);
+            default: word = ~(WIDTH'(1) << (word_address % WIDTH));
+        endcase
+        return invert ? ~word : word;
+    endfunction
+
     localparam logic [WIDTH-1:0] FIRST  = {8{32'h0F0F_1234}};
     localparam logic [WIDTH-1:0] SECOND = {8{32'hA050_0001}};
     localparam logic [WIDTH-1:0] OTHER  = {8{32'h5555_AAAA}};
+    localparam int               PATTERN_ADDRESSES [4] = '{2, 3, 200, 255};
 
     initial begin
         repeat (4) @(negedge clk);
@@ -125,6 +144,33 @@ module periphery_sram_tb;
         if (dut.macro_access !== 1'b0) begin
             $display("MISS chip enable high while idle");
             misses++;
+        end
+
+        // BIST writes of every background
+        for (int background = 0; background < 4; background++) begin
+            for (int invert = 0; invert < 2; invert++) begin
+                @(negedge clk);
+                bist_active = 1'b1;
+                foreach (PATTERN_ADDRESSES[i]) begin
+                    @(negedge clk);
+                    bist_access     = 1'b1;
+                    bist_write      = 1'b1;
+                    bist_address    = 8'(PATTERN_ADDRESSES[i]);
+                    bist_background = 2'(background);
+                    bist_invert     = invert[0];
+                end
+                @(negedge clk);
+                bist_access = 1'b0;
+                repeat (3) @(negedge clk);
+                foreach (PATTERN_ADDRESSES[i]) begin
+                    if (dut.g_macro.u_macro.memory[PATTERN_ADDRESSES[i]] !== background_word(background, PATTERN_ADDRESSES[i], invert[0])) begin
+                        $display("MISS background %0d invert %0d address %0d: %h", background, invert,
+                                 PATTERN_ADDRESSES[i], dut.g_macro.u_macro.memory[PATTERN_ADDRESSES[i]]);
+                        misses++;
+                    end
+                end
+                bist_active = 1'b0;
+            end
         end
 
         if (misses == 0) begin
