@@ -24,7 +24,10 @@ core_lane_2_1_SETTINGS := 2 1 3
 
 ANGLE_SOURCES := $(ROOT)/rtl/tfoe_angle_unit.sv $(ROOT)/rtl/tfoe_clock_gate.sv $(CELL_MODEL)
 
-TESTS := $(LANE_TESTS) core_angle
+TOP_SOURCES := $(filter-out $(ROOT)/rtl/tfoe_clock_gate.sv,$(wildcard $(ROOT)/rtl/*.sv)) \
+               $(ROOT)/rtl/tfoe_clock_gate.sv $(wildcard $(ROOT)/tb/sram_models/*.v) $(CELL_MODEL)
+
+TESTS := $(LANE_TESTS) core_angle core_top
 
 .PHONY: all $(TESTS)
 
@@ -57,3 +60,16 @@ core_angle:
 	    $(ROOT)/tests/unit/core_angle_tb.sv $(ANGLE_SOURCES) \
 	    > $(BUILD)/$@/build.log 2>&1 || { tail -30 $(BUILD)/$@/build.log; exit 1; }
 	$(BUILD)/$@/obj/Vcore_angle_tb +vectors=$(BUILD)/$@/vectors
+
+# ----------------------------------------------------------------------------
+# Corner-case users through the top
+# ----------------------------------------------------------------------------
+
+core_top:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@
+	$(PYTHON) $(ROOT)/tests/unit/top_vectors.py --out $(BUILD)/$@/vectors
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@/obj --top-module core_top_tb \
+	    $(ROOT)/tests/unit/core_top_tb.sv $(TOP_SOURCES) \
+	    > $(BUILD)/$@/build.log 2>&1 || { tail -30 $(BUILD)/$@/build.log; exit 1; }
+	$(BUILD)/$@/obj/Vcore_top_tb +vectors=$(BUILD)/$@/vectors
