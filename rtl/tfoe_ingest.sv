@@ -85,9 +85,6 @@ module tfoe_ingest (
     // Input register and beat index
     // ------------------------------------------------------------------------
 
-    // The index stops at 2048 for the rest of a long user, so those beats
-    // are not written and none of them can pass for beat 2047.
-
     logic         beat_valid;
     logic         beat_first;
     logic         beat_last;
@@ -98,6 +95,8 @@ module tfoe_ingest (
     logic [11:0]  next_index;
     logic [11:0]  index_base;
 
+    // The index stops at 2048 for the rest of a long user, so those beats
+    // are not written and none of them can pass for beat 2047.
     assign index_base = in_user ? next_index : 12'd0;
 
     always_ff @(posedge unit_clk) begin

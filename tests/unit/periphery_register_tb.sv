@@ -226,10 +226,14 @@ module periphery_register_tb;
     // ------------------------------------------------------------------------
 
     task automatic pulse_reset(input bit core, input bit port, input int length);
-        if (core) rst_core_n = 1'b0;
-        if (port) rst_reg_n = 1'b0;
+        if (core) begin
+            rst_core_n = 1'b0;
+        end
+
+        // The master is reset with the register port
         if (port) begin
-            reg_req = 1'b0;
+            rst_reg_n = 1'b0;
+            reg_req   = 1'b0;
         end
         repeat (length) @(posedge clk_reg);
         #2.3;
@@ -268,7 +272,6 @@ module periphery_register_tb;
         int          acks_before;
         string       name;
         name = $sformatf("core reset, %s", phase_name(phase));
-        $display("case %s", name);
         table_delay = phase == 1 ? 600 : 2;
         acks_before = acks;
         start_access(1'b1, 16'h0100 + 16'(phase), 32'hC0DE_0000 + 32'(phase));
@@ -303,7 +306,6 @@ module periphery_register_tb;
         int    acks_before;
         string name;
         name = $sformatf("port reset, %s", phase_name(phase));
-        $display("case %s", name);
         table_delay = phase == 1 ? 600 : 2;
         write_register(16'h0002, 32'h0000_0015);
         acks_before = acks;
