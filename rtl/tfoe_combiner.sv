@@ -384,7 +384,7 @@ module tfoe_combiner #(
     end
 
     always_ff @(posedge unit_clk) begin
-        if (state == READ && slot_count == 9'd0) begin
+        if (reset || (state == READ && slot_count == 9'd0)) begin
             z_mask   <= 32'd0;
             all_zero <= 1'b1;
         end else if (mask_pending) begin
@@ -478,9 +478,21 @@ module tfoe_combiner #(
     logic signed [31:0] tone_total_q;
 
     always_ff @(posedge unit_clk) begin
+        if (reset || (state == IDLE && start)) begin
+            weight_count <= 6'd0;
+            tone_count   <= 6'd0;
+        end else begin
+            if (weight_sum_valid) begin
+                weight_count <= weight_count + 6'd1;
+            end
+            if (tone_sum_valid) begin
+                tone_count <= tone_count + 6'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
         if (state == IDLE && start) begin
-            weight_count   <= 6'd0;
-            tone_count     <= 6'd0;
             weight_total_i <= 20'sd0;
             weight_total_q <= 20'sd0;
             symbol_total_i <= 20'sd0;
@@ -489,14 +501,12 @@ module tfoe_combiner #(
             tone_total_q   <= 32'sd0;
         end else begin
             if (weight_sum_valid) begin
-                weight_count   <= weight_count + 6'd1;
                 weight_total_i <= weight_total_i + 20'(weight_sum_i);
                 weight_total_q <= weight_total_q + 20'(weight_sum_q);
                 symbol_total_i <= symbol_total_i + 20'(symbol_sum_i);
                 symbol_total_q <= symbol_total_q + 20'(symbol_sum_q);
             end
             if (tone_sum_valid) begin
-                tone_count   <= tone_count + 6'd1;
                 tone_total_i <= tone_total_i + 32'(tone_sum_i);
                 tone_total_q <= tone_total_q + 32'(tone_sum_q);
             end

@@ -531,7 +531,9 @@ module tfoe_lane #(
     end
 
     always_ff @(posedge correlation_clk) begin
-        if (comb_start) begin
+        if (reset) begin
+            z_pointer <= '0;
+        end else if (comb_start) begin
             z_pointer <= write_pointer;
         end else if (z_active) begin
             z_pointer <= z_pointer + 1'b1;
@@ -961,6 +963,7 @@ module tfoe_lane #(
     logic signed [27:0] symbol_total_q [GROUPS];
     logic               sum_index;
     logic               total_done;
+    logic               total_group;
     logic               total_index;
 
     assign sum_index = GROUPS > 1 ? sum_term_group : 1'b0;
@@ -989,14 +992,16 @@ module tfoe_lane #(
 
     always_ff @(posedge correlation_clk) begin
         if (sum_term_valid && sum_term_last) begin
-            total_index <= sum_index;
+            total_group <= sum_index;
         end
     end
 
-    logic [11:0] tone_value_i   [GROUPS];
-    logic [11:0] tone_value_q   [GROUPS];
+    logic [11:0] tone_value_i        [GROUPS];
+    logic [11:0] tone_value_q        [GROUPS];
     logic [11:0] symbol_value_next_i [GROUPS];
     logic [11:0] symbol_value_next_q [GROUPS];
+
+    assign total_index = GROUPS > 1 ? total_group : 1'b0;
 
     always_ff @(posedge correlation_clk) begin
         if (total_done) begin

@@ -277,15 +277,23 @@ module tfoe_sequencer #(
     assign last_pass = pass_index == (user_three_passes ? 2'd2 : 2'd1);
 
     always_ff @(posedge unit_clk) begin
-        if (take_user) begin
+        if (reset) begin
+            user_three_passes <= 1'b0;
+            current_snapshot  <= 1'b0;
+        end else if (take_user) begin
             user_three_passes <= three_passes;
+            current_snapshot  <= queue_head;
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (take_user) begin
             user_lag[0]       <= lag0;
             user_lag[1]       <= lag1;
             user_lag[2]       <= lag2;
             user_sweeps[0]    <= sweeps0;
             user_sweeps[1]    <= sweeps1;
             user_sweeps[2]    <= sweeps2;
-            current_snapshot  <= queue_head;
             stream_tag        <= queued_tag[queue_head];
         end
     end
@@ -317,8 +325,28 @@ module tfoe_sequencer #(
     assign word_last_of_half = word_last_of_tone && issue_tone == 7'd127;
     assign word_last_of_pass = word_last_of_half && issue_half;
 
+    logic [1:0] pass_lag;
+    logic [3:0] pass_sweeps;
+
     always_comb begin
-        case (user_lag[pass_index])
+        case (pass_index)
+            2'd0: begin
+                pass_lag    = user_lag[0];
+                pass_sweeps = user_sweeps[0];
+            end
+            2'd1: begin
+                pass_lag    = user_lag[1];
+                pass_sweeps = user_sweeps[1];
+            end
+            default: begin
+                pass_lag    = user_lag[2];
+                pass_sweeps = user_sweeps[2];
+            end
+        endcase
+    end
+
+    always_comb begin
+        case (pass_lag)
             2'd0:    distance = 3'd1;
             2'd1:    distance = 3'd2;
             default: distance = 3'd4;
@@ -326,7 +354,7 @@ module tfoe_sequencer #(
     end
 
     always_ff @(posedge unit_clk) begin
-        if (state == SETUP) begin
+        if (reset || state == SETUP) begin
             word_timer   <= 3'd0;
             issue_symbol <= 1'b0;
             issue_group  <= 1'b0;
@@ -426,7 +454,7 @@ module tfoe_sequencer #(
     assign word_subband_first = token[PHASE_LATENCY].tone[2:0] == 3'd0;
     assign word_subband_last  = token[PHASE_LATENCY].tone[2:0] == 3'd7;
     assign word_output        = token[PHASE_LATENCY].output_enable;
-    assign lag                = user_lag[pass_index];
+    assign lag                = pass_lag;
 
     // ------------------------------------------------------------------------
     // Beats in flight
@@ -549,7 +577,7 @@ module tfoe_sequencer #(
         end
     end
 
-    assign sweeps      = user_sweeps[pass_index];
+    assign sweeps      = pass_sweeps;
     assign report_data = {6'd0, user_three_passes ? 2'd3 : 2'd2, stream_tag, nu, tau};
 
 endmodule
