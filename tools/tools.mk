@@ -67,3 +67,16 @@ LAYOUT_SETTINGS = $(LAYOUT_TOOL_VERSION)
 define run_layout
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_THREADS ?= 4
+
+# run_simulation TOPS FILE_LIST LOG PLUSARGS: four-state event simulation of
+# the listed top modules with the cells' specify blocks off; everything that
+# the run prints goes to LOG, and the exit status is the simulator's own
+define run_simulation
+	$(SIM_TOOL) sim -f $(2) $(foreach top,$(1),--top $(top)) -nospecify --threads $(SIM_THREADS) $(4) > $(3) 2>&1
+endef
