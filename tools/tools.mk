@@ -53,7 +53,7 @@ define run_synthesis
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
-	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { grep -m 10 ERROR $(1)/synth.log; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
@@ -62,11 +62,12 @@ endef
 
 LAYOUT_SETTINGS = $(LAYOUT_TOOL_VERSION)
 
-# run_layout SCRIPT LOG: runs one stage script of flow/ and stops on its
-# first error
-define run_layout
-	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
-endef
+# layout_command SCRIPT LOG: runs a Tcl script in the layout tool, which
+# exits with 1 on the script's first error
+layout_command = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# run_layout SCRIPT LOG: runs one stage script and repeats its error
+run_layout = $(call layout_command,$(1),$(2)) || { grep -m 5 -B 1 "^Error" $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Simulation
