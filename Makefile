@@ -58,7 +58,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place check-floorplan pictures layout-script clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan pictures early layout-script clean-flow FORCE
 
 all: place
 
@@ -137,7 +137,7 @@ CHECK_LOG      = $(FLOW_DIR)/check_floorplan.log
 export CHECK_DEF CHECK_SUMMARY
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	@$(call run_layout,scripts/check_floorplan.tcl,$(CHECK_LOG)); status=$$?; \
+	@$(call layout_command,scripts/check_floorplan.tcl,$(CHECK_LOG)); status=$$?; \
 	    grep -E '^(pass|FAIL|FLOORPLAN)' $(CHECK_LOG); exit $$status
 
 pictures: $(FLOW_DIR)/2_floorplan.jpg $(FLOW_DIR)/3_place.jpg
@@ -150,8 +150,12 @@ $(FLOW_DIR)/%.jpg: $(FLOW_DIR)/%.odb
 # Any script in the environment of the layout stages, as for a report on a
 # checkpoint: make layout-script SCRIPT=file.tcl
 layout-script:
-	@$(call run_layout,$(SCRIPT),$(FLOW_DIR)/$(notdir $(basename $(SCRIPT))).log); status=$$?; \
+	@$(call layout_command,$(SCRIPT),$(FLOW_DIR)/$(notdir $(basename $(SCRIPT))).log); status=$$?; \
 	    cat $(FLOW_DIR)/$(notdir $(basename $(SCRIPT))).log; exit $$status
+
+# Early sign-off of the constraints and taps on the placed design.
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
