@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# check_session.tcl
+# Views, layout and verdicts shared by the block's checks
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+
+proc figure {name value} {
+    puts "FIGURE $name $value"
+}
+
+# A check that cannot run exits with 2, so that make and the caller see it
+# fail and never mistake it for a pass.
+proc cannot_run {check message} {
+    puts "CHECK $check ERROR $message"
+    exit 2
+}
+
+proc verdict {check passed message} {
+    if {$passed} {
+        puts "CHECK $check PASS $message"
+    } else {
+        puts "CHECK $check FAIL $message"
+        exit 1
+    }
+}
+
+proc need_env {check names} {
+    foreach name $names {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            cannot_run $check "$name is not set"
+        }
+    }
+}
+
+proc need_file {check path} {
+    if {![file readable $path]} {
+        cannot_run $check "$path does not exist"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Reads the physical views, and the Liberty of one corner when CHECK_LIBERTY
+# names it. The macros have a typical view only, which serves every corner.
+proc read_views {check} {
+    need_env $check {FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEF}
+    read_lef $::env(FLOW_TECH_LEF)
+    foreach lef [concat $::env(FLOW_CELL_LEF) $::env(FLOW_MACRO_LEF)] {
+        read_lef $lef
+    }
+    if {[info exists ::env(CHECK_LIBERTY)] && $::env(CHECK_LIBERTY) ne ""} {
+        need_env $check FLOW_MACRO_LIBERTY
+        foreach lib [concat $::env(CHECK_LIBERTY) $::env(FLOW_MACRO_LIBERTY)] {
+            need_file $check $lib
+            read_liberty $lib
+        }
+    }
+}
+
+proc read_layout {check} {
+    need_env $check CHECK_DEF
+    need_file $check $::env(CHECK_DEF)
+    read_def $::env(CHECK_DEF)
+}
+
+# Parasitics come from the extracted SPEF. A placed layout has none, and a
+# try-out on it may ask for the placement estimate instead; its figures are
+# then marked as such.
+proc read_parasitics {check} {
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        need_file $check $::env(CHECK_SPEF)
+        read_spef $::env(CHECK_SPEF)
+        return "extracted"
+    }
+    if {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "placement"} {
+        source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+        puts "NOTE $check: parasitics are the placement estimate, not an extraction"
+        return "placement estimate"
+    }
+    cannot_run $check "no extracted SPEF is given (CHECK_SPEF)"
+}
