@@ -1,0 +1,174 @@
+// ----------------------------------------------------------------------------
+// bist_tb.sv
+// Memory BIST run through the register port
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module bist_tb;
+
+    localparam real CORE_PERIOD_NS = 0.740;
+    localparam real REG_PERIOD_NS  = 10.001;
+    localparam int  RESET_CYCLES   = 10;
+    localparam int  USABLE_CYCLES  = 8;
+    localparam int  ACCESS_LIMIT   = 40;
+
+    // BIST takes 4 x 10 x 256 core cycles and a little more; three times that
+    // bounds the wait.
+    localparam int  BIST_LIMIT_NS  = 3 * 4 * 10 * 256;
+
+    localparam logic [15:0] ADDR_STATUS       = 16'h0004;
+    localparam logic [15:0] ADDR_BIST_CONTROL = 16'h0010;
+    localparam logic [15:0] ADDR_BIST_FAIL    = 16'h0011;
+
+    localparam int STATUS_BIST_PENDING = 2;
+    localparam int STATUS_BIST_RUNNING = 3;
+    localparam int STATUS_BIST_DONE    = 4;
+    localparam int STATUS_BIST_FAIL    = 5;
+
+    // ------------------------------------------------------------------------
+    // Block
+    // ------------------------------------------------------------------------
+
+    logic        clk_core   = 1'b0;
+    logic        clk_reg    = 1'b0;
+    logic        rst_core_n = 1'b0;
+    logic        rst_reg_n  = 1'b0;
+    logic        reg_req    = 1'b0;
+    logic        reg_we     = 1'b0;
+    logic [15:0] reg_addr   = '0;
+    logic [31:0] reg_wdata  = '0;
+    wire         reg_ack;
+    wire  [31:0] reg_rdata;
+
+    wire         snap_tready;
+    wire  [127:0] corr_tdata;
+    wire         corr_tvalid;
+    wire         corr_tlast;
+    wire  [7:0]  corr_tuser;
+    wire  [63:0] rpt_data;
+    wire         rpt_valid;
+    wire  [15:0] scan_out;
+
+    tfoe dut (
+        .clk_core    (clk_core),
+        .rst_core_n  (rst_core_n),
+        .clk_reg     (clk_reg),
+        .rst_reg_n   (rst_reg_n),
+        .snap_tdata  ('0),
+        .snap_tvalid (1'b0),
+        .snap_tready (snap_tready),
+        .snap_tlast  (1'b0),
+        .snap_tuser  ('0),
+        .corr_tdata  (corr_tdata),
+        .corr_tvalid (corr_tvalid),
+        .corr_tready (1'b1),
+        .corr_tlast  (corr_tlast),
+        .corr_tuser  (corr_tuser),
+        .rpt_data    (rpt_data),
+        .rpt_valid   (rpt_valid),
+        .rpt_ready   (1'b1),
+        .reg_req     (reg_req),
+        .reg_we      (reg_we),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_ack     (reg_ack),
+        .reg_rdata   (reg_rdata),
+        .test_mode   (1'b0),
+        .scan_en     (1'b0),
+        .scan_in     ('0),
+        .scan_out    (scan_out)
+    );
+
+    always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+    always #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+
+    // ------------------------------------------------------------------------
+    // Register port
+    // ------------------------------------------------------------------------
+
+    int errors = 0;
+
+    task automatic fail(input string message);
+        $display("NOTE %0.1f ns: %s", $realtime, message);
+        errors++;
+    endtask
+
+    // Four-phase access: request held until the acknowledge, then released,
+    // then the acknowledge must fall.
+    task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data);
+        int cycles;
+        @(negedge clk_reg);
+        reg_req   = 1'b1;
+        reg_we    = write;
+        reg_addr  = address;
+        reg_wdata = data;
+        cycles = 0;
+        do begin
+            @(posedge clk_reg);
+            cycles++;
+        end while (reg_ack !== 1'b1 && cycles < ACCESS_LIMIT);
+        read_data = reg_rdata;
+        if (reg_ack !== 1'b1) begin
+            fail($sformatf("no acknowledge within %0d cycles for address 0x%04h (reg_ack %b)", ACCESS_LIMIT, address, reg_ack));
+        end
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+        cycles = 0;
+        do begin
+            @(posedge clk_reg);
+            cycles++;
+        end while (reg_ack !== 1'b0 && cycles < ACCESS_LIMIT);
+        if (reg_ack !== 1'b0) begin
+            fail($sformatf("acknowledge of address 0x%04h does not fall (reg_ack %b)", address, reg_ack));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // BIST
+    // ------------------------------------------------------------------------
+
+    initial begin : run
+        logic [31:0] status;
+        logic [31:0] flags;
+        logic [31:0] ignored;
+        real         started;
+
+        #(RESET_CYCLES * REG_PERIOD_NS);
+        rst_core_n = 1'b1;
+        rst_reg_n  = 1'b1;
+        #(USABLE_CYCLES * REG_PERIOD_NS);
+
+        access(1'b1, ADDR_BIST_CONTROL, 32'h1, ignored);
+        started = $realtime;
+        status = '0;
+        while (errors == 0 && status[STATUS_BIST_DONE] !== 1'b1 && $realtime - started < BIST_LIMIT_NS) begin
+            #(20 * REG_PERIOD_NS);
+            access(1'b0, ADDR_STATUS, '0, status);
+        end
+        $display("NOTE BIST_DONE seen %0.1f ns after the start", $realtime - started);
+
+        access(1'b0, ADDR_BIST_FAIL, '0, flags);
+        access(1'b0, ADDR_STATUS, '0, status);
+        $display("NOTE STATUS 0x%08h, BIST_FAIL 0x%08h", status, flags);
+        if (status[STATUS_BIST_DONE] !== 1'b1) begin
+            fail("STATUS.BIST_DONE is not set");
+        end
+        if (status[STATUS_BIST_FAIL] !== 1'b0 || status[STATUS_BIST_RUNNING] !== 1'b0 || status[STATUS_BIST_PENDING] !== 1'b0) begin
+            fail("STATUS shows a failing, running or pending BIST");
+        end
+        if (flags !== 32'h0) begin
+            fail($sformatf("BIST_FAIL is 0x%05h", flags));
+        end
+
+        $display("FIGURE bist_fail_flags 0x%05h", flags);
+        if (errors == 0) begin
+            $display("CHECK memory_bist PASS BIST_DONE set and BIST_FAIL clear for all 19 macros");
+        end else begin
+            $display("CHECK memory_bist FAIL %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
