@@ -135,26 +135,46 @@ module tfoe_register_file #(
         end
     end
 
+    logic answer;
+
+    assign answer = waiting && acknowledge_synced == request_toggle;
+
     always_ff @(posedge port_clk) begin
         if (clear_reg) begin
             request_toggle <= 1'b0;
             waiting        <= 1'b0;
-            reg_ack        <= 1'b0;
             reg_rdata      <= '0;
         end else begin
             if (launch) begin
                 request_toggle <= !request_toggle;
                 waiting        <= 1'b1;
             end
-            if (waiting && acknowledge_synced == request_toggle) begin
-                waiting   <= 1'b0;
-                reg_ack   <= 1'b1;
+            if (answer) begin
+                waiting <= 1'b0;
+            end
+            if (answer && reg_req) begin
                 reg_rdata <= response_data;
             end
             if (reg_ack && !reg_req) begin
-                reg_ack   <= 1'b0;
                 reg_rdata <= '0;
             end
+        end
+    end
+
+    // The acknowledge is cleared by the raw port reset, because the master
+    // drops its request as soon as it is reset and must see no acknowledge
+    // rise after that, before the synchronized reset arrives. The flop is
+    // released while the synchronized reset still holds its input low. A
+    // master that drops its request before the answer gets no acknowledge.
+    always_ff @(posedge port_clk or negedge rst_reg_n) begin
+        if (!rst_reg_n) begin
+            reg_ack <= 1'b0;
+        end else if (clear_reg) begin
+            reg_ack <= 1'b0;
+        end else if (answer && reg_req) begin
+            reg_ack <= 1'b1;
+        end else if (!reg_req) begin
+            reg_ack <= 1'b0;
         end
     end
 

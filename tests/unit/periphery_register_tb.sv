@@ -151,15 +151,16 @@ module periphery_register_tb;
     // ------------------------------------------------------------------------
 
     int  acks = 0;
-    logic ack_before = 1'b0;
     int  reg_reset_edges = 0;
     int  core_reset_edges = 0;
 
+    // The acknowledge can be cut short by a port reset, so rises are counted
+    // on the signal itself.
+    always @(posedge reg_ack) begin
+        acks++;
+    end
+
     always @(posedge clk_reg) begin
-        if (reg_ack && !ack_before) begin
-            acks++;
-        end
-        ack_before <= reg_ack;
 
         // Each reset reaches the port side within two edges
         reg_reset_edges  <= rst_reg_n ? 0 : reg_reset_edges + 1;
