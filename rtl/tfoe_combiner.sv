@@ -350,23 +350,39 @@ module tfoe_combiner #(
 
     assign z_complete = z_count == 9'(SLOTS);
 
-    always_ff @(posedge unit_clk) begin
-        if (z_sum_valid && z_rotate) begin
-            z_ring_i[0] <= z_next_i;
-            z_ring_q[0] <= z_next_q;
-            for (int b = 1; b < 16; b++) begin
-                z_ring_i[b] <= z_ring_i[b - 1];
-                z_ring_q[b] <= z_ring_q[b - 1];
+    // With two lanes the first slot of a sub-band adds in place and the
+    // second one rotates the ring.
+    logic               z_shift_in;
+    logic signed [31:0] z_tail_i;
+    logic signed [31:0] z_tail_q;
+
+    assign z_shift_in = (z_sum_valid && z_rotate) || (!z_sum_valid && state == REFILL);
+    assign z_tail_i   = z_sum_valid ? z_next_i : z_ring_i[15];
+    assign z_tail_q   = z_sum_valid ? z_next_q : z_ring_q[15];
+
+    if (GROUPS > 1) begin : g_two_slot_ring
+        always_ff @(posedge unit_clk) begin
+            if (z_shift_in) begin
+                z_ring_i[0] <= z_tail_i;
+                z_ring_q[0] <= z_tail_q;
+                for (int b = 1; b < 16; b++) begin
+                    z_ring_i[b] <= z_ring_i[b - 1];
+                    z_ring_q[b] <= z_ring_q[b - 1];
+                end
+            end else if (z_sum_valid) begin
+                z_ring_i[15] <= z_next_i;
+                z_ring_q[15] <= z_next_q;
             end
-        end else if (z_sum_valid) begin
-            z_ring_i[15] <= z_next_i;
-            z_ring_q[15] <= z_next_q;
-        end else if (state == REFILL) begin
-            z_ring_i[0] <= z_ring_i[15];
-            z_ring_q[0] <= z_ring_q[15];
-            for (int b = 1; b < 16; b++) begin
-                z_ring_i[b] <= z_ring_i[b - 1];
-                z_ring_q[b] <= z_ring_q[b - 1];
+        end
+    end else begin : g_one_slot_ring
+        always_ff @(posedge unit_clk) begin
+            if (z_shift_in) begin
+                z_ring_i[0] <= z_tail_i;
+                z_ring_q[0] <= z_tail_q;
+                for (int b = 1; b < 16; b++) begin
+                    z_ring_i[b] <= z_ring_i[b - 1];
+                    z_ring_q[b] <= z_ring_q[b - 1];
+                end
             end
         end
     end
