@@ -11,8 +11,10 @@ Suzhou-TFOE interface specification
 ========
 
 The block has three streams on ``clk_core``, a register port on ``clk_reg``, two clocks with
-their resets, and the test pins. Every output is driven by a register, and every input is
-registered before use, except the clocks, the resets and the test pins. The table lists every port.
+their resets, and the test pins. Every output is driven by a register. Data inputs are registered
+before use, and handshake inputs (``snap_tvalid``, ``snap_tlast``, ``corr_tready``, ``rpt_ready``
+and ``reg_req``) pass a few gates of control logic before their register, so that a ready or
+valid can follow a taken beat in the next cycle. The table lists every port.
 
 =====================  =====  =====  ==========  ==================================================
 Port                   Dir    Width  Clock       Function
