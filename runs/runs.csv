@@ -1,5 +1,9 @@
 run,record,commit,lanes,stage,cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,area_um2
 lanes4_trial_synthesis,trial_synthesis.rst,7c8001c,4,synth,160759,,,,,,73639
 lanes2_trial_synthesis,trial_synthesis.rst,7c8001c,2,synth,131614,,,,,,69099
-lanes4_place_serpentine,lanes4_place.rst,f0abac3,4,place,,-26.5,-748.4,-5.2,159,,79180
-lanes4_place,lanes4_place.rst,fb00fd0,4,place,,-0.3,-0.3,-5.8,61,,79176
+lanes4_place_serpentine,lanes4_place.rst,f0abac3,4,place,160759,-26.5,-748.4,-5.2,159,,79180
+lanes4_place,lanes4_place.rst,fb00fd0,4,place,160759,-0.3,-0.3,-5.8,61,,79176
+lanes4_synthesis,trial_synthesis.rst,1cee63d,4,synth,140826,,,,,,71127
+lanes2_synthesis,trial_synthesis.rst,1cee63d,2,synth,109783,,,,,,66415
+lanes4_place,lanes4_place.rst,1cee63d,4,place,140826,0.9,0,-6.1,68,,76177
+lanes2_place,lanes4_place.rst,1cee63d,2,place,109783,17.9,0,-6.3,congested,,71667
