@@ -118,7 +118,8 @@ the lag select in each lane would give them margin.
 Timing here has ideal clocks. Register inputs miss hold at FF by up to 6.3 ps, and hold, with the
 50 ps requirement of the SRAM inputs, is left to the clock tree stage. The functional constraints
 bound the paths from ``rst_core_n`` through the test-mode select of the reset synchronizer to the
-registers by the reset's 740 ps limit, since timing cannot see that the select is constant; at
-four lanes the longest of these reaches ``u_sequencer.issue_tone[5]`` with 83.9 ps to spare. Shift mode, the drop
-analysis over the bump feed points and routing were not run. The early sign-off run on the
-four-lane placement of 7c8001c passed its constraint, exception and tap checks.
+registers by the reset's 740 ps limit, since timing cannot see that the select is constant. At
+four lanes the longest of these reaches ``u_sequencer.issue_tone[5]`` with 83.9 ps to spare.
+Shift mode, the drop analysis over the bump feed points and routing were not run. The early
+sign-off run on the four-lane placement of 7c8001c passed its constraint, exception and tap
+checks.
