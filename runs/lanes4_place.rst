@@ -84,7 +84,11 @@ The two-lane build met setup but its global route (0.25 layer adjustment on M2 t
 congested: 21% of the die asks for more tracks than detailed routing can fill, up to 158% near
 (143.6, 176.7) um, at the east side of the second channel. With two lanes each lane reads groups
 from two columns, so the read words cross between channels, and the channels are 3 um narrower.
-At four lanes 68 gcell edges exceed their capacity by one track each, all with free tracks.
+At four lanes 68 gcell edges exceed their capacity by one track each, all with free tracks. The
+two-lane placement is shown below.
+
+.. image:: pictures/lanes2_place.jpg
+   :width: 100%
 
 4. Worst paths
 ==============
