@@ -68,6 +68,16 @@ proc read_layout {check} {
     read_def $::env(CHECK_DEF)
 }
 
+# A fault script from tests/faults may change the loaded layout, so that
+# each check can be seen to fail on a bad input.
+proc apply_fault {check} {
+    if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
+        need_file $check $::env(CHECK_FAULT)
+        puts "NOTE $check: fault $::env(CHECK_FAULT) applied"
+        source $::env(CHECK_FAULT)
+    }
+}
+
 # Parasitics come from the extracted SPEF. A placed layout has none, and a
 # try-out on it may ask for the placement estimate instead; its figures are
 # then marked as such.
@@ -84,4 +94,44 @@ proc read_parasitics {check} {
         return "placement estimate"
     }
     cannot_run $check "no extracted SPEF is given (CHECK_SPEF)"
+}
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+# Reads a dump of the netlist's nets, taken over exactly the window to be
+# judged. A dump whose names miss the layout would leave the default activity
+# on most pins and still give a plausible figure, so the share of pins that
+# it reached is held to a floor.
+proc read_activity {check vcd scope min_pct} {
+    need_file $check $vcd
+    read_vcd -scope $scope $vcd
+    set pins 0
+    set annotated 0
+    foreach pin [get_pins -hierarchical *] {
+        incr pins
+        if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+            incr annotated
+        }
+    }
+    set share [expr {$pins == 0 ? 0.0 : 100.0 * $annotated / $pins}]
+    if {$share < $min_pct} {
+        cannot_run $check [format "the dump gives the activity of only %.1f%% of %d pins" $share $pins]
+    }
+    return $share
+}
+
+# Access rate of each SRAM: the share of the window in which its chip enable
+# is high, since a macro is accessed in exactly those cycles.
+proc sram_access_rates {check} {
+    set rates {}
+    foreach macro [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1"] {
+        set enable [get_pins -of_objects $macro -filter "name == ce_in"]
+        if {[llength $enable] != 1} {
+            cannot_run $check "[get_full_name $macro] has no ce_in pin"
+        }
+        lappend rates [list [get_full_name $macro] [get_property $macro ref_name] [lindex [get_property $enable activity] 1]]
+    }
+    return $rates
 }

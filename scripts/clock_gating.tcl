@@ -10,6 +10,7 @@ need_env $check {CHECK_LIBERTY CHECK_GATED_MIN_PCT}
 if {[catch {
     read_views $check
     read_layout $check
+    apply_fault $check
 } message]} {
     cannot_run $check $message
 }

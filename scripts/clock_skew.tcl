@@ -13,6 +13,7 @@ set mode $::env(CHECK_MODE)
 if {[catch {
     read_views $check
     read_layout $check
+    apply_fault $check
     need_file $check $::env(CHECK_SDC)
     read_sdc $::env(CHECK_SDC)
     set parasitics [read_parasitics $check]
@@ -85,7 +86,8 @@ if {[llength [get_clocks -quiet clk_core]] == 0} {
         if {![string is double -strict $arrival]} {
             cannot_run $check "no clock arrival at [get_full_name $pin]"
         }
-        if {[get_property [get_property $pin instance] is_macro]} {
+        set inst [get_property $pin instance]
+        if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
             incr macro_sinks
         }
         if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
