@@ -106,7 +106,7 @@ proc read_parasitics {check} {
 # it reached is held to a floor.
 proc read_activity {check vcd scope min_pct} {
     need_file $check $vcd
-    read_vcd -scope $scope $vcd
+    read_vcd -nets -scope $scope $vcd
     set pins 0
     set annotated 0
     foreach pin [get_pins -hierarchical *] {

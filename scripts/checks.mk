@@ -191,9 +191,17 @@ window_idle     := idle
 window_quarter  := quarter
 window_workload := load
 
-$(CHECK_BUILD)/%/macro_probes.sv: $(SYNTH_NETLIST)
+# The probes name the macros as the netlist does; the RTL reaches the same
+# names through its hierarchy.
+$(CHECK_BUILD)/gate/macro_probes.sv: $(wildcard $(FINAL_NETLIST))
 	@mkdir -p $(dir $@)
-	@python3 scripts/macro_probes.py $(SYNTH_NETLIST) $@ --macros $(MACRO_COUNT) $(if $(filter rtl,$*),--rtl)
+	@$(call need_file,$(FINAL_NETLIST),macro_probes)
+	@python3 scripts/macro_probes.py $(FINAL_NETLIST) $@ --macros $(MACRO_COUNT)
+
+$(CHECK_BUILD)/rtl/macro_probes.sv: $(wildcard $(SYNTH_NETLIST))
+	@mkdir -p $(dir $@)
+	@$(call need_file,$(SYNTH_NETLIST),macro_probes)
+	@python3 scripts/macro_probes.py $(SYNTH_NETLIST) $@ --macros $(MACRO_COUNT) --rtl
 
 $(CHECK_BUILD)/gate/%.log: $(CHECK_BUILD)/gate.f $(CHECK_BUILD)/gate/macro_probes.sv $(BENCH) $(wildcard $(FINAL_NETLIST))
 	@$(call run_simulation,tfoe_tb macro_probes,$<,$@,$(CHECK_BUILD)/gate/macro_probes.sv $(BENCH) \
@@ -217,7 +225,7 @@ $(CHECK_BUILD)/gate/%.vcd: $(CHECK_BUILD)/gate/%.log
 	        { echo "CHECK power_$* ERROR the window dump did not end, see $(basename $@)_window.log"; exit 2; }; \
 	    mv $@.partial $@
 
-.PRECIOUS: $(CHECK_BUILD)/gate/%.log $(CHECK_BUILD)/rtl/%.log $(CHECK_BUILD)/gate/%.vcd $(CHECK_BUILD)/%/macro_probes.sv
+.PRECIOUS: $(CHECK_BUILD)/gate/%.log $(CHECK_BUILD)/rtl/%.log $(CHECK_BUILD)/gate/%.vcd
 
 # ----------------------------------------------------------------------------
 # Idle macros
