@@ -7,10 +7,13 @@ include = "signoff/tfoe.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+lanes = "4"
+
 [files]
-synth = "build/synth/tfoe_synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/synth/lanes$lanes/tfoe.v"
+def   = "build/flow/lanes$lanes/final.def"
+gds   = "build/flow/lanes$lanes/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -49,3 +52,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
