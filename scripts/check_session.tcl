@@ -78,9 +78,9 @@ proc apply_fault {check} {
     }
 }
 
-# Parasitics come from the extracted SPEF. A placed layout has none, and a
-# try-out on it may ask for the placement estimate instead; its figures are
-# then marked as such.
+# Parasitics come from the final SPEF, or else from an extraction of the
+# routed layout in this session. A placed layout has no wires, and a try-out
+# on it may ask for the placement estimate instead; its figures then say so.
 proc read_parasitics {check} {
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         need_file $check $::env(CHECK_SPEF)
@@ -93,7 +93,12 @@ proc read_parasitics {check} {
         puts "NOTE $check: parasitics are the placement estimate, not an extraction"
         return "placement estimate"
     }
-    cannot_run $check "no extracted SPEF is given (CHECK_SPEF)"
+    if {[design_is_routed]} {
+        extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+        puts "NOTE $check: parasitics extracted from the routed layout in this session"
+        return "extracted"
+    }
+    cannot_run $check "no SPEF is given (CHECK_SPEF) and the layout is not routed"
 }
 
 # ----------------------------------------------------------------------------

@@ -50,7 +50,7 @@ SYNTH_NETLIST := $(call signoff_file,synth)
 endif
 FINAL_NETLIST ?= $(basename $(FINAL_DEF)).v
 FINAL_SPEF    ?= $(basename $(FINAL_DEF)).spef
-BUMP_FILE     ?= $(FLOW_DIR)/power_sources.toml
+BUMP_FILE     ?= flow/power_sources.toml
 
 # The placed layout has no extraction; PARASITICS=placement lets the timing
 # and power checks run on the placement estimate, and says so in each figure.
@@ -89,9 +89,11 @@ judge = grep -E '^(NOTE|FIGURE|CHECK) ' $(2); \
 
 need_file = test -f $(1) || { echo "CHECK $(2) ERROR $(1) does not exist"; exit 2; }
 
+# Without a SPEF beside the final DEF, the checks extract the routed layout
+# themselves.
 check_env = CHECK_DEF=$(FINAL_DEF) \
             CHECK_ESTIMATE=$(if $(filter placement,$(PARASITICS)),placement) \
-            CHECK_SPEF=$(if $(filter placement,$(PARASITICS)),,$(FINAL_SPEF))
+            CHECK_SPEF=$(if $(filter placement,$(PARASITICS)),,$(wildcard $(FINAL_SPEF)))
 
 # Every check runs even after a miss; the last line names the checks that
 # missed and those that could not run.
