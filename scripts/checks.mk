@@ -39,8 +39,8 @@ MIN_ANNOTATED_PCT     := 95
 # ----------------------------------------------------------------------------
 
 # The final layout and netlists are those that the sign-off configuration
-# judges, unless given on the command line.
-signoff_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open("signoff/tfoe.toml", "rb"))["files"][sys.argv[1]])' $(1))
+# judges for this number of lanes, unless given on the command line.
+signoff_file = $(shell python3 scripts/signoff_file.py signoff/$(TOP).toml $(1) lanes=$(NUM_LANES))
 
 ifndef FINAL_DEF
 FINAL_DEF := $(call signoff_file,def)
