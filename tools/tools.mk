@@ -62,6 +62,10 @@ endef
 
 LAYOUT_SETTINGS = $(LAYOUT_TOOL_VERSION)
 
+# Commands of the layout tool beyond OpenROAD's, called by the flow scripts.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export FLOW_HOOKS = $(LAYOUT_HOOKS)
+
 # layout_command SCRIPT LOG: runs a Tcl script in the layout tool, which
 # exits with 1 on the script's first error
 layout_command = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# layout_hooks.tcl
+# Layout tool commands beyond OpenROAD's, by flow step
+# ----------------------------------------------------------------------------
+# Sourced by flow/libraries.tcl. The flow scripts call these procs by name,
+# so another layout tool needs only its own copy of this file.
+
+# ----------------------------------------------------------------------------
+# Wire values
+# ----------------------------------------------------------------------------
+
+# Estimates then follow the extraction rules that the routed layout is read
+# with.
+proc hook_wire_values {rules} {
+    set_extraction_rules_file $rules
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The core is sized by the macros, so cell area is cheap against period.
+proc hook_place_settings {} {
+    set_opt_config -area_per_period 10
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Skew is bounded over every sink, SRAM clock pins included, and no clock
+# gate of the RTL is copied.
+proc hook_clock_trees {max_skew buffers root_buffer} {
+    clock_tree_synthesis -max_skew $max_skew -buf_list $buffers -root_buf $root_buffer \
+        -no_gate_clones
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Crowded places of a trial route, worst first, without changing the design.
+proc hook_routability {report} {
+    check_routability -report_file $report
+}
+
+# Setup and hold repair on extracted wires, with a new route after each round.
+proc hook_routed_repair {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
+
+# Markers that the router left, mended in place.
+proc hook_route_cleanup {} {
+    finish_route
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Worst late path of every register that misses, as a table.
+proc hook_failing_paths {file} {
+    report_failing_paths -format tsv -file $file
+}
