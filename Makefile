@@ -58,7 +58,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place check-floorplan pictures early layout-script clean-flow FORCE
+.PHONY: all synth floorplan place cts route check-floorplan pictures early layout-script clean-flow FORCE
 
 all: place
 
@@ -86,6 +86,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.key
 # ----------------------------------------------------------------------------
 
 export FLOW_TOP           = $(TOP)
+export FLOW_NUM_LANES     = $(NUM_LANES)
 export FLOW_DIR
 export FLOW_PLATFORM_DIR  = $(PLATFORM_DIR)
 export FLOW_TECH_LEF      = $(TECH_LEF)
@@ -96,7 +97,7 @@ export FLOW_LIBERTY_FF    = $(LIBERTY_FF)
 export FLOW_MACRO_LIBERTY = $(MACRO_LIBERTY)
 export FLOW_SDC           = $(SDC_FUNC)
 
-LAYOUT_COMMON = flow/libraries.tcl flow/settings.tcl flow/settings.mk $(SDC_FUNC) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+LAYOUT_COMMON = flow/libraries.tcl flow/settings.tcl flow/settings.mk $(LAYOUT_HOOKS) $(SDC_FUNC) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
                 $(LIBERTY_SS) $(LIBERTY_FF) $(MACRO_LIBERTY)
 
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macro_placement.tcl \
@@ -105,8 +106,13 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(LAYOUT_COMMON) flow/floorplan.tcl flo
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
                flow/scan_enable_tree.tcl
 
+CTS_INPUTS   = $(FLOW_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
+
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call stage_key,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
@@ -117,15 +123,33 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.key
 	@FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_RESULT=$(basename $@) \
 	    $(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
 
+# layout_stage NAME SCRIPT START: one stage from the checkpoint START
+define layout_stage
+	@rm -f $(basename $@).* $(basename $@)_*
+	@echo "$(1): log in $(basename $@).log"
+	@start=$$(date +%s); FLOW_START=$(3) FLOW_RESULT=$(basename $@) \
+	    $(call run_layout,$(2),$(basename $@).log); \
+	    echo "$(1): $$(( $$(date +%s) - start )) s"
+	@cat $(basename $@).rpt
+endef
+
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.key
-	@rm -f $(basename $@).*
-	@echo "place: log in $(FLOW_DIR)/3_place.log"
-	@FLOW_START=$(FLOW_DIR)/2_floorplan.odb FLOW_RESULT=$(basename $@) \
-	    $(call run_layout,flow/place.tcl,$(FLOW_DIR)/3_place.log)
-	@cat $(FLOW_DIR)/3_place.rpt
+	$(call layout_stage,place,flow/place.tcl,$(FLOW_DIR)/2_floorplan.odb)
+
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stage_key,$(CTS_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.key
+	$(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb)
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stage_key,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
+	$(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Physical views
@@ -19,8 +20,10 @@ foreach lef $::env(FLOW_MACRO_LEF) { read_lef $lef }
 
 # The macros have one typical view, which serves every corner under the
 # derate of the constraints.
-define_corners SS FF
-foreach corner {SS FF} {
+set flow_corners {SS FF}
+if {[info exists ::env(FLOW_CORNERS)]} { set flow_corners $::env(FLOW_CORNERS) }
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
     foreach lib $::env(FLOW_LIBERTY_$corner) { read_liberty -corner $corner $lib }
     foreach lib $::env(FLOW_MACRO_LIBERTY) { read_liberty -corner $corner $lib }
 }
@@ -35,4 +38,6 @@ proc set_wire_values {} {
     # The platform gives M8 and M9 no resistance, which stops grid analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.3e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.3e-1
+
+    hook_wire_values $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 }

@@ -47,14 +47,23 @@ set phasor_macro [find_macro $macros(phasor) {^u_phase_generator[./]u_table_sram
 # Columns
 # ----------------------------------------------------------------------------
 
-# Column l holds groups l and l + 4, snapshot 0 in the upper row. The central
-# column holds the tone-lag (west) and symbol-lag (east) correlation macros.
-for {set lane 0} {$lane < 4} {incr lane} {
-    set column($lane) [list \
-        $snapshot_macro($lane) $snapshot_macro([expr {$lane + 4}]) \
-        $snapshot_macro([expr {$lane + 8}]) $snapshot_macro([expr {$lane + 12}])]
+# Column c holds groups c and c + 4, snapshot 0 in the upper row. Lane l reads
+# the columns c with c % lanes == l, so with two lanes the columns go west to
+# east as 0, 2, 1, 3: each lane's read multiplexer and word registers then lie
+# between its own two columns. The central column holds the tone-lag (west)
+# and symbol-lag (east) correlation macros.
+set lanes $::env(FLOW_NUM_LANES)
+for {set c 0} {$c < 4} {incr c} {
+    set column($c) [list \
+        $snapshot_macro($c) $snapshot_macro([expr {$c + 4}]) \
+        $snapshot_macro([expr {$c + 8}]) $snapshot_macro([expr {$c + 12}])]
 }
-set order [list $column(0) $column(1) central $column(2) $column(3)]
+set column_order [lsort -command [list apply {{lanes a b} {
+    expr {($a % $lanes - $b % $lanes) * 4 + $a - $b}
+}} $lanes] {0 1 2 3}]
+set order [list $column([lindex $column_order 0]) $column([lindex $column_order 1]) central \
+    $column([lindex $column_order 2]) $column([lindex $column_order 3])]
+puts "Macros: columns west to east $column_order"
 
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 proc on_sites {width site} { expr {ceil($width / $site - 1e-9) * $site} }

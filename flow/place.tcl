@@ -11,6 +11,7 @@ read_sdc $::env(FLOW_SDC)
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
+hook_place_settings
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -116,3 +116,30 @@ set place(setup_margin)      0
 # Repair keeps to the cells that synthesis may use, and leaves flops and clock
 # gates to their own stages.
 set place(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The skew limit is 60 ps over every clk_core sink. The tree is built to a
+# tighter bound, since routing and the corners spread it further.
+set cts(max_skew)            40
+set cts(buffers)             {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer)         BUFx16f_ASAP7_75t_L
+
+# Repair after the tree. The delay cells are barred from synthesis and
+# placement but serve hold, above all at the SRAM inputs.
+set cts(setup_margin)        10
+set cts(hold_margin)         5
+set cts(hold_cells)          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signal and clock wires keep to M2 to M7 (routing(signal_layers)).
+set route(bottom_layer)      M2
+set route(top_layer)         M7
+set route(setup_margin)      5
+set route(hold_margin)       3
+set route(rules)             rcx_patterns.rules

@@ -162,12 +162,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
     dict set column_x $lane $x0
 }
-if {$layout_ok && [dict size $column_x] == 4} {
+# The columns that one lane reads stand side by side, lane 0 to the west.
+if {![info exists ::env(FLOW_NUM_LANES)]} {
+    fail "FLOW_NUM_LANES is not set"
+} elseif {$layout_ok && [dict size $column_x] == 4} {
+    set lanes $::env(FLOW_NUM_LANES)
+    set expected [lsort -command [list apply {{lanes a b} {
+        expr {($a % $lanes - $b % $lanes) * 4 + $a - $b}
+    }} $lanes] {0 1 2 3}]
     set order [lsort -integer -index 1 [lmap {lane x} $column_x { list $lane $x }]]
-    if {[lmap entry $order { lindex $entry 0 }] ne {0 1 2 3}} {
-        fail "lane columns run [lmap entry $order { lindex $entry 0 }] from west to east"
+    if {[lmap entry $order { lindex $entry 0 }] ne $expected} {
+        fail "lane columns run [lmap entry $order { lindex $entry 0 }] from west to east, not $expected"
     } else {
-        pass "lane columns 0 to 3 hold groups l and l + 4, snapshot 0 in the upper row"
+        pass "columns $expected from west to east hold groups c and c + 4, snapshot 0 in the upper row"
     }
 }
 

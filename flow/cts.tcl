@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree stage: trees, then setup and hold repair
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/libraries.tcl
+
+read_db $::env(FLOW_START)
+read_sdc $::env(FLOW_SDC)
+set_wire_values
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+set_dont_use $place(dont_use)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# The scan enable is constant in functional mode, so repair would see its
+# tree as idle buffers. It is kept as the placement stage built it.
+set enable_buffers [get_cells scan_enable_tree_*]
+if {[llength $enable_buffers] == 0} { error "cts: no scan enable tree" }
+set_dont_touch $enable_buffers
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# One tree for clk_core over every register and SRAM clock pin, behind the
+# RTL's root, lane and SRAM access gates, and one for clk_reg.
+hook_clock_trees $cts(max_skew) $cts(buffers) $cts(root_buffer)
+report_cts -out_file $::env(FLOW_RESULT)_tree.rpt
+
+# Port budgets count from the mean arrival of the tree, so the constraints
+# are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+repair_timing -setup -setup_margin $cts(setup_margin)
+
+unset_dont_use $cts(hold_cells)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set summary [open $::env(FLOW_RESULT).rpt w]
+foreach corner {SS FF} {
+    foreach side {max min} {
+        set line [format "%s %s  worst %8.1f ps  total %10.1f ps" $corner $side \
+            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+        puts $line
+        puts $summary $line
+    }
+}
+
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} { incr hold_cells }
+}
+puts $summary "hold_cells      $hold_cells"
+close $summary
+
+report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_RESULT)_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db $::env(FLOW_RESULT).odb
+write_def $::env(FLOW_RESULT).def
+write_verilog $::env(FLOW_RESULT).v
+
+# ----------------------------------------------------------------------------
+# Skew
+# ----------------------------------------------------------------------------
+
+# Skew is the spread of the clk_core arrival over its register and SRAM clock
+# pins, without the on-chip variation derates.
+unset_timing_derate
+set sinks {}
+foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_register_clock]} continue
+    if {"clk_core" ni [lmap clock [get_property $pin clocks] { get_property $clock name }]} continue
+    lappend sinks $pin
+}
+# The timer gives the latest arrival over the loaded corners, which is the
+# slow one; the check of every corner alone runs on the final layout.
+set arrivals [lmap pin $sinks { get_property $pin arrival_max_rise }]
+set line [format "skew  %6.1f ps over %d clk_core sinks, latency %.1f to %.1f ps" \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [llength $sinks] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts $line
+set summary [open $::env(FLOW_RESULT).rpt a]
+puts $summary $line
+close $summary
