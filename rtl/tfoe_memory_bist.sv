@@ -28,8 +28,9 @@ module tfoe_memory_bist (
 );
 
     // March C- elements; the first and last run upwards. Two cycles without
-    // access follow the last element, because a wrapper compares a read two
-    // cycles later on its write data lines, which the next write would take.
+    // access follow the last element, because a wrapper compares a read in
+    // the next cycle on its data lines, which the first write of the next
+    // background would take.
     localparam logic [2:0] ELEMENT_WRITE       = 3'd0;
     localparam logic [2:0] ELEMENT_UP_FIRST    = 3'd1;
     localparam logic [2:0] ELEMENT_UP_SECOND   = 3'd2;

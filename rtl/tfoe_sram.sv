@@ -4,7 +4,8 @@
 // ----------------------------------------------------------------------------
 
 module tfoe_sram #(
-    parameter int WIDTH = 256
+    parameter int WIDTH          = 256,
+    parameter bit SHARED_PATTERN = 1'b0
 ) (
     input  logic             clk,
     input  logic             reset,
@@ -36,12 +37,13 @@ module tfoe_sram #(
     // Test pattern
     // ------------------------------------------------------------------------
 
-    // A pattern is held decoded: the values of even and odd bits, and the
-    // walking bit as a one-hot pair of its bit index mod 16 and index / 16.
+    // A pattern is held decoded: the values of even and odd bits, those
+    // values with the walking bit flipped within each 16-bit group, and the
+    // group that holds the walking bit, one-hot.
     typedef struct packed {
         logic                   even;
         logic                   odd;
-        logic [15:0]            low;
+        logic [15:0]            flipped;
         logic [HIGH_GROUPS-1:0] high;
     } pattern_t;
 
@@ -50,66 +52,24 @@ module tfoe_sram #(
         input logic [7:0] word_address,
         input logic       invert
     );
-        pattern_t   result;
-        logic       polarity;
-        logic       checkerboard;
-        logic [7:0] bit_index;
-        polarity     = invert ^ (background == BACKGROUND_WALKING_ZERO);
-        checkerboard = background == BACKGROUND_CHECKERBOARD;
-        bit_index    = word_address & 8'((1 << BIT_INDEX_WIDTH) - 1);
-        result.even  = polarity ^ (checkerboard && !word_address[0]);
-        result.odd   = polarity ^ (checkerboard && word_address[0]);
-        result.low   = background[1] ? 16'(1) << bit_index[3:0] : 16'd0;
-        result.high  = HIGH_GROUPS'(1) << bit_index[7:4];
+        pattern_t    result;
+        logic        polarity;
+        logic        checkerboard;
+        logic [7:0]  bit_index;
+        logic [15:0] low;
+        polarity       = invert ^ (background == BACKGROUND_WALKING_ZERO);
+        checkerboard   = background == BACKGROUND_CHECKERBOARD;
+        bit_index      = word_address & 8'((1 << BIT_INDEX_WIDTH) - 1);
+        result.even    = polarity ^ (checkerboard && !word_address[0]);
+        result.odd     = polarity ^ (checkerboard && word_address[0]);
+        low            = background[1] ? 16'(1) << bit_index[3:0] : 16'd0;
+        result.flipped = {8{result.odd, result.even}} ^ low;
+        result.high    = HIGH_GROUPS'(1) << bit_index[7:4];
         return result;
     endfunction
 
-    // Within each 16-bit group the walking bit flips one of the even or odd
-    // values, so every bit is a choice between two shared signals.
-    function automatic logic [WIDTH-1:0] expand(input pattern_t pattern);
-        logic [WIDTH-1:0] word;
-        logic [15:0]      flipped;
-        flipped = {8{pattern.odd, pattern.even}} ^ pattern.low;
-        for (int b = 0; b < WIDTH; b++) begin
-            word[b] = pattern.high[b / 16] ? flipped[b % 16] : (b % 2 == 0 ? pattern.even : pattern.odd);
-        end
-        return word;
-    endfunction
-
     // ------------------------------------------------------------------------
-    // BIST bus, registered at the macro
-    // ------------------------------------------------------------------------
-
-    logic       test_active;
-    logic       test_access;
-    logic       test_write;
-    logic       test_clear;
-    logic [7:0] test_address;
-    pattern_t   test_pattern;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            test_active <= 1'b0;
-            test_access <= 1'b0;
-            test_write  <= 1'b0;
-            test_clear  <= 1'b0;
-        end else begin
-            test_active <= bist_active;
-            test_access <= bist_active && bist_access;
-            test_write  <= bist_write;
-            test_clear  <= bist_clear;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (bist_active) begin
-            test_address <= bist_address;
-            test_pattern <= decode(bist_background, bist_address, bist_invert);
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Macro inputs and access clock
+    // Macro inputs
     // ------------------------------------------------------------------------
 
     logic             macro_access;
@@ -118,17 +78,90 @@ module tfoe_sram #(
     logic [WIDTH-1:0] macro_write_data;
     logic [WIDTH-1:0] macro_read_data;
     logic             macro_clk;
-    pattern_t         source_pattern;
-    pattern_t         expected_pattern;
+    logic             test_read;
+    logic             test_clear;
 
-    // Outside its own writes the BIST data word carries the expected word of
-    // the read two cycles back, which the compare below takes from here. The
-    // controller never writes in the cycle of a compare.
-    assign source_pattern   = test_access && test_write ? test_pattern : expected_pattern;
-    assign macro_access     = (test_active ? test_access : access) && !scan_en;
-    assign macro_write      = test_active ? test_write : write;
-    assign macro_address    = test_active ? test_address : address;
-    assign macro_write_data = test_active ? expand(source_pattern) : write_data;
+    if (SHARED_PATTERN) begin : g_shared_pattern
+        // The caller forms the test words for a group of wrappers and makes
+        // the BIST accesses on the functional ports, with bist_access,
+        // bist_write and bist_clear in step with them. The rest of the bus
+        // is not used.
+        logic unused_pattern_inputs;
+
+        assign unused_pattern_inputs = ^{bist_active, bist_address, bist_background, bist_invert};
+
+        assign macro_access     = access && !scan_en;
+        assign macro_write      = write;
+        assign macro_address    = address;
+        assign macro_write_data = write_data;
+        assign test_read        = bist_access && !bist_write;
+        assign test_clear       = bist_clear;
+    end else begin : g_local_pattern
+        logic                   test_active;
+        logic                   test_access;
+        logic                   test_write;
+        logic [7:0]             test_address;
+        logic [1:0]             test_background;
+        logic                   test_invert;
+        logic [7:0]             source_address;
+        logic [1:0]             source_background;
+        logic                   source_invert;
+        pattern_t               pattern;
+        logic [HIGH_GROUPS-1:0] take_flipped;
+        logic [HIGH_GROUPS-1:0] take_base;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                test_active <= 1'b0;
+                test_access <= 1'b0;
+                test_clear  <= 1'b0;
+            end else begin
+                test_active <= bist_active;
+                test_access <= bist_active && bist_access;
+                test_clear  <= bist_clear;
+            end
+        end
+
+        // A BIST write takes its own word. In any other cycle the data lines
+        // take the inverse of the word that the operation before expects,
+        // because its compare falls in the next cycle, where a March element
+        // writes exactly that inverse to the same address.
+        always_ff @(posedge clk) begin
+            if (bist_active) begin
+                test_write      <= bist_write;
+                test_address    <= bist_address;
+                test_background <= bist_background;
+                test_invert     <= bist_invert;
+                if (bist_access && bist_write) begin
+                    source_address    <= bist_address;
+                    source_background <= bist_background;
+                    source_invert     <= bist_invert;
+                end else begin
+                    source_address    <= test_address;
+                    source_background <= test_background;
+                    source_invert     <= !test_invert;
+                end
+            end
+        end
+
+        assign macro_access  = (test_active ? test_access : access) && !scan_en;
+        assign macro_write   = test_active ? test_write : write;
+        assign macro_address = test_active ? test_address : address;
+        assign test_read     = test_access && !test_write;
+        assign pattern       = decode(source_background, source_address, source_invert);
+        assign take_flipped  = {HIGH_GROUPS{test_active}} & pattern.high;
+        assign take_base     = {HIGH_GROUPS{test_active}} & ~pattern.high;
+
+        for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+            assign macro_write_data[b] = (take_flipped[b / 16] && pattern.flipped[b % 16])
+                                      || (take_base[b / 16] && (b % 2 == 0 ? pattern.even : pattern.odd))
+                                      || (!test_active && write_data[b]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Macro and access clock
+    // ------------------------------------------------------------------------
 
     // The macro clock must stay closed during scan shift, so the test enable
     // is tied low here and scan_en closes the enable instead.
@@ -192,48 +225,33 @@ module tfoe_sram #(
     // BIST compare
     // ------------------------------------------------------------------------
 
-    // The expected pattern follows its read for two cycles, the word compare
-    // is registered per 32-bit chunk, and the flag is set one cycle later.
+    // The macro output of a BIST read is compared in the next cycle with the
+    // data lines, which then carry the inverse of the expected word. The
+    // result is registered per 32-bit chunk and sets the flag a cycle later.
     logic              check_pending;
-    logic              check_valid;
-    logic              mismatch_valid;
-    pattern_t          check_pattern;
     logic [CHUNKS-1:0] mismatch;
     logic [WIDTH-1:0]  difference;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            check_pending  <= 1'b0;
-            check_valid    <= 1'b0;
-            mismatch_valid <= 1'b0;
+            check_pending <= 1'b0;
         end else begin
-            check_pending  <= test_active && test_access && !test_write && !scan_en;
-            check_valid    <= check_pending;
-            mismatch_valid <= check_valid;
+            check_pending <= test_read;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (test_active) begin
-            check_pattern    <= test_pattern;
-            expected_pattern <= check_pattern;
-        end
-    end
-
-    assign difference = read_data ^ macro_write_data;
+    assign difference = ~(macro_read_data ^ macro_write_data);
 
     always_ff @(posedge clk) begin
-        if (check_valid) begin
-            for (int c = 0; c < CHUNKS; c++) begin
-                mismatch[c] <= |difference[32 * c +: 32];
-            end
+        for (int c = 0; c < CHUNKS; c++) begin
+            mismatch[c] <= check_pending && difference[32 * c +: 32] != '0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset || test_clear) begin
             fail <= 1'b0;
-        end else if (mismatch_valid && mismatch != '0) begin
+        end else if (mismatch != '0) begin
             fail <= 1'b1;
         end
     end

@@ -125,6 +125,29 @@ module periphery_bist_tb #(
     always #1 clk = !clk;
 
     // ------------------------------------------------------------------------
+    // Compares per wrapper
+    // ------------------------------------------------------------------------
+
+    // March C- reads each address five times per background.
+    localparam int COMPARES = 4 * 5 * 256;
+
+    logic [18:0] checking;
+    int          compares [19];
+
+    for (genvar m = 0; m < 16; m++) begin : g_snapshot_check
+        assign checking[m] = u_snapshot_buffer.g_snapshot[m].u_sram.check_pending;
+    end
+    assign checking[16] = g_correlation[0].u_sram.check_pending;
+    assign checking[17] = g_correlation[1].u_sram.check_pending;
+    assign checking[18] = u_table_sram.check_pending;
+
+    always @(posedge clk) begin
+        for (int m = 0; m < 19; m++) begin
+            compares[m] += int'(checking[m]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------------
 
@@ -139,6 +162,9 @@ module periphery_bist_tb #(
             miss($sformatf("%s: status not cleared by the start", name));
         end
         bist_run = 1'b1;
+        foreach (compares[m]) begin
+            compares[m] = 0;
+        end
         cycles = 0;
         done_pulses = 0;
         while (!bist_done) begin
@@ -156,6 +182,11 @@ module periphery_bist_tb #(
         end
         if (cycles < 10240 || cycles > 10240 + 24) begin
             miss($sformatf("%s: %0d cycles", name, cycles));
+        end
+        foreach (compares[m]) begin
+            if (compares[m] != COMPARES) begin
+                miss($sformatf("%s: %0d compares in macro %0d", name, compares[m], m));
+            end
         end
         if (bist_fail !== (FAULT_MACRO < 0 ? 19'd0 : 19'd1 << FAULT_MACRO)) begin
             miss($sformatf("%s: fail flags %05h", name, bist_fail));
