@@ -35,7 +35,7 @@ module tfoe_snapshot_buffer #(
     // read_valid in cycle n gives lane_word from cycle n + READ_LATENCY
     localparam int READ_LATENCY = 3;
     localparam int COLUMNS      = 4;
-    localparam int CANDIDATES   = 16 / NUM_LANES;
+    localparam int SELECT_BITS  = NUM_LANES == 4 ? 2 : 3;
     localparam int HOLD_CYCLES  = READ_LATENCY + 4;
 
     localparam logic [1:0] BACKGROUND_CHECKERBOARD = 2'd1;
@@ -286,7 +286,8 @@ module tfoe_snapshot_buffer #(
         // only the compare timing from the bus, so the rest is tied off.
         tfoe_sram #(
             .WIDTH          (256),
-            .SHARED_PATTERN (1'b1)
+            .SHARED_PATTERN (1'b1),
+            .READ_REGISTER  (1'b0)
         ) u_sram (
             .clk             (unit_clk),
             .reset           (reset),
@@ -308,27 +309,15 @@ module tfoe_snapshot_buffer #(
     end
 
     // ------------------------------------------------------------------------
-    // Lane read multiplexers
+    // Lane read multiplexers and word registers
     // ------------------------------------------------------------------------
 
-    // The select follows the read through the column register and the macro,
-    // one-hot over the macros that the lane can read.
-    logic [NUM_LANES-1:0]                 select_pending;
-    logic [NUM_LANES-1:0][CANDIDATES-1:0] select_next;
-    logic [NUM_LANES-1:0][CANDIDATES-1:0] select;
+    // The select follows the read through the column register, and the word
+    // is registered from the macro outputs in the cycle after the read.
+    logic [NUM_LANES-1:0]                  select_pending;
+    logic [NUM_LANES-1:0][SELECT_BITS-1:0] select;
 
     for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-        for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
-            localparam int MACRO = l + NUM_LANES * k;
-
-            always_ff @(posedge unit_clk) begin
-                if (column_read[l]) begin
-                    select_next[l][k] <= column_read_snapshot[l] == (MACRO >= 8)
-                                      && column_read_group[l] == 3'(MACRO % 8);
-                end
-            end
-        end
-
         always_ff @(posedge unit_clk) begin
             if (reset) begin
                 select_pending[l] <= 1'b0;
@@ -337,18 +326,17 @@ module tfoe_snapshot_buffer #(
             end
         end
 
+        // Candidate k of lane l is macro l + NUM_LANES k, so k is the
+        // snapshot with the group bits above the lane number.
         always_ff @(posedge unit_clk) begin
-            if (select_pending[l]) begin
-                select[l] <= select_next[l];
+            if (column_read[l]) begin
+                select[l] <= {column_read_snapshot[l], column_read_group[l][2:4 - SELECT_BITS]};
             end
         end
 
-        always_comb begin
-            lane_word[l] = '0;
-            for (int k = 0; k < CANDIDATES; k++) begin
-                if (select[l][k]) begin
-                    lane_word[l] = lane_word[l] | macro_word[l + NUM_LANES * k];
-                end
+        always_ff @(posedge unit_clk) begin
+            if (select_pending[l]) begin
+                lane_word[l] <= macro_word[l + NUM_LANES * select[l]];
             end
         end
     end

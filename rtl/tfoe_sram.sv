@@ -5,7 +5,8 @@
 
 module tfoe_sram #(
     parameter int WIDTH          = 256,
-    parameter bit SHARED_PATTERN = 1'b0
+    parameter bit SHARED_PATTERN = 1'b0,
+    parameter bit READ_REGISTER  = 1'b1
 ) (
     input  logic             clk,
     input  logic             reset,
@@ -202,23 +203,28 @@ module tfoe_sram #(
     end
 
     // ------------------------------------------------------------------------
-    // Read word register
+    // Read word
     // ------------------------------------------------------------------------
 
-    logic read_pending;
+    if (READ_REGISTER) begin : g_read_register
+        logic read_pending;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            read_pending <= 1'b0;
-        end else begin
-            read_pending <= macro_access && !macro_write;
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                read_pending <= 1'b0;
+            end else begin
+                read_pending <= macro_access && !macro_write;
+            end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= macro_read_data;
+        always_ff @(posedge clk) begin
+            if (read_pending) begin
+                read_data <= macro_read_data;
+            end
         end
+    end else begin : g_read_direct
+        // The caller registers the word in the cycle after the read.
+        assign read_data = macro_read_data;
     end
 
     // ------------------------------------------------------------------------
