@@ -36,7 +36,6 @@ module tfoe_snapshot_buffer #(
     localparam int READ_LATENCY = 3;
     localparam int COLUMNS      = 4;
     localparam int SELECT_BITS  = NUM_LANES == 4 ? 2 : 3;
-    localparam int HOLD_CYCLES  = READ_LATENCY + 4;
 
     localparam logic [1:0] BACKGROUND_CHECKERBOARD = 2'd1;
     localparam logic [1:0] BACKGROUND_WALKING_ZERO = 2'd3;
@@ -45,27 +44,24 @@ module tfoe_snapshot_buffer #(
     // Root clock gate
     // ------------------------------------------------------------------------
 
-    // The gate stays open for a few cycles after the last request, so that
-    // the column registers, the macro reads and the BIST compares finish.
-    logic       activity;
-    logic [2:0] hold_count;
-    logic       hold_active;
-    logic       unit_enable;
-    logic       unit_clk;
+    // The gate stays open after the last request until its word is in the
+    // lane register, which also covers the two BIST bus stages.
+    logic                    activity;
+    logic [READ_LATENCY-2:0] activity_delayed;
+    logic                    unit_enable;
+    logic                    unit_clk;
 
     assign activity = write_valid || read_valid || bist_active || bist_clear;
 
     always_ff @(posedge clk) begin
-        if (reset || activity) begin
-            hold_count  <= 3'(HOLD_CYCLES);
-            hold_active <= 1'b1;
-        end else if (hold_count != 3'd0) begin
-            hold_count  <= hold_count - 3'd1;
-            hold_active <= hold_count != 3'd1;
+        if (reset) begin
+            activity_delayed <= '0;
+        end else begin
+            activity_delayed <= (READ_LATENCY - 1)'({activity_delayed, activity});
         end
     end
 
-    assign unit_enable = reset || activity || hold_active;
+    assign unit_enable = reset || activity || activity_delayed != '0;
 
     tfoe_clock_gate u_root_gate (
         .clk         (clk),
@@ -236,10 +232,12 @@ module tfoe_snapshot_buffer #(
     // Column read registers
     // ------------------------------------------------------------------------
 
-    logic [COLUMNS-1:0]      column_read;
-    logic [COLUMNS-1:0]      column_read_snapshot;
-    logic [COLUMNS-1:0][2:0] column_read_group;
-    logic [COLUMNS-1:0][7:0] column_read_address;
+    // A lane reads only the groups of its own columns, so the low group bits,
+    // which name the lane, are not kept.
+    logic [COLUMNS-1:0]                  column_read;
+    logic [COLUMNS-1:0]                  column_read_snapshot;
+    logic [COLUMNS-1:0][SELECT_BITS-2:0] column_read_group;
+    logic [COLUMNS-1:0][7:0]             column_read_address;
 
     for (genvar c = 0; c < COLUMNS; c++) begin : g_column_read
         always_ff @(posedge unit_clk) begin
@@ -253,7 +251,7 @@ module tfoe_snapshot_buffer #(
         always_ff @(posedge unit_clk) begin
             if (read_valid) begin
                 column_read_snapshot[c] <= read_snapshot;
-                column_read_group[c]    <= read_group[c % NUM_LANES];
+                column_read_group[c]    <= read_group[c % NUM_LANES][2:4 - SELECT_BITS];
                 column_read_address[c]  <= read_address;
             end
         end
@@ -279,7 +277,7 @@ module tfoe_snapshot_buffer #(
                          && column_write_upper[COLUMN] == UPPER;
         assign read_hit   = column_read[COLUMN]
                          && column_read_snapshot[COLUMN] == BANK
-                         && column_read_group[COLUMN] == 3'(m % 8);
+                         && column_read_group[COLUMN] == (SELECT_BITS - 1)'((m % 8) >> (4 - SELECT_BITS));
         assign write_side = write_hit || column_test_access[COLUMN];
 
         // The wrapper takes the test accesses on its functional ports and
@@ -330,7 +328,7 @@ module tfoe_snapshot_buffer #(
         // snapshot with the group bits above the lane number.
         always_ff @(posedge unit_clk) begin
             if (column_read[l]) begin
-                select[l] <= {column_read_snapshot[l], column_read_group[l][2:4 - SELECT_BITS]};
+                select[l] <= {column_read_snapshot[l], column_read_group[l]};
             end
         end
 
