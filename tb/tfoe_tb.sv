@@ -854,6 +854,14 @@ module tfoe_tb;
         return result;
     endfunction
 
+    function automatic logic [31:0] config_control(int set, bit enable);
+        return {30'b0, config_word[set][0], enable};
+    endfunction
+
+    function automatic logic [31:0] config_iterations(int set);
+        return held_sweeps({20'b0, config_word[set][27:16]});
+    endfunction
+
     task automatic apply_config(input int set, input bit enable);
         logic [31:0] word;
         word = config_word[set];
@@ -1025,6 +1033,9 @@ module tfoe_tb;
                 end
             end
             $display("FIGURE user_cycles %0d", worst);
+            if (worst > REQUIRED_CYCLES * lane_factor) begin
+                fail("throughput", $sformatf("%0d core cycles per user with %0d lanes, limit %0d", worst, lanes, REQUIRED_CYCLES * lane_factor));
+            end
             $display("FIGURE load_start_ns %0.1f", report_time[1]);
             $display("FIGURE load_end_ns %0.1f", report_time[USERS - 1]);
         end else begin
@@ -1106,16 +1117,18 @@ module tfoe_tb;
 
     task automatic run_backpressure();
         int order [3];
-        start_block(1'b1, 0);
+        int set;
+        set = seed % 2 == 1 ? 0 : 1;
+        start_block(1'b1, set);
         if (seed % 2 == 1) begin
             order = '{1, 5, 0};
         end else begin
-            order = '{3, 2, 4};
+            order = '{0, 3, 1};
         end
         corr_ready_percent = 60;
         rpt_hold = 1'b1;
         for (int index = 0; index < 3; index++) begin
-            push_good(order[index], 0, 20);
+            push_good(order[index], set, 20);
         end
 
         // corrected stream held for 1,000 cycles in mid-stream
@@ -1146,17 +1159,17 @@ module tfoe_tb;
     // ------------------------------------------------------------------------
 
     task automatic run_malformed();
-        start_block(1'b1, 0);
-        push_good(0, 0, 0);
+        start_block(1'b1, 2);
+        push_good(0, 2, 0);
         push_bad(JOB_SHORT, 1, 700, 699, -1, -1);
         push_bad(JOB_SHORT, 2, 1, 0, -1, -1);
         push_bad(JOB_LONG, 3, 2049, 2048, -1, -1);
         push_bad(JOB_TAG, 4, BEATS, BEATS - 1, BEATS - 1, BEATS - 1);
         push_bad(JOB_SHORT, 5, 2047, 2046, -1, -1);
         push_bad(JOB_TAG, 2, BEATS, BEATS - 1, 1, BEATS - 1);
-        push_good(3, 0, 0);
+        push_good(3, 2, 0);
         push_bad(JOB_LONG, 1, 3000, 2999, -1, -1);
-        push_good(5, 0, 10);
+        push_good(1, 2, 10);
         wait_drained("malformed", 4 * user_limit);
         reg_expect(ADDR_FRAMING_ERRORS, 7, "FRAMING_ERRORS");
         reg_expect(ADDR_STATUS, STATUS_FRAMING, "STATUS");
@@ -1171,14 +1184,16 @@ module tfoe_tb;
     // ------------------------------------------------------------------------
 
     // Each configuration is written while the user before it streams its
-    // last pass, so it is in place before the next user's first pass.
+    // last pass, so it is in place before the next user's first pass. The
+    // last two users both wait while set 3 makes its 15 final sweeps.
     task automatic run_passes();
         start_block(1'b1, 1);
         check_config(1, 1'b1);
-        push_good(2, 1, 0);
-        push_good(0, 2, 0);
-        push_good(3, 3, 0);
-        push_good(1, 0, 0);
+        push_good(4, 1, 0);
+        push_good(5, 2, 0);
+        push_good(2, 3, 0);
+        push_good(3, 0, 0);
+        push_good(0, 0, 0);
         wait_count("first stream", 2 * user_limit, streams_started, 1);
         apply_config(2, 1'b1);
         check_config(2, 1'b1);
@@ -1187,8 +1202,8 @@ module tfoe_tb;
         check_config(3, 1'b1);
         wait_count("third stream", 2 * user_limit, streams_started, 3);
         apply_config(0, 1'b1);
-        wait_drained("passes", 4 * user_limit);
-        reg_expect(ADDR_USERS_DONE, 4, "USERS_DONE");
+        wait_drained("passes", 5 * user_limit);
+        reg_expect(ADDR_USERS_DONE, 5, "USERS_DONE");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1272,8 +1287,8 @@ module tfoe_tb;
         reg_expect(ADDR_PHASOR + 16'h56, phasor_entry[86], "PHASOR[86] beside a pattern");
 
         // phasor write while a user is processed
-        apply_config(0, 1'b1);
-        push_good(0, 0, 0);
+        apply_config(3, 1'b1);
+        push_good(5, 3, 0);
         wait_count("first beats", user_limit, beats_taken, 64);
         reg_expect(ADDR_STATUS, STATUS_INGEST, "STATUS during ingest", STATUS_INGEST);
         wait_count("stream start", user_limit, streams_started, 1);
@@ -1287,9 +1302,9 @@ module tfoe_tb;
         reg_write(ADDR_PHASOR, phasor_entry[0]);
 
         // enable cleared during ingest, phasor read while a user is processed
-        push_good(1, 0, 0);
+        push_good(1, 3, 0);
         wait_count("second user ingest", user_limit, beats_taken, BEATS + 200);
-        reg_write(ADDR_CONTROL, 32'h2);
+        reg_write(ADDR_CONTROL, config_control(3, 1'b0));
         push_bad(JOB_SHORT, 2, 10, 9, -1, -1);
         wait_count("second user received", user_limit, users_accepted, 2);
         taken_at_end = beats_taken;
@@ -1305,7 +1320,7 @@ module tfoe_tb;
         if (beats_taken != taken_at_end) begin
             fail("snap_tready", $sformatf("%0d beats were taken while CONTROL.ENABLE was 0", beats_taken - taken_at_end));
         end
-        reg_write(ADDR_CONTROL, 32'h3);
+        reg_write(ADDR_CONTROL, config_control(3, 1'b1));
         wait_drained("framing error after enable", user_limit);
         wait_core(100);
         reg_expect(ADDR_FRAMING_ERRORS, 1, "FRAMING_ERRORS");
@@ -1381,9 +1396,9 @@ module tfoe_tb;
 
         // BIST started while the second user is received
         load_phasor_table();
-        apply_config(0, 1'b1);
-        push_good(4, 0, 0);
-        push_good(5, 0, 0);
+        apply_config(2, 1'b1);
+        push_good(4, 2, 0);
+        push_good(2, 2, 0);
         wait_count("second user ingest", 2 * user_limit, beats_taken, BEATS + 500);
         reg_write(ADDR_BIST_CONTROL, 32'h1);
         reg_expect(ADDR_STATUS, STATUS_BIST_PENDING, "STATUS with BIST pending", STATUS_BIST_PENDING | STATUS_BIST_RUNNING);
@@ -1442,6 +1457,8 @@ module tfoe_tb;
     task automatic run_reset_core();
         logic [31:0] value;
         bit          acknowledged;
+        int          sweep_offsets [3];
+        sweep_offsets = '{4150, 9000, 11600};
         start_block(1'b1, 0);
 
         // reset in each phase of an access
@@ -1480,16 +1497,27 @@ module tfoe_tb;
             reg_expect(ADDR_PHASOR + 16'h80, phasor_entry[128], "PHASOR[128] after a reset during its write");
         end
 
+        // resets during the sweeps of the first and second passes of set 3,
+        // placed by the schedule of 4,096 lane cycles and 282 cycles a sweep
+        foreach (sweep_offsets[index]) begin
+            apply_config(3, 1'b1);
+            push_good(4, 3, 0);
+            wait_count("user ingest", user_limit, users_accepted, users_accepted + 1);
+            wait_core((sweep_offsets[index] + random_below(200)) * lane_factor);
+            pulse_core_reset();
+            wait_usable();
+        end
+
         // reset while one user is processed and the next is received
-        apply_config(0, 1'b1);
-        push_good(0, 0, 0);
-        push_good(1, 0, 0);
-        wait_count("second user ingest", 2 * user_limit, beats_taken, BEATS + 1000);
+        apply_config(3, 1'b1);
+        push_good(0, 3, 0);
+        push_good(1, 3, 0);
+        wait_count("second user ingest", 2 * user_limit, beats_taken, beats_taken + BEATS + 1000);
         pulse_core_reset();
         wait_usable();
         fork
-            reg_write(ADDR_CONTROL, 32'h3);
-            push_good(2, 0, 0);
+            apply_config(3, 1'b1);
+            push_good(2, 3, 0);
         join
 
         // reset in mid-stream with the corrected stream stalling
@@ -1499,8 +1527,8 @@ module tfoe_tb;
         corr_ready_percent = 100;
         wait_usable();
         fork
-            reg_write(ADDR_CONTROL, 32'h3);
-            push_good(3, 0, 0);
+            apply_config(3, 1'b1);
+            push_good(3, 3, 0);
         join
         wait_drained("reset_core", 2 * user_limit);
         reg_expect(ADDR_USERS_DONE, 1, "USERS_DONE after the last core reset");
@@ -1511,7 +1539,8 @@ module tfoe_tb;
     // Run: register-port reset alone
     // ------------------------------------------------------------------------
 
-    task automatic reg_reset_during_access(input int offset, input int hold, input logic [31:0] previous, input logic [31:0] written);
+    task automatic reg_reset_during_access(input int offset, input int hold, input logic [31:0] previous, input logic [31:0] written,
+                                           input logic [31:0] control);
         logic [31:0] value;
         bit          acknowledged;
         fork
@@ -1527,24 +1556,26 @@ module tfoe_tb;
         if (value !== previous && value !== written) begin
             fail("registers", $sformatf("ITERATIONS reads 0x%08h after a register-port reset, expected 0x%08h or 0x%08h", value, previous, written));
         end
-        reg_expect(ADDR_CONTROL, 32'h3, "CONTROL after a register-port reset");
+        reg_expect(ADDR_CONTROL, control, "CONTROL after a register-port reset");
     endtask
 
     task automatic run_reset_reg();
         logic [31:0] value;
         bit          acknowledged;
-        start_block(1'b1, 0);
+        logic [31:0] control;
+        start_block(1'b1, 3);
+        control = config_control(3, 1'b1);
 
         // reset in each phase of an access
         for (int offset = 0; offset < 10; offset++) begin
-            reg_reset_during_access(offset, offset % 3, RESET_ITERATIONS, 32'h0000_0334);
-            reg_write(ADDR_ITERATIONS, RESET_ITERATIONS);
+            reg_reset_during_access(offset, offset % 3, config_iterations(3), 32'h0000_0334, control);
+            reg_write(ADDR_ITERATIONS, config_iterations(3));
         end
-        reg_expect(ADDR_ITERATIONS, RESET_ITERATIONS, "ITERATIONS");
+        reg_expect(ADDR_ITERATIONS, config_iterations(3), "ITERATIONS");
 
         // resets while users stream
-        push_good(3, 0, 10);
-        push_good(4, 0, 10);
+        push_good(0, 3, 10);
+        push_good(4, 3, 10);
         for (int round = 0; round < 6; round++) begin
             wait_core(1500 + random_below(1500));
             fork
@@ -1556,7 +1587,7 @@ module tfoe_tb;
                 end
             join
             wait_usable();
-            reg_expect(ADDR_CONTROL, 32'h3, "CONTROL after a register-port reset in traffic");
+            reg_expect(ADDR_CONTROL, control, "CONTROL after a register-port reset in traffic");
         end
 
         // reset while a phasor write is held by processing
@@ -1569,7 +1600,7 @@ module tfoe_tb;
             end
         join
         wait_usable();
-        reg_expect(ADDR_CONTROL, 32'h3, "CONTROL after a reset during a held access", 32'hFFFF_FFFF, HELD_LIMIT * lane_factor);
+        reg_expect(ADDR_CONTROL, control, "CONTROL after a reset during a held access", 32'hFFFF_FFFF, HELD_LIMIT * lane_factor);
         wait_drained("reset_reg", 2 * user_limit);
         reg_expect(ADDR_PHASOR + 16'h7, phasor_entry[7], "PHASOR[7]");
         reg_expect(ADDR_USERS_DONE, 2, "USERS_DONE");
@@ -1661,9 +1692,9 @@ module tfoe_tb;
 
         // normal traffic
         load_phasor_table();
-        apply_config(0, 1'b1);
-        push_good(5, 0, 0);
-        push_good(2, 0, 0);
+        apply_config(1, 1'b1);
+        push_good(5, 1, 0);
+        push_good(2, 1, 0);
         wait_drained("reset_both", 2 * user_limit);
         reg_expect(ADDR_USERS_DONE, 2, "USERS_DONE");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS");
@@ -1674,11 +1705,7 @@ module tfoe_tb;
     // ------------------------------------------------------------------------
 
     function automatic bit [SETS-1:0] sets_needed(string name);
-        case (name)
-            "idle":   return 4'b0000;
-            "passes": return 4'b1111;
-            default:  return 4'b0001;
-        endcase
+        return name == "idle" ? 4'b0000 : 4'b1111;
     endfunction
 
     function automatic real watchdog_for(string name);
