@@ -164,12 +164,12 @@ module tfoe_sram #(
     // Macro and access clock
     // ------------------------------------------------------------------------
 
-    // The macro clock must stay closed during scan shift, so the test enable
-    // is tied low here and scan_en closes the enable instead.
+    // In scan shift the test enable runs the macro clock, while the chip
+    // enable, which excludes scan_en, keeps the macro idle.
     tfoe_clock_gate u_access_gate (
         .clk         (clk),
         .enable      (macro_access),
-        .test_enable (1'b0),
+        .test_enable (scan_en),
         .gated_clk   (macro_clk)
     );
 

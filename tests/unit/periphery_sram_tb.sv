@@ -46,7 +46,15 @@ module periphery_sram_tb;
 
     always #1 clk = !clk;
 
+    int               scan_enables = 0;
+
     always @(posedge dut.macro_clk) macro_edges++;
+
+    always @(posedge clk) begin
+        if (scan_en && dut.macro_access) begin
+            scan_enables++;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Stimulus helpers, driven on the falling edge
@@ -128,21 +136,29 @@ module periphery_sram_tb;
         @(negedge clk);
         expect_word("second of two", OTHER);
 
-        // Macro clock closed while idle and during scan shift
+        // Macro clock closed while idle, chip enable low during scan shift
         macro_edges = 0;
         repeat (10) idle();
-        scan_en = 1'b1;
-        load(8'd5);
-        load(8'd6);
-        idle();
-        scan_en = 1'b0;
-        repeat (2) @(negedge clk);
         if (macro_edges != 0) begin
-            $display("MISS macro clock: %0d edges while idle or in scan shift", macro_edges);
+            $display("MISS macro clock: %0d edges while idle", macro_edges);
             misses++;
         end
         if (dut.macro_access !== 1'b0) begin
             $display("MISS chip enable high while idle");
+            misses++;
+        end
+        scan_en = 1'b1;
+        store(8'd5, OTHER);
+        load(8'd6);
+        idle();
+        scan_en = 1'b0;
+        repeat (2) @(negedge clk);
+        if (scan_enables != 0) begin
+            $display("MISS chip enable high in %0d cycles of scan shift", scan_enables);
+            misses++;
+        end
+        if (dut.g_macro.u_macro.memory[5] !== SECOND) begin
+            $display("MISS word written during scan shift");
             misses++;
         end
 
