@@ -80,7 +80,8 @@ proc apply_fault {check} {
 
 # Parasitics come from the final SPEF, or else from an extraction of the
 # routed layout in this session. A placed layout has no wires, and a try-out
-# on it may ask for the placement estimate instead; its figures then say so.
+# on it may ask for the placement estimate instead, made as the flow makes
+# it; its figures then say so.
 proc read_parasitics {check} {
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         need_file $check $::env(CHECK_SPEF)
@@ -88,7 +89,10 @@ proc read_parasitics {check} {
         return "extracted"
     }
     if {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "placement"} {
+        need_env $check FLOW_HOOKS
+        source $::env(FLOW_HOOKS)
         source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
+        hook_wire_values $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
         estimate_parasitics -placement
         puts "NOTE $check: parasitics are the placement estimate, not an extraction"
         return "placement estimate"

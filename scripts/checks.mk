@@ -101,7 +101,7 @@ own-checks:
 	@mkdir -p $(CHECK_BUILD); missed=""; unrun=""; \
 	for target in $(CHECK_TARGETS); do \
 	    echo "==== $$target"; \
-	    $(MAKE) --no-print-directory $$target > $(CHECK_BUILD)/$$target.out 2>&1; status=$$?; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $(CHECK_BUILD)/$$target.out 2>&1; status=$$?; \
 	    grep -vE '^make(\[[0-9]+\])?: \*\*\*' $(CHECK_BUILD)/$$target.out; \
 	    if grep -q '^CHECK .* ERROR ' $(CHECK_BUILD)/$$target.out || ! grep -q '^CHECK ' $(CHECK_BUILD)/$$target.out; then \
 	        unrun="$$unrun $$target"; \
@@ -331,7 +331,7 @@ expect_miss = grep -E '^CHECK ' $(3); if [ $(2) -eq 1 ]; then echo "FAULT $(1) m
 check-faults:
 	@failed=""; \
 	for target in $(FAULT_TARGETS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-faults: no miss from:$$failed"; exit 1; fi; \
 	echo "check-faults: every check missed on its bad input"
