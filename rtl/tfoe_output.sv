@@ -32,9 +32,9 @@ module tfoe_output #(
     input  logic                        rpt_ready
 );
 
-    // The FIFO holds four tones of eight beats; a tone is filled in place
+    // The FIFO holds three tones of eight beats; a tone is filled in place
     // and becomes visible to the output when its last sample is written.
-    localparam int FIFO_DEPTH   = 32;
+    localparam int FIFO_DEPTH   = 24;
     localparam int TONE_SLOTS   = FIFO_DEPTH / 8;
     localparam int TONE_SAMPLES = 32 / NUM_LANES;
     localparam int COUNT_BITS   = NUM_LANES == 4 ? 3 : 4;
@@ -107,7 +107,7 @@ module tfoe_output #(
                 end
             end
             if (commit) begin
-                write_slot <= write_slot + 2'd1;
+                write_slot <= write_slot == 2'(TONE_SLOTS - 1) ? 2'd0 : write_slot + 2'd1;
             end
         end
     end
@@ -155,21 +155,26 @@ module tfoe_output #(
     // Output register
     // ------------------------------------------------------------------------
 
-    logic [4:0] read_pointer;
+    logic [1:0] read_slot;
+    logic [2:0] read_beat;
     logic       pop;
 
     assign pop = occupancy != 6'd0 && (corr_tready || !corr_tvalid);
 
     always_ff @(posedge unit_clk) begin
         if (reset) begin
-            corr_tvalid  <= 1'b0;
-            read_pointer <= '0;
-            occupancy    <= '0;
-            fifo_space   <= 6'(FIFO_DEPTH);
+            corr_tvalid <= 1'b0;
+            read_slot   <= '0;
+            read_beat   <= '0;
+            occupancy   <= '0;
+            fifo_space  <= 6'(FIFO_DEPTH);
         end else begin
             if (pop) begin
-                corr_tvalid  <= 1'b1;
-                read_pointer <= read_pointer + 5'd1;
+                corr_tvalid <= 1'b1;
+                read_beat   <= read_beat + 3'd1;
+                if (read_beat == 3'd7) begin
+                    read_slot <= read_slot == 2'(TONE_SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
+                end
             end else if (corr_tready) begin
                 corr_tvalid <= 1'b0;
             end
@@ -180,9 +185,9 @@ module tfoe_output #(
 
     always_ff @(posedge unit_clk) begin
         if (pop) begin
-            corr_tdata <= storage[read_pointer[4:3]][read_pointer[2:0]];
-            corr_tuser <= tone_tag[read_pointer[4:3]];
-            corr_tlast <= tone_last[read_pointer[4:3]] && read_pointer[2:0] == 3'd7;
+            corr_tdata <= storage[read_slot][read_beat];
+            corr_tuser <= tone_tag[read_slot];
+            corr_tlast <= tone_last[read_slot] && read_beat == 3'd7;
         end
     end
 

@@ -8,6 +8,7 @@ module periphery_output_tb #(
 );
 
     localparam int TONE_SAMPLES = 32 / NUM_LANES;
+    localparam int FIFO_DEPTH   = 24;
 
     logic                       clk = 1'b0;
     logic                       reset = 1'b1;
@@ -121,6 +122,47 @@ module periphery_output_tb #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Free space model
+    // ------------------------------------------------------------------------
+
+    // A tone's beats leave the free space from 2 cycles after its last
+    // sample, and a beat loaded into the output register returns in the
+    // next cycle.
+    int fifo_beats = 0;
+    int tone_samples_seen = 0;
+    bit tone_done = 1'b0;
+    int space_checks = 0;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fifo_beats        = 0;
+            tone_samples_seen = 0;
+            tone_done         = 1'b0;
+        end else begin
+            space_checks++;
+            if (fifo_space !== 6'(FIFO_DEPTH - fifo_beats)) begin
+                miss($sformatf("fifo space %0d, expected %0d", fifo_space, FIFO_DEPTH - fifo_beats));
+            end
+            if (fifo_beats > 0 && (corr_tready || !corr_tvalid)) begin
+                fifo_beats--;
+            end
+            if (tone_done) begin
+                fifo_beats += 8;
+            end
+            tone_done = 1'b0;
+            if (stream_start) begin
+                tone_samples_seen = 0;
+            end else if (sample_valid) begin
+                tone_samples_seen++;
+                if (tone_samples_seen == TONE_SAMPLES) begin
+                    tone_samples_seen = 0;
+                    tone_done         = 1'b1;
+                end
+            end
+        end
+    end
+
     always @(negedge clk) begin
         corr_tready = $urandom_range(99) < ready_percent;
     end
@@ -163,7 +205,7 @@ module periphery_output_tb #(
         repeat (4) @(negedge clk);
         reset = 1'b0;
         @(negedge clk);
-        if (fifo_space != 6'd32) begin
+        if (fifo_space != 6'(FIFO_DEPTH)) begin
             miss($sformatf("fifo space %0d after reset", fifo_space));
         end
 
@@ -178,7 +220,7 @@ module periphery_output_tb #(
                 repeat (3000) @(negedge clk);
                 ready_percent = 0;
                 repeat (400) @(negedge clk);
-                if (fifo_space > 6'd24) begin
+                if (fifo_space > 6'(FIFO_DEPTH - 16)) begin
                     miss("fifo not filled while the output was stopped");
                 end
                 ready_percent = 60;
@@ -187,7 +229,7 @@ module periphery_output_tb #(
         while (stream_user < 3) begin
             @(negedge clk);
         end
-        if (fifo_space != 6'd32 || corr_tvalid) begin
+        if (fifo_space != 6'(FIFO_DEPTH) || corr_tvalid) begin
             miss("fifo not empty at the end");
         end
 
