@@ -44,12 +44,12 @@ module tfoe_output #(
     // Root clock gate
     // ------------------------------------------------------------------------
 
-    logic       unit_enable;
-    logic       unit_clk;
-    logic       samples_valid;
-    logic [5:0] occupancy;
+    logic unit_enable;
+    logic unit_clk;
+    logic samples_valid;
+    logic fifo_empty;
 
-    assign unit_enable = reset || sample_valid || samples_valid || stream_start || occupancy != 6'd0
+    assign unit_enable = reset || sample_valid || samples_valid || stream_start || !fifo_empty
                       || corr_tvalid || report_load || rpt_valid || report_taken;
 
     tfoe_clock_gate u_root_gate (
@@ -159,14 +159,14 @@ module tfoe_output #(
     logic [2:0] read_beat;
     logic       pop;
 
-    assign pop = occupancy != 6'd0 && (corr_tready || !corr_tvalid);
+    assign fifo_empty = fifo_space == 6'(FIFO_DEPTH);
+    assign pop        = !fifo_empty && (corr_tready || !corr_tvalid);
 
     always_ff @(posedge unit_clk) begin
         if (reset) begin
             corr_tvalid <= 1'b0;
             read_slot   <= '0;
             read_beat   <= '0;
-            occupancy   <= '0;
             fifo_space  <= 6'(FIFO_DEPTH);
         end else begin
             if (pop) begin
@@ -178,8 +178,7 @@ module tfoe_output #(
             end else if (corr_tready) begin
                 corr_tvalid <= 1'b0;
             end
-            occupancy  <= occupancy + (commit ? 6'd8 : 6'd0) - (pop ? 6'd1 : 6'd0);
-            fifo_space <= 6'(FIFO_DEPTH) - occupancy - (commit ? 6'd8 : 6'd0) + (pop ? 6'd1 : 6'd0);
+            fifo_space <= fifo_space - (commit ? 6'd8 : 6'd0) + (pop ? 6'd1 : 6'd0);
         end
     end
 
