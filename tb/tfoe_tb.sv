@@ -1184,23 +1184,24 @@ module tfoe_tb;
     // ------------------------------------------------------------------------
 
     // Each configuration is written while the user before it streams its
-    // last pass, so it is in place before the next user's first pass. The
-    // last two users both wait while set 3 makes its 15 final sweeps.
+    // last pass, so it is in place before the next user's first pass. Set 3
+    // runs in both snapshots in turn, and during its 15 final sweeps the next
+    // user waits in one snapshot while the one after it completes in the other.
     task automatic run_passes();
         start_block(1'b1, 1);
         check_config(1, 1'b1);
         push_good(4, 1, 0);
-        push_good(5, 2, 0);
         push_good(2, 3, 0);
-        push_good(3, 0, 0);
+        push_good(3, 3, 0);
+        push_good(5, 2, 0);
         push_good(0, 0, 0);
         wait_count("first stream", 2 * user_limit, streams_started, 1);
-        apply_config(2, 1'b1);
-        check_config(2, 1'b1);
-        wait_count("second stream", 2 * user_limit, streams_started, 2);
         apply_config(3, 1'b1);
         check_config(3, 1'b1);
-        wait_count("third stream", 2 * user_limit, streams_started, 3);
+        wait_count("third stream", 3 * user_limit, streams_started, 3);
+        apply_config(2, 1'b1);
+        check_config(2, 1'b1);
+        wait_count("fourth stream", 2 * user_limit, streams_started, 4);
         apply_config(0, 1'b1);
         wait_drained("passes", 5 * user_limit);
         reg_expect(ADDR_USERS_DONE, 5, "USERS_DONE");
