@@ -26,7 +26,10 @@ map and the behaviour at the ports are given in the interface specification (Suz
 interface specification).
 
 The number of antenna lanes is the parameter ``NUM_LANES``. It is 2 or 4, and any other value
-stops elaboration. Four lanes are built, as the trial synthesis result in the run records shows.
+stops elaboration. Two lanes are built. The trial synthesis gave 140,800 cells at four lanes and
+109,800 at two, both well above the 80,000 instances that the requirement plans, so the count
+nearest the plan was taken. After the periphery was reduced, two lanes synthesize to about 94,500
+cells (run records, trial synthesis).
 
 1.1 Units
 ---------
@@ -255,8 +258,9 @@ Pipeline fill and drain, 3 x 40          120
 Total per user                           14,457
 =======================================  ============
 
-The requirement is one user in at most 16,000 cycles, so about 10% is spare. Two lanes double the
-lane and sweep rows, to about 28,500 cycles against 32,000. The testbench measures the
+The requirement is one user in at most 16,000 cycles with four lanes, so about 10% is spare. Two
+lanes double the lane and sweep rows, to about 28,500 cycles against 32,000, which is the
+requirement scaled to two lanes. The testbench measures the
 steady-state interval between reports in a continuous stream (figure ``user_cycles``).
 
 3.4 Turnaround
@@ -281,9 +285,11 @@ Total                                       22
 4. Memories
 ===========
 
-The 19 macros are the platform's SRAM views, each behind a wrapper. The wrapper holds the BIST
-multiplexer, a compare stage with a fail flag, and an access clock gate and chip enable, both
-closed in any cycle in which the macro is not accessed. The platform's Liberty charges 1.345 pJ on
+The 19 macros are the platform's SRAM views, each behind a wrapper. The wrapper holds a BIST
+compare stage with a fail flag, and an access clock gate and chip enable, both closed in any cycle
+in which the macro is not accessed. The BIST multiplexer of a snapshot macro sits in the write
+registers of its column, which serve four macros, and that of a correlation or table macro in its
+wrapper. The platform's Liberty charges 1.345 pJ on
 every clock edge whatever the chip enable does, so without the gate the 19 macros would draw about
 69 mW at all times (design review finding R6).
 
@@ -357,8 +363,8 @@ parallel, with four data backgrounds: solid (all zeros), checkerboard (0101 patt
 odd addresses), walking one (word w holds a single one at bit w mod width) and walking zero (its
 complement). The walking patterns are the register patterns of the read-write test in
 High-Level Decision Diagram Tests, slide "Test Data Generation for READ-WRITE Test". A read
-compares the registered read word with the expected word in the wrapper and sets the macro's fail
-flag on a mismatch. BIST takes 4 x 10 x 256 cycles plus a few cycles of overhead, and overwrites
+compares the read word with the expected word in the wrapper, in the cycle after the read, and
+sets the macro's fail flag on a mismatch. BIST takes 4 x 10 x 256 cycles plus a few cycles of overhead, and overwrites
 both snapshots, the correlations and the phasor table.
 
 6. Floorplan

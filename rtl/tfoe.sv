@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tfoe #(
-    parameter int NUM_LANES = 4
+    parameter int NUM_LANES = 2
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,

@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 3
 
 [vars]
-lanes = "4"
+lanes = "2"
 
 [files]
 synth = "build/synth/lanes$lanes/tfoe.v"
