@@ -63,3 +63,13 @@ proc hook_route_cleanup {} {
 proc hook_failing_paths {file} {
     report_failing_paths -format tsv -file $file
 }
+
+# Markers of the router's own rule check on the routed layout, written to
+# the report; returns their count.
+proc hook_drc_count {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
