@@ -24,6 +24,7 @@ liberty = $(foreach v,$(FLAVOURS),\
 
 LIBERTY_SS    := $(call liberty,SS)
 LIBERTY_FF    := $(call liberty,FF)
+LIBERTY_TT    := $(call liberty,TT)
 MACRO_LIBERTY := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF      := $(foreach v,$(FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef)
@@ -58,9 +59,9 @@ define stage_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route check-floorplan pictures early layout-script clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final gds flow handoff equiv route-checks ci ci-flow check-floorplan pictures early layout-script clean-flow FORCE
 
-all: place
+all: flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -94,6 +95,7 @@ export FLOW_CELL_LEF      = $(CELL_LEF)
 export FLOW_MACRO_LEF     = $(MACRO_LEF)
 export FLOW_LIBERTY_SS    = $(LIBERTY_SS)
 export FLOW_LIBERTY_FF    = $(LIBERTY_FF)
+export FLOW_LIBERTY_TT    = $(LIBERTY_TT)
 export FLOW_MACRO_LIBERTY = $(MACRO_LIBERTY)
 export FLOW_SDC           = $(SDC_FUNC)
 
@@ -108,11 +110,17 @@ PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/
 
 CTS_INPUTS   = $(FLOW_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
+ECO_INPUTS   = $(FLOW_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
+FINAL_INPUTS = $(FLOW_DIR)/6_eco.odb $(LAYOUT_COMMON) flow/final.tcl
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+flow: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call stage_key,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
@@ -151,6 +159,103 @@ $(FLOW_DIR)/route.key: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 	$(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb)
 
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stage_key,$(ECO_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.key
+	$(call layout_stage,eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/6_eco.odb FORCE
+	$(call stage_key,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+	$(call layout_stage,final,flow/final.tcl,$(FLOW_DIR)/6_eco.odb)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The open layout viewer merges the routed DEF with the cells' layouts. The
+# SRAM views have no layout and stay black boxes.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach v,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+GDS_INPUTS    = $(FLOW_DIR)/final.odb flow/gds_merge.py $(KLAYOUT_TECH) $(CELL_GDS)
+
+$(FLOW_DIR)/gds.key: $(FLOW_DIR)/final.odb FORCE
+	$(call stage_key,$(GDS_INPUTS),$(CELL_GDS))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
+	@rm -f $@
+	@echo "gds: log in $(FLOW_DIR)/final_gds.log"
+	@klayout -zz -rd design=$(FLOW_DIR)/final.def -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" -rd cells="$(CELL_GDS)" \
+	    -rd allow_empty='fakeram.*' -rd out=$@ -r flow/gds_merge.py > $(FLOW_DIR)/final_gds.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, from
+# constraints without the driving cell, which would count the slow library's
+# port buffer into every arc.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS    = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).lib $(HANDOFF_DIR)/$(TOP)_$(c).spef) \
+                   $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
+                   $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/views_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	@grep -v '^set_driving_cell' $< > $@
+
+# handoff_session CORNER SDC LIB LEF OUT_SDC
+handoff_session = FLOW_CORNERS=$(1) FLOW_START=$(FLOW_DIR)/final.odb FLOW_SDC=$(2) \
+    FLOW_SPEF=$(FLOW_DIR)/final_$(1).spef FLOW_HANDOFF_LIB=$(3) FLOW_HANDOFF_LEF=$(4) FLOW_HANDOFF_SDC=$(5) \
+    $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$(1)_$(notdir $(basename $(2))).log)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/views_func.sdc flow/handoff.tcl
+	@echo "handoff: timing view at $*"
+	@$(call handoff_session,$*,$(HANDOFF_DIR)/views_func.sdc,$@,,)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff: abstract"
+	@$(call handoff_session,TT,$(SDC_FUNC),,$@,)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/$(TOP)_%.sdc flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff: $* constraints"
+	@$(call handoff_session,SS,constraints/$(TOP)_$*.sdc,,,$@)
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(FLOW_DIR)/final_$*.spef $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $< $@
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The last netlist of the flow against the RTL; CI names the routed one.
+EQUIV_STAGE   ?= $(FLOW_DIR)/final.odb
+EQUIV_NETLIST ?= $(basename $(EQUIV_STAGE)).v
+EQUIV_DIR     := $(FLOW_DIR)/equiv
+
+equiv: $(EQUIV_STAGE)
+	@echo "equiv: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)"
+	@$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR))
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
@@ -180,6 +285,44 @@ layout-script:
 # Early sign-off of the constraints and taps on the placed design.
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The routed layout in each mode: macros, supplies, routing, router markers,
+# unconstrained endpoints, and slack that the pending file does not list.
+# CHECK_FAULT=unrouted or supply breaks the layout on purpose.
+PENDING_FILE    := signoff/pending
+ROUTE_CHECK_DIR  = $(FLOW_DIR)/route_checks
+
+route-checks: $(FLOW_DIR)/5_route.odb
+	@mkdir -p $(ROUTE_CHECK_DIR); status=0; \
+	for mode in func shift; do \
+	    FLOW_START=$< FLOW_SDC=constraints/$(TOP)_$$mode.sdc CHECK_MODE=$$mode CHECK_PENDING=$(PENDING_FILE) \
+	    CHECK_RESULT=$(ROUTE_CHECK_DIR)/$$mode $(call layout_command,flow/route_checks.tcl,$(ROUTE_CHECK_DIR)/$$mode.log) \
+	        || status=1; \
+	    grep -E '^(pass|FAIL|fault|ROUTE CHECKS)' $(ROUTE_CHECK_DIR)/$$mode.log \
+	        || { echo "route-checks: no verdict in $(ROUTE_CHECK_DIR)/$$mode.log"; status=1; }; \
+	done; exit $$status
+
+# The flow's part of CI: the layout at full size through detailed routing,
+# the equivalence of its netlist, early sign-off on the placement, and the
+# floorplan and routing checks. Every part runs even after a failure. The
+# bench and model parts join through CI_PARTS.
+CI_FLOW_PARTS := route equiv early check-floorplan route-checks
+CI_PARTS      ?=
+
+ci-flow:
+	@failed=""; start=$$(date +%s); \
+	for part in $(CI_FLOW_PARTS); do \
+	    part_start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$part EQUIV_STAGE=$(FLOW_DIR)/5_route.odb || failed="$$failed $$part"; \
+	    echo "ci-flow: $$part took $$(( $$(date +%s) - part_start )) s"; \
+	done; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; [ -z "$$failed" ]
+
+ci: ci-flow $(CI_PARTS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -41,3 +41,11 @@ proc set_wire_values {} {
 
     hook_wire_values $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 }
+
+# The extracted values reach the timer through a SPEF file, as they would
+# in any other session.
+proc extract_for_timing {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+}

@@ -5,7 +5,8 @@
 
 # Each column is a face-to-face pair around a vertical pin channel: the west
 # macro is mirrored (MY) so that its west-edge pins face east, the east macro
-# stays R0. Columns abut back to back, the outer ones flush with the core.
+# stays R0. Columns stand back to back with a gap of macros(back_gap) sites,
+# the outer ones flush with the core.
 
 proc find_macro {master pattern} {
     set found {}
@@ -76,7 +77,8 @@ lassign [macro_size $phasor_macro] phasor_width phasor_height
 set snapshot_sites [on_sites $snapshot_width $site_width]
 set correlation_sites [on_sites $correlation_width $site_width]
 
-set macro_width [expr {8 * $snapshot_sites + 2 * $correlation_sites}]
+set back_gap [expr {$macros(back_gap) * $site_width}]
+set macro_width [expr {8 * $snapshot_sites + 2 * $correlation_sites + 4 * $back_gap}]
 set channel_width [expr {floor(($core_x1 - $core_x0 - $macro_width) / 5.0 / $site_width) * $site_width}]
 if {$channel_width < $macros(min_channel)} {
     error [format "macro placement: channels of %.3f um, under %.3f um" $channel_width $macros(min_channel)]
@@ -109,10 +111,10 @@ foreach entry $order {
         # column next to the phase generator in the south band.
         place_macro -macro_name [$phasor_macro getName] -location [list $east_x $lower_y] -orientation R0 -exact
     }
-    set x [expr {$east_x + $width}]
+    set x [expr {$east_x + $width + $back_gap}]
 }
 
-if {$x > $core_x1 + 1e-6} {
+if {$x - $back_gap > $core_x1 + 1e-6} {
     error [format "macro placement: columns end at %.3f um, past the core edge at %.3f um" $x $core_x1]
 }
 

@@ -70,6 +70,13 @@ dict for {flavour count} $flavours {
     puts $line
     puts $summary $line
 }
+
+# A trial global route, which changes nothing, tells whether the placement
+# will route and lists its crowded places.
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+set line "routable  [hook_routability $::env(FLOW_RESULT)_congestion.rpt]"
+puts $line
+puts $summary $line
 close $summary
 
 report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \

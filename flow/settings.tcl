@@ -33,6 +33,11 @@ set macros(phasor)           fakeram7_256x32
 set macros(min_channel)      14.0
 set macros(row_halo)         2.16
 
+# Macro widths round up to whole sites, which leaves 14 nm between the
+# obstructions of two macros that stand back to back. Wide M4 wants 72 nm
+# there, so two more sites go between them (122 nm).
+set macros(back_gap)         2
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -143,3 +148,23 @@ set route(top_layer)         M7
 set route(setup_margin)      5
 set route(hold_margin)       3
 set route(rules)             rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO repairs what the routed layout still misses, on extracted wires.
+set eco(setup_margin)        0
+set eco(hold_margin)         1
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Fillers carry only the rails, so they go in after routing without touching
+# a signal wire. Each threshold flavour has its own, since the implant of a
+# gap follows its neighbours.
+set final(fillers)           {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                              FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+set final(corners)           {SS TT FF}
+set final(gds_allow_empty)   {fakeram.*}

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# ECO stage: last timing repairs on the routed layout
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/libraries.tcl
+
+read_db $::env(FLOW_START)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_wire_values
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+set_dont_use $place(dont_use)
+unset_dont_use $cts(hold_cells)
+set_dont_touch [get_cells scan_enable_tree_*]
+
+set block [ord::get_db_block]
+set rules $::env(FLOW_PLATFORM_DIR)/$route(rules)
+
+proc misses {} {
+    set count 0
+    foreach corner {SS FF} {
+        if {[worst_slack -max -corner $corner] < $::eco(setup_margin)} { incr count }
+        if {[worst_slack -min -corner $corner] < $::eco(hold_margin)} { incr count }
+    }
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the design, so the routed
+# layout is kept as it came before the first extraction.
+proc checkpoint {} {
+    write_db $::env(FLOW_RESULT).odb
+    write_def $::env(FLOW_RESULT).def
+    write_verilog $::env(FLOW_RESULT).v
+}
+checkpoint
+
+extract_for_timing $rules $::env(FLOW_RESULT).spef
+set before {}
+foreach corner {SS FF} {
+    lappend before [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells that the repair adds or resizes are placed and their nets routed
+# again; every other wire stays.
+set repaired 0
+if {[misses] > 0} {
+    set repaired 1
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin)
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
+        -output_drc $::env(FLOW_RESULT)_drc.rpt
+    hook_route_cleanup
+    checkpoint
+    extract_for_timing $rules $::env(FLOW_RESULT).spef
+} else {
+    puts "ECO: every corner meets setup and hold, nothing to repair"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set summary [open $::env(FLOW_RESULT).rpt w]
+puts $summary "repaired        $repaired"
+set index 0
+foreach corner {SS FF} {
+    foreach side {max min} {
+        set line [format "%s %s  worst %8.1f ps (before %8.1f)  total %10.1f ps" $corner $side \
+            [worst_slack -$side -corner $corner] [lindex $before $index] [total_negative_slack -$side -corner $corner]]
+        puts $line
+        puts $summary $line
+        incr index
+    }
+}
+close $summary
