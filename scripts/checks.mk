@@ -277,7 +277,8 @@ check-ir: $(CHECK_BUILD)/gate/workload.vcd
 	    CHECK_SRAM_DISABLED_MW=$(SRAM_DISABLED_MW) \
 	    $(call layout_command,scripts/ir_map.tcl,$(CHECK_BUILD)/ir.log); \
 	    status=$$?; if [ $$status -le 1 ]; then python3 scripts/ir_picture.py $(CHECK_BUILD)/ir \
-	        $(CHECK_BUILD)/ir_map.png --supply $(SUPPLY_V_$(POWER_CORNER)) >> $(CHECK_BUILD)/ir.log || status=2; fi; \
+	        $(CHECK_BUILD)/ir_map.png --supply $(SUPPLY_V_$(POWER_CORNER)) --limit-pct $(IR_LIMIT_PCT) \
+	        >> $(CHECK_BUILD)/ir.log || status=2; fi; \
 	    $(call judge,ir_drop,$(CHECK_BUILD)/ir.log,$$status)
 
 # ----------------------------------------------------------------------------

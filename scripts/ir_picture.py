@@ -15,14 +15,18 @@ BIN_UM = 1.0
 GAP = 8
 BAR_HEIGHT = 12
 
-# Colour scale from no drop (dark blue) to the largest drop of either rail
-# (red), through cyan, green and yellow.
+# Colour scale from no drop (dark blue) to the limit (red), through cyan,
+# green and yellow. A drop over the limit is drawn in magenta, so that one
+# hot cell does not wash out the rest of the map.
+OVER_LIMIT = (230, 0, 230)
 STOPS = [(0.0, (20, 20, 120)), (0.25, (0, 160, 220)), (0.5, (40, 200, 60)),
          (0.75, (240, 220, 0)), (1.0, (220, 30, 20))]
 
 
 def colour(share):
-    share = min(max(share, 0.0), 1.0)
+    if share > 1.0:
+        return OVER_LIMIT
+    share = max(share, 0.0)
     for (low, low_rgb), (high, high_rgb) in zip(STOPS, STOPS[1:]):
         if share <= high:
             t = (share - low) / (high - low)
@@ -61,6 +65,7 @@ def main():
     parser.add_argument("folder", help="folder with VDD.csv and VSS.csv from the grid analysis")
     parser.add_argument("picture", help="PNG file to write")
     parser.add_argument("--supply", type=float, required=True, help="nominal supply in volts")
+    parser.add_argument("--limit-pct", type=float, required=True, help="drop limit in percent of the supply")
     arguments = parser.parse_args()
 
     try:
@@ -71,8 +76,10 @@ def main():
         return 2
 
     # Each panel shows the worst drop in each square micron, VDD on the left
-    # and VSS on the right, on one scale, with the scale as a bar below.
-    largest = max(drop for points in rails.values() for _, _, drop in points) or 1.0
+    # and VSS on the right, on one scale up to the limit, with the scale as a
+    # bar below.
+    limit = arguments.supply * arguments.limit_pct / 100.0
+    over = sum(1 for points in rails.values() for _, _, drop in points if drop > limit)
     width_um = max(x for points in rails.values() for x, _, _ in points)
     height_um = max(y for points in rails.values() for _, y, _ in points)
     panel_width = int(width_um / BIN_UM) + 1
@@ -89,7 +96,7 @@ def main():
             worst[key] = max(worst.get(key, 0.0), drop)
         left = panel * (panel_width + GAP)
         for (column, row), drop in worst.items():
-            pixels[panel_height - 1 - row][left + column] = colour(drop / largest)
+            pixels[panel_height - 1 - row][left + column] = colour(drop / limit)
 
     for column in range(width):
         rgb = colour(column / (width - 1))
@@ -97,8 +104,8 @@ def main():
             pixels[row][column] = rgb
 
     write_png(arguments.picture, width, height, pixels)
-    print(f"NOTE {arguments.picture}: VDD left, VSS right, {BIN_UM:g} um a pixel, "
-          f"colour bar from 0 to {1000.0 * largest:.2f} mV")
+    print(f"NOTE {arguments.picture}: VDD left, VSS right, {BIN_UM:g} um a pixel, colour bar from 0 "
+          f"to the limit of {1000.0 * limit:.2f} mV, magenta over it ({over} pins)")
     return 0
 
 
