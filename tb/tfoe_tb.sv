@@ -378,7 +378,10 @@ module tfoe_tb;
     endfunction
 
     task automatic stream_driver();
+        logic ready_seen;
         forever begin
+            @(negedge clk_core);
+            ready_seen = snap_tready;
             @(posedge clk_core);
             if (!rst_core_n || drive_random) begin
                 jobs.delete();
@@ -391,7 +394,7 @@ module tfoe_tb;
                 end
                 continue;
             end
-            if (presenting && snap_tready) begin
+            if (presenting && ready_seen) begin
                 if (driver_beat == 0) begin
                     first_beat_cycle = core_cycle;
                 end
@@ -646,7 +649,7 @@ module tfoe_tb;
         rpt_data_held = rpt_data;
     endfunction
 
-    always @(posedge clk_core) begin
+    always @(negedge clk_core) begin
         core_cycle = core_cycle + 1;
         if (!rst_core_n) begin
             core_reset_edges = core_reset_edges + 1;
@@ -684,7 +687,7 @@ module tfoe_tb;
     int          ack_lingers      = 0;
     bit          ack_flagged      = 1'b0;
 
-    always @(posedge clk_reg) begin
+    always @(negedge clk_reg) begin
         reg_cycle = reg_cycle + 1;
         if (!rst_reg_n) begin
             reg_reset_edges = reg_reset_edges + 1;
@@ -781,7 +784,7 @@ module tfoe_tb;
         ->req_raised;
         waited = 0;
         forever begin
-            @(posedge clk_reg);
+            @(negedge clk_reg);
             if (!rst_reg_n) begin
                 break;
             end
@@ -798,6 +801,7 @@ module tfoe_tb;
                 break;
             end
         end
+        @(posedge clk_reg);
         for (int cycle = 0; cycle < hold && acknowledged && rst_reg_n; cycle++) begin
             @(posedge clk_reg);
         end
@@ -805,9 +809,10 @@ module tfoe_tb;
         reg_req = 1'b0;
         waited = 0;
         do begin
-            @(posedge clk_reg);
+            @(negedge clk_reg);
             waited++;
         end while (reg_ack && rst_reg_n && waited < 8);
+        @(posedge clk_reg);
         master_busy = 1'b0;
         master_free = $realtime;
     endtask
@@ -1089,7 +1094,7 @@ module tfoe_tb;
         fork
             begin
                 while ($realtime < window_start + 20000.0) begin
-                    @(posedge clk_core);
+                    @(negedge clk_core);
                     if (!snap_tready && !ready_low) begin
                         fail("idle", "snap_tready is low while the block is enabled and idle");
                         ready_low = 1'b1;
@@ -1142,7 +1147,7 @@ module tfoe_tb;
         // report held, so the next user's last pass must wait
         wait_count("first report valid", user_limit, streams_done, 1);
         while (!rpt_valid) begin
-            @(posedge clk_core);
+            @(negedge clk_core);
         end
         wait_core(12000 * lane_factor);
         if (streams_started != 1) begin
@@ -1341,7 +1346,7 @@ module tfoe_tb;
         longint start;
         start = core_cycle;
         while (snap_tready) begin
-            @(posedge clk_core);
+            @(negedge clk_core);
             if (core_cycle - start > limit) begin
                 fail("bist", "snap_tready did not fall after a BIST start");
                 finish_run();
@@ -1350,7 +1355,7 @@ module tfoe_tb;
         ready_fall_cycle = core_cycle;
         ready_fall_time = $realtime;
         while (!snap_tready) begin
-            @(posedge clk_core);
+            @(negedge clk_core);
             if (core_cycle - start > limit + BIST_CYCLES + BIST_MARGIN) begin
                 fail("bist", "snap_tready did not rise after BIST");
                 finish_run();
@@ -1367,6 +1372,7 @@ module tfoe_tb;
         read_lanes();
         reg_write(ADDR_CONTROL, 32'h3);
         wait_core(20);
+        @(negedge clk_core);
         if (!snap_tready) begin
             fail("bist", "snap_tready is low before BIST while enabled and idle");
         end
