@@ -97,9 +97,9 @@ export FLOW_LIBERTY_SS    = $(LIBERTY_SS)
 export FLOW_LIBERTY_FF    = $(LIBERTY_FF)
 export FLOW_LIBERTY_TT    = $(LIBERTY_TT)
 export FLOW_MACRO_LIBERTY = $(MACRO_LIBERTY)
-export FLOW_SDC           = $(SDC_FUNC)
+export FLOW_MODES         = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
 
-LAYOUT_COMMON = flow/libraries.tcl flow/settings.tcl flow/settings.mk $(LAYOUT_HOOKS) $(SDC_FUNC) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+LAYOUT_COMMON = flow/libraries.tcl flow/settings.tcl flow/settings.mk $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
                 $(LIBERTY_SS) $(LIBERTY_FF) $(MACRO_LIBERTY)
 
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macro_placement.tcl \
@@ -165,10 +165,10 @@ $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.key
 	$(call layout_stage,eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb)
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/6_eco.odb FORCE
+$(FLOW_DIR)/finish.key: $(FLOW_DIR)/6_eco.odb FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.key
 	$(call layout_stage,final,flow/final.tcl,$(FLOW_DIR)/6_eco.odb)
 
 # ----------------------------------------------------------------------------
@@ -212,24 +212,24 @@ $(HANDOFF_DIR)/views_%.sdc: constraints/$(TOP)_%.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	@grep -v '^set_driving_cell' $< > $@
 
-# handoff_session CORNER SDC LIB LEF OUT_SDC
-handoff_session = FLOW_CORNERS=$(1) FLOW_START=$(FLOW_DIR)/final.odb FLOW_SDC=$(2) \
-    FLOW_SPEF=$(FLOW_DIR)/final_$(1).spef FLOW_HANDOFF_LIB=$(3) FLOW_HANDOFF_LEF=$(4) FLOW_HANDOFF_SDC=$(5) \
-    $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$(1)_$(notdir $(basename $(2))).log)
+# handoff_session CORNER MODE SDC LIB LEF OUT_SDC
+handoff_session = FLOW_CORNERS=$(1) FLOW_START=$(FLOW_DIR)/final.odb FLOW_MODES=$(2):$(3) \
+    FLOW_SPEF=$(FLOW_DIR)/final_$(1).spef FLOW_HANDOFF_LIB=$(4) FLOW_HANDOFF_LEF=$(5) FLOW_HANDOFF_SDC=$(6) \
+    $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$(1)_$(notdir $(basename $(3))).log)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/views_func.sdc flow/handoff.tcl
 	@echo "handoff: timing view at $*"
-	@$(call handoff_session,$*,$(HANDOFF_DIR)/views_func.sdc,$@,,)
+	@$(call handoff_session,$*,func,$(HANDOFF_DIR)/views_func.sdc,$@,,)
 
 $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "handoff: abstract"
-	@$(call handoff_session,TT,$(SDC_FUNC),,$@,)
+	@$(call handoff_session,TT,func,$(SDC_FUNC),,$@,)
 
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/$(TOP)_%.sdc flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "handoff: $* constraints"
-	@$(call handoff_session,SS,constraints/$(TOP)_$*.sdc,,,$@)
+	@$(call handoff_session,SS,$*,constraints/$(TOP)_$*.sdc,,,$@)
 
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
@@ -250,7 +250,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 # The last netlist of the flow against the RTL; CI names the routed one.
 EQUIV_STAGE   ?= $(FLOW_DIR)/final.odb
 EQUIV_NETLIST ?= $(basename $(EQUIV_STAGE)).v
-EQUIV_DIR     := $(FLOW_DIR)/equiv
+EQUIV_DIR      = $(FLOW_DIR)/equiv_$(notdir $(basename $(EQUIV_NETLIST)))
 
 equiv: $(EQUIV_STAGE)
 	@echo "equiv: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)"
@@ -299,7 +299,7 @@ ROUTE_CHECK_DIR  = $(FLOW_DIR)/route_checks
 route-checks: $(FLOW_DIR)/5_route.odb
 	@mkdir -p $(ROUTE_CHECK_DIR); status=0; \
 	for mode in func shift; do \
-	    FLOW_START=$< FLOW_SDC=constraints/$(TOP)_$$mode.sdc CHECK_MODE=$$mode CHECK_PENDING=$(PENDING_FILE) \
+	    FLOW_START=$< FLOW_MODES=$$mode:constraints/$(TOP)_$$mode.sdc CHECK_MODE=$$mode CHECK_PENDING=$(PENDING_FILE) \
 	    CHECK_RESULT=$(ROUTE_CHECK_DIR)/$$mode $(call layout_command,flow/route_checks.tcl,$(ROUTE_CHECK_DIR)/$$mode.log) \
 	        || status=1; \
 	    grep -E '^(pass|FAIL|fault|ROUTE CHECKS)' $(ROUTE_CHECK_DIR)/$$mode.log \
@@ -328,3 +328,9 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include scripts/checks.mk

@@ -7,7 +7,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
 
 read_db $::env(FLOW_START)
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
@@ -36,7 +36,7 @@ report_cts -out_file $::env(FLOW_RESULT)_tree.rpt
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again now that it stands.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -59,14 +59,7 @@ check_placement
 
 estimate_parasitics -placement
 set summary [open $::env(FLOW_RESULT).rpt w]
-foreach corner {SS FF} {
-    foreach side {max min} {
-        set line [format "%s %s  worst %8.1f ps  total %10.1f ps" $corner $side \
-            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-        puts $line
-        puts $summary $line
-    }
-}
+report_slack $summary
 
 set hold_cells 0
 foreach inst [$block getInsts] {
@@ -75,9 +68,9 @@ foreach inst [$block getInsts] {
 puts $summary "hold_cells      $hold_cells"
 close $summary
 
-report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -corner func_SS -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_RESULT)_electrical.rpt
 
@@ -85,6 +78,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FL
 # Checkpoint
 # ----------------------------------------------------------------------------
 
+# Cells added by this stage get their supply pins.
+global_connect
 write_db $::env(FLOW_RESULT).odb
 write_def $::env(FLOW_RESULT).def
 write_verilog $::env(FLOW_RESULT).v

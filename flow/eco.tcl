@@ -8,7 +8,7 @@ source $flow_dir/libraries.tcl
 
 read_db $::env(FLOW_START)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
@@ -20,9 +20,9 @@ set rules $::env(FLOW_PLATFORM_DIR)/$route(rules)
 
 proc misses {} {
     set count 0
-    foreach corner {SS FF} {
-        if {[worst_slack -max -corner $corner] < $::eco(setup_margin)} { incr count }
-        if {[worst_slack -min -corner $corner] < $::eco(hold_margin)} { incr count }
+    foreach scene [flow_scenes] {
+        if {[worst_slack -max -corner $scene] < $::eco(setup_margin)} { incr count }
+        if {[worst_slack -min -corner $scene] < $::eco(hold_margin)} { incr count }
     }
     return $count
 }
@@ -34,6 +34,7 @@ proc misses {} {
 # Extraction drops the router's patches from the design, so the routed
 # layout is kept as it came before the first extraction.
 proc checkpoint {} {
+    global_connect
     write_db $::env(FLOW_RESULT).odb
     write_def $::env(FLOW_RESULT).def
     write_verilog $::env(FLOW_RESULT).v
@@ -42,8 +43,8 @@ checkpoint
 
 extract_for_timing $rules $::env(FLOW_RESULT).spef
 set before {}
-foreach corner {SS FF} {
-    lappend before [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
+foreach scene [flow_scenes] {
+    lappend before [worst_slack -max -corner $scene] [worst_slack -min -corner $scene]
 }
 
 # ----------------------------------------------------------------------------
@@ -76,10 +77,10 @@ if {[misses] > 0} {
 set summary [open $::env(FLOW_RESULT).rpt w]
 puts $summary "repaired        $repaired"
 set index 0
-foreach corner {SS FF} {
+foreach scene [flow_scenes] {
     foreach side {max min} {
-        set line [format "%s %s  worst %8.1f ps (before %8.1f)  total %10.1f ps" $corner $side \
-            [worst_slack -$side -corner $corner] [lindex $before $index] [total_negative_slack -$side -corner $corner]]
+        set line [format "%-9s %s  worst %9.1f ps (before %9.1f)  total %10.1f ps" $scene $side \
+            [worst_slack -$side -corner $scene] [lindex $before $index] [total_negative_slack -$side -corner $scene]]
         puts $line
         puts $summary $line
         incr index

@@ -8,7 +8,7 @@ source $flow_dir/libraries.tcl
 
 read_db $::env(FLOW_START)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 
 set block [ord::get_db_block]
@@ -71,21 +71,14 @@ write_sdc -map_hpins $result.sdc
 # same values.
 extract_parasitics -ext_model_file $rules
 foreach corner $final(corners) { write_spef ${result}_$corner.spef }
-foreach corner {SS FF} { read_spef -corner $corner ${result}_$corner.spef }
+read_spef ${result}_[lindex $final(corners) 0].spef
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
 set summary [open $result.rpt w]
-foreach corner {SS FF} {
-    foreach side {max min} {
-        set line [format "%s %s  worst %8.1f ps  total %10.1f ps" $corner $side \
-            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-        puts $line
-        puts $summary $line
-    }
-}
+report_slack $summary
 dict for {name count} $faults {
     set line [format "%-24s %d" $name $count]
     puts $line
@@ -105,9 +98,9 @@ puts $summary [format "cells           %d" $cells]
 puts $summary [format "cell_area_um2   %.1f" $area]
 close $summary
 
-report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -corner func_SS -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > ${result}_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > ${result}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${result}_electrical.rpt
 hook_failing_paths ${result}_failing.tsv

@@ -8,7 +8,7 @@ source $flow_dir/libraries.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 
 set block [ord::get_db_block]

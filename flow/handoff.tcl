@@ -14,7 +14,7 @@ if {[llength $corner] != 1} { error "handoff: one corner a session, not '$corner
 
 read_db $::env(FLOW_START)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 read_spef $::env(FLOW_SPEF)
 
@@ -23,7 +23,7 @@ read_spef $::env(FLOW_SPEF)
 # ----------------------------------------------------------------------------
 
 if {$::env(FLOW_HANDOFF_LIB) ne ""} {
-    write_timing_model -corner $corner -library_name $::env(FLOW_TOP)_$corner $::env(FLOW_HANDOFF_LIB)
+    write_timing_model -scene [lindex [flow_scenes] 0] -library_name $::env(FLOW_TOP)_$corner $::env(FLOW_HANDOFF_LIB)
 }
 if {$::env(FLOW_HANDOFF_LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(FLOW_HANDOFF_LEF)

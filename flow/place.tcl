@@ -7,7 +7,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
 
 read_db $::env(FLOW_START)
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
@@ -47,14 +47,7 @@ estimate_parasitics -placement
 report_design_area
 
 set summary [open $::env(FLOW_RESULT).rpt w]
-foreach corner {SS FF} {
-    foreach side {max min} {
-        set line [format "%s %s  worst %8.1f ps  total %10.1f ps" $corner $side \
-            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-        puts $line
-        puts $summary $line
-    }
-}
+report_slack $summary
 
 # Threshold flavours by instance, against the share of SLVT that the
 # specification allows.
@@ -79,7 +72,7 @@ puts $line
 puts $summary $line
 close $summary
 
-report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -corner func_SS -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_RESULT)_electrical.rpt
 
@@ -87,6 +80,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FL
 # Checkpoint
 # ----------------------------------------------------------------------------
 
+# Cells added by this stage get their supply pins.
+global_connect
 write_db $::env(FLOW_RESULT).odb
 write_def $::env(FLOW_RESULT).def
 write_verilog $::env(FLOW_RESULT).v

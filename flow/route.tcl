@@ -8,7 +8,7 @@ source $flow_dir/libraries.tcl
 
 read_db $::env(FLOW_START)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
@@ -52,6 +52,8 @@ hook_route_cleanup
 # Checkpoint
 # ----------------------------------------------------------------------------
 
+# Cells added by this stage get their supply pins.
+global_connect
 write_db $::env(FLOW_RESULT).odb
 write_def $::env(FLOW_RESULT).def
 write_verilog $::env(FLOW_RESULT).v
@@ -64,21 +66,14 @@ write_verilog $::env(FLOW_RESULT).v
 # checkpoint.
 extract_for_timing $rules $::env(FLOW_RESULT).spef
 set summary [open $::env(FLOW_RESULT).rpt w]
-foreach corner {SS FF} {
-    foreach side {max min} {
-        set line [format "%s %s  worst %8.1f ps  total %10.1f ps" $corner $side \
-            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-        puts $line
-        puts $summary $line
-    }
-}
+report_slack $summary
 set antennas [check_antennas -report_file $::env(FLOW_RESULT)_antenna.rpt]
 puts $summary "antenna_nets    $antennas"
 close $summary
 
-report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -corner func_SS -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_RESULT)_electrical.rpt
 hook_failing_paths $::env(FLOW_RESULT)_failing.tsv

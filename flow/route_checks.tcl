@@ -3,7 +3,7 @@
 # Routed layout held to the continuous-integration bars
 # ----------------------------------------------------------------------------
 
-# Reads the routed database FLOW_START in the mode of FLOW_SDC, prints one
+# Reads the routed database FLOW_START in the mode of FLOW_MODES, prints one
 # line per bar and exits 1 if one is missed. Negative slack passes only where
 # the pending file lists it under its sign-off key (NAME:slack:KIND/MODE/CORNER).
 # CHECK_FAULT breaks the layout on purpose, to see the check fail.
@@ -13,7 +13,7 @@ source $flow_dir/libraries.tcl
 
 read_db $::env(FLOW_START)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_wire_values
 
 set block [ord::get_db_block]
@@ -145,9 +145,9 @@ if {[catch {extract_for_timing $::env(FLOW_PLATFORM_DIR)/$route(rules) $::env(CH
         pass "no unconstrained endpoint in $mode"
     }
 
-    foreach corner {SS FF} {
+    foreach corner $flow_corners {
         foreach {kind side} {setup max hold min} {
-            set slack [worst_slack -$side -corner $corner]
+            set slack [worst_slack -$side -corner ${mode}_$corner]
             set key "$::env(FLOW_TOP):slack:$kind/$mode/$corner"
             set text [format "%s slack %.1f ps in %s at %s" $kind $slack $mode $corner]
             if {$slack >= 0} {
