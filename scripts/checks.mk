@@ -49,7 +49,9 @@ ifndef SYNTH_NETLIST
 SYNTH_NETLIST := $(call signoff_file,synth)
 endif
 FINAL_NETLIST ?= $(basename $(FINAL_DEF)).v
-FINAL_SPEF    ?= $(basename $(FINAL_DEF)).spef
+
+# The flow writes one SPEF a corner beside the final DEF.
+final_spef     = $(basename $(FINAL_DEF))_$(1).spef
 BUMP_FILE     ?= flow/power_sources.toml
 
 # The placed layout has no extraction; PARASITICS=placement lets the timing
@@ -89,11 +91,11 @@ judge = grep -E '^(NOTE|FIGURE|CHECK) ' $(2); \
 
 need_file = test -f $(1) || { echo "CHECK $(2) ERROR $(1) does not exist"; exit 2; }
 
-# Without a SPEF beside the final DEF, the checks extract the routed layout
-# themselves.
+# check_env CORNER: the layout and its parasitics at one corner. Without a
+# SPEF beside the final DEF, the checks extract the routed layout themselves.
 check_env = CHECK_DEF=$(FINAL_DEF) \
             CHECK_ESTIMATE=$(if $(filter placement,$(PARASITICS)),placement) \
-            CHECK_SPEF=$(if $(filter placement,$(PARASITICS)),,$(wildcard $(FINAL_SPEF)))
+            CHECK_SPEF=$(if $(filter placement,$(PARASITICS)),,$(wildcard $(call final_spef,$(1))))
 
 # Every check runs even after a miss; the last line names the checks that
 # missed and those that could not run.
@@ -124,8 +126,12 @@ check-skew:
 	for corner in SS FF TT; do \
 	    for mode in func shift; do \
 	        log=$(CHECK_BUILD)/skew/$${mode}_$$corner.log; \
-	        case $$corner in SS) liberty="$(LIBERTY_SS)";; FF) liberty="$(LIBERTY_FF)";; TT) liberty="$(LIBERTY_TT)";; esac; \
-	        $(check_env) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/tfoe_$$mode.sdc \
+	        case $$corner in \
+	            SS) liberty="$(LIBERTY_SS)"; spef="$(call check_env,SS)";; \
+	            FF) liberty="$(LIBERTY_FF)"; spef="$(call check_env,FF)";; \
+	            TT) liberty="$(LIBERTY_TT)"; spef="$(call check_env,TT)";; \
+	        esac; \
+	        env $$spef CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/tfoe_$$mode.sdc \
 	        CHECK_LIBERTY="$$liberty" CHECK_SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
 	            $(call layout_command,scripts/clock_skew.tcl,$$log); \
 	        status=$$?; ( $(call judge,clock_skew,$$log,$$status) ); status=$$?; \
@@ -136,19 +142,19 @@ check-skew:
 
 check-slvt:
 	@mkdir -p $(CHECK_BUILD)
-	@$(check_env) CHECK_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	@$(call check_env,TT) CHECK_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	    $(call layout_command,scripts/slvt_share.tcl,$(CHECK_BUILD)/slvt.log); \
 	    status=$$?; $(call judge,slvt_share,$(CHECK_BUILD)/slvt.log,$$status)
 
 check-gating:
 	@mkdir -p $(CHECK_BUILD)
-	@$(check_env) CHECK_LIBERTY="$(LIBERTY_TT)" CHECK_GATED_MIN_PCT=$(GATED_MIN_PCT) \
+	@$(call check_env,TT) CHECK_LIBERTY="$(LIBERTY_TT)" CHECK_GATED_MIN_PCT=$(GATED_MIN_PCT) \
 	    $(call layout_command,scripts/clock_gating.tcl,$(CHECK_BUILD)/gating.log); \
 	    status=$$?; $(call judge,clock_gating,$(CHECK_BUILD)/gating.log,$$status)
 
 check-utilization:
 	@mkdir -p $(CHECK_BUILD)
-	@$(check_env) CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_START_PCT=$(START_UTILIZATION_PCT) \
+	@$(call check_env,TT) CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_START_PCT=$(START_UTILIZATION_PCT) \
 	    CHECK_START_TOLERANCE_PCT=$(START_TOLERANCE_PCT) \
 	    $(call layout_command,scripts/utilization.tcl,$(CHECK_BUILD)/utilization.log); \
 	    status=$$?; $(call judge,utilization,$(CHECK_BUILD)/utilization.log,$$status)
@@ -252,7 +258,7 @@ check-idle-macros: $(CHECK_BUILD)/$(IDLE_SOURCE)/idle.log
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
-power_env = $(check_env) CHECK_LIBERTY="$(LIBERTY_TT)" CHECK_SDC=constraints/tfoe_func.sdc \
+power_env = $(call check_env,$(POWER_CORNER)) CHECK_LIBERTY="$(LIBERTY_TT)" CHECK_SDC=constraints/tfoe_func.sdc \
             CHECK_VCD_SCOPE=tfoe_tb/dut CHECK_MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT)
 
 $(CHECK_BUILD)/power/%.log: $(CHECK_BUILD)/gate/%.vcd
@@ -287,7 +293,7 @@ check-ir: $(CHECK_BUILD)/gate/workload.vcd
 
 check-scan: $(CHECK_BUILD)/gate.f
 	@mkdir -p $(CHECK_BUILD)/scan
-	@$(check_env) CHECK_SCAN_CHAINS=$(SCAN_CHAIN_COUNT) CHECK_PLUSARGS=$(CHECK_BUILD)/scan/chains.args \
+	@$(call check_env,TT) CHECK_SCAN_CHAINS=$(SCAN_CHAIN_COUNT) CHECK_PLUSARGS=$(CHECK_BUILD)/scan/chains.args \
 	    $(call layout_command,scripts/scan_chains.tcl,$(CHECK_BUILD)/scan/chains.log); \
 	    status=$$?; ( $(call judge,scan_chains,$(CHECK_BUILD)/scan/chains.log,$$status) ) || exit 2
 	@$(call run_simulation,scan_shift_tb,$<,$(CHECK_BUILD)/scan/shift.log, \
@@ -339,20 +345,20 @@ check-faults:
 
 fault-skew:
 	@mkdir -p $(FAULT_BUILD)
-	@$(check_env) CHECK_FAULT=tests/faults/skew_late_sink.tcl CHECK_CORNER=SS CHECK_MODE=func \
+	@$(call check_env,SS) CHECK_FAULT=tests/faults/skew_late_sink.tcl CHECK_CORNER=SS CHECK_MODE=func \
 	    CHECK_SDC=constraints/tfoe_func.sdc CHECK_LIBERTY="$(LIBERTY_SS)" CHECK_SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
 	    $(call layout_command,scripts/clock_skew.tcl,$(FAULT_BUILD)/skew.log); \
 	    status=$$?; $(call expect_miss,clock_skew,$$status,$(FAULT_BUILD)/skew.log)
 
 fault-slvt:
 	@mkdir -p $(FAULT_BUILD)
-	@$(check_env) CHECK_FAULT=tests/faults/slvt_swap.tcl CHECK_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	@$(call check_env,TT) CHECK_FAULT=tests/faults/slvt_swap.tcl CHECK_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	    $(call layout_command,scripts/slvt_share.tcl,$(FAULT_BUILD)/slvt.log); \
 	    status=$$?; $(call expect_miss,slvt_share,$$status,$(FAULT_BUILD)/slvt.log)
 
 fault-gating:
 	@mkdir -p $(FAULT_BUILD)
-	@$(check_env) CHECK_FAULT=tests/faults/gating_bypass.tcl CHECK_LIBERTY="$(LIBERTY_TT)" \
+	@$(call check_env,TT) CHECK_FAULT=tests/faults/gating_bypass.tcl CHECK_LIBERTY="$(LIBERTY_TT)" \
 	    CHECK_GATED_MIN_PCT=$(GATED_MIN_PCT) \
 	    $(call layout_command,scripts/clock_gating.tcl,$(FAULT_BUILD)/gating.log); \
 	    status=$$?; $(call expect_miss,clock_gating,$$status,$(FAULT_BUILD)/gating.log)
@@ -361,7 +367,7 @@ fault-gating:
 fault-utilization:
 	@mkdir -p $(FAULT_BUILD)
 	@cat $(SYNTH_NETLIST) $(SYNTH_NETLIST) > $(FAULT_BUILD)/doubled.v
-	@$(check_env) CHECK_SYNTH_NETLIST=$(FAULT_BUILD)/doubled.v CHECK_START_PCT=$(START_UTILIZATION_PCT) \
+	@$(call check_env,TT) CHECK_SYNTH_NETLIST=$(FAULT_BUILD)/doubled.v CHECK_START_PCT=$(START_UTILIZATION_PCT) \
 	    CHECK_START_TOLERANCE_PCT=$(START_TOLERANCE_PCT) \
 	    $(call layout_command,scripts/utilization.tcl,$(FAULT_BUILD)/utilization.log); \
 	    status=$$?; $(call expect_miss,utilization,$$status,$(FAULT_BUILD)/utilization.log)
