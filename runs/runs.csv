@@ -7,3 +7,10 @@ lanes4_synthesis,trial_synthesis.rst,1cee63d,4,synth,140826,,,,,,71127
 lanes2_synthesis,trial_synthesis.rst,1cee63d,2,synth,109783,,,,,,66415
 lanes4_place,lanes4_place.rst,1cee63d,4,place,140826,0.9,0,-6.1,68,,76177
 lanes2_place,lanes4_place.rst,1cee63d,2,place,109783,17.9,0,-6.3,congested,,71667
+lanes2_place_lane4_order,lanes2_place.rst,ab106b8,2,place,94530,13.8,0,-4.4,0,,
+lanes2_place,lanes2_place.rst,ab106b8,2,place,94530,18.4,0,-7.5,0,,67501
+lanes2_route_gap14nm,lanes2_route.rst,worktree,2,route,100213,12.8,0,8.0,0,21,
+lanes2_route_gap68nm,lanes2_route.rst,ab106b8,2,route,94530,12.5,0,9.4,0,5,
+lanes2_route_func_only,lanes2_route.rst,ab106b8,2,route,94530,14.4,0,-204.5,0,0,
+lanes2_route_both_modes,lanes2_route.rst,ab106b8,2,route,94530,6.1,0,6.5,0,0,
+lanes2_final,lanes2_route.rst,ab106b8,2,final,94530,6.1,0,6.5,0,0,21324

@@ -1,0 +1,141 @@
+.. ----------------------------------------------------------------------------
+.. lanes2_route.rst
+.. Two-lane clock trees, routing, ECO and final layout
+.. ----------------------------------------------------------------------------
+
+============================================
+Clock trees, routing and final, NUM_LANES 2
+============================================
+
+1. Runs
+=======
+
+The two-lane placement of the RTL of commit ab106b8 (record lanes2_place) was taken through
+``make cts``, ``make route``, ``make eco``, ``make final``, ``make gds`` and ``make handoff``, four
+times in all. Each run below changed one thing that the one before had shown to be wrong. The
+first run took a netlist of 100,213 cells from RTL that was being edited at the time, and the
+others the netlist of 94,530 cells. Timing
+is on extracted wires from the router's own rules, with every scene of the flow loaded (both
+modes at SS and FF) in the last run and functional mode alone in the three before it. The picture
+shows the final layout with the supply grid hidden.
+
+.. image:: pictures/lanes2_final.jpg
+   :width: 100%
+
+2. Clock trees
+==============
+
+The tree stage builds one tree for each clock port, bounded to 40 ps of skew over every sink,
+with LVT buffers and no copies of the RTL's clock gates. The root gates, lane gates, SRAM access
+gates and the 4,698 gates of synthesis stay where they are, and the SRAM clock pins are sinks of
+the same tree as the registers. The tree stage's log gives the figures below.
+
+::
+
+    [INFO CTS-0018]     Created 9179 clock buffers.
+    [INFO CTS-0901]  Latency 450.8 - 473.6 ps, skew 22.7 ps, largest slew at a register 45.3 ps, wire 72487 um
+    [INFO CTS-0018]     Created 73 clock buffers.
+    [INFO CTS-0901]  Latency 249.4 - 251.6 ps, skew 2.2 ps, largest slew at a register 14.7 ps, wire 336 um
+
+The first pair of lines is ``clk_core`` over 28,477 sinks (19 of them SRAM clock pins), the second
+``clk_reg`` over 96. The constraints are then read again with the tree built, so the port budgets
+count from the mean arrival, and setup and hold are repaired with the delay cells freed. The scan
+enable tree of the placement stage is kept as it was built.
+
+3. Macros standing back to back
+===============================
+
+The first route closed its own passes, but its last check left 21 markers, and the full rule
+check found 2,649, all metal spacing on M1 to M4 along four vertical lines:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:VSS inst:u_snapshot_buffer.g_snapshot\[10\].u_sram.g_macro.u_macro
+        bbox = (88.6600, 97.2000) - (88.7220, 97.2960) on Layer M4
+
+The lines are the four places where two columns stand back to back. The macro widths are rounded
+up to whole sites (33.264 um for 33.25), which left 14 nm between the obstructions and the M4
+supply pins of the two macros. One more site gave 68 nm and left five markers on M4, because wide
+M4 needs 72 nm. Two more sites (122 nm) leave none.
+
+4. Both modes in every stage
+============================
+
+The third run met setup and hold in functional mode and had no router marker, but the routing
+check in shift mode found hold misses of up to 204.5 ps at SS:
+
+::
+
+    Startpoint: u_register_file.request_address[5]$_DFFE_PP_
+    Endpoint: u_register_file.access_address[5]$_DFFE_PP_
+     196.1  196.1   clock network delay (propagated)
+     481.3  481.3   clock network delay (propagated)
+           -204.5   slack (VIOLATED)
+
+In shift mode the test clock drives both clock ports, so the register port crossing is timed as a
+path of one clock, and the ``clk_reg`` tree is about 200 ps shorter than the ``clk_core`` tree.
+The reset inputs missed by up to 57.6 ps into their synchronizers for the same reason. The flow
+timed and repaired functional mode alone. Every stage now loads both modes at both corners, one
+scene each, so repair sees these paths. The same check also found 61,286 supply pins on no net in
+the routed database, on cells that the tree and the repairs had added. Each stage now connects
+supplies before its checkpoint.
+
+5. Results
+==========
+
+The table gives the figures of each run at the end of the route stage, on extracted wires. Hold
+at SS in functional mode was 14 ps or more in every run.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 Gap 14 nm   Gap 68 nm   Gap 122 nm  Both modes
+=====================================  ==========  ==========  ==========  ==========
+Setup WNS, func, SS                    12.8 ps     12.5 ps     14.4 ps     6.1 ps
+Hold WNS, func, FF                     8.0 ps      9.4 ps      4.9 ps      6.5 ps
+Hold WNS, shift, SS                    not timed   not timed   -204.5 ps   19.2 ps
+Hold WNS, shift, FF                    not timed   not timed   -154.1 ps   6.5 ps
+Router markers after the route         21          5           0           0
+Full rule check markers                2,649       not run     not run     0
+Supply pins on no net                  not run     not run     61,286      0
+Detailed route time                    40 s        47 s        59 s        91 s
+=====================================  ==========  ==========  ==========  ==========
+
+Setup TNS was 0 at both corners in every run. The ECO stage found nothing to repair in the last
+two runs and wrote the routed layout through unchanged.
+
+6. Final layout
+===============
+
+The table gives the final stage's figures for the run with both modes, from
+``build/flow/lanes2/final.rpt`` and the own skew check (``make check-skew``).
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Setup WNS, func, SS / FF               6.1 ps / 196.0 ps
+Hold WNS, func, SS / FF                15.9 ps / 6.5 ps
+Setup WNS, shift, SS / FF              5,696.7 ps / 6,306.0 ps
+Hold WNS, shift, SS / FF               19.2 ps / 6.5 ps
+Core clock skew, SS / FF / TT          33.3 ps / 26.2 ps / 28.0 ps
+Instances (fillers and taps aside)     123,750
+Cell area                              21,323.6 um2
+Utilization with macros                66.9% of the core
+Hold delay cells                       7,817
+Router markers, antenna nets           0, 0
+Unrouted nets, open supply pins        0, 0
+=====================================  ==========================================
+
+Setup and hold TNS are 0 in every scene, and the full rule check of the router finds no marker on
+the final database. The GDS holds 256 cell layouts from the platform's libraries. The SRAM macros
+have no layout in the platform and stay black boxes. The hand-off folder holds the LEF abstract, a timing view for
+each of SS, TT and FF written in a session of its own from constraints without the driving cell,
+the netlist, the SPEF of each corner, the constraints of both modes and the GDS.
+
+7. Open
+=======
+
+The delay cells exceed the specification's budget of about one per SRAM input (4,600). The
+repair of the route stage pads endpoints that meet hold by less than it expects coupling and
+variation to take, which added about 3,800 cells for 0.6% of the area. The kit has one set of
+extraction rules, so the three SPEF files hold the same values. The whole sign-off run, the drop
+analysis and the KLayout DRC were not run on this layout.
