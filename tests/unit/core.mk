@@ -16,10 +16,11 @@ LANE_SOURCES := $(ROOT)/rtl/tfoe_lane.sv $(ROOT)/rtl/tfoe_complex_multiplier.sv 
                 $(ROOT)/rtl/tfoe_clock_gate.sv $(CELL_MODEL)
 
 # name: lanes, lane index, seed
-LANE_TESTS := core_lane_4_0 core_lane_4_3 core_lane_2_1
+LANE_TESTS := core_lane_4_0 core_lane_4_3 core_lane_2_0 core_lane_2_1
 
 core_lane_4_0_SETTINGS := 4 0 1
 core_lane_4_3_SETTINGS := 4 3 2
+core_lane_2_0_SETTINGS := 2 0 6
 core_lane_2_1_SETTINGS := 2 1 3
 
 ANGLE_SOURCES := $(ROOT)/rtl/tfoe_angle_unit.sv $(ROOT)/rtl/tfoe_clock_gate.sv $(CELL_MODEL)
