@@ -131,8 +131,6 @@ module tfoe_lane #(
     // Group clock gates
     // ------------------------------------------------------------------------
 
-    logic       word_enable;
-    logic       word_clk;
     logic [3:0] derotation_hold;
     logic       derotation_start;
     logic       derotation_enable;
@@ -167,16 +165,8 @@ module tfoe_lane #(
         end
     end
 
-    assign word_enable        = reset || word_valid;
     assign derotation_enable  = reset || derotation_start || derotation_hold != 4'd0;
     assign correlation_enable = reset || correlation_start || correlation_hold != 7'd0;
-
-    tfoe_clock_gate u_word_gate (
-        .clk         (clk),
-        .enable      (word_enable),
-        .test_enable (scan_en),
-        .gated_clk   (word_clk)
-    );
 
     tfoe_clock_gate u_derotation_gate (
         .clk         (clk),
@@ -193,38 +183,16 @@ module tfoe_lane #(
     );
 
     // ------------------------------------------------------------------------
-    // Word register
-    // ------------------------------------------------------------------------
-
-    logic [255:0] word_register;
-    logic [16:0]  word_cos;
-    logic [16:0]  word_sin;
-    logic         word_tag_symbol;
-    logic         word_tag_group;
-    logic         word_tag_tone_lag;
-    logic         word_tag_subband_first;
-    logic         word_tag_subband_last;
-    logic         word_tag_output;
-
-    always_ff @(posedge word_clk) begin
-        if (word_valid) begin
-            word_register          <= word_data;
-            word_cos               <= phasor_cos;
-            word_sin               <= phasor_sin;
-            word_tag_symbol        <= word_symbol;
-            word_tag_group         <= word_group;
-            word_tag_tone_lag      <= word_tone_lag;
-            word_tag_subband_first <= word_subband_first;
-            word_tag_subband_last  <= word_subband_last;
-            word_tag_output        <= word_output;
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Sample select
     // ------------------------------------------------------------------------
 
+    // The snapshot buffer, the phase generator and the sequencer hold the
+    // word, its phasor and its control until the next word, so the eight
+    // samples are taken straight from the inputs.
     logic [2:0] sample_count;
+    logic [2:0] sample_index;
+
+    assign sample_index = word_valid ? 3'd0 : sample_count;
 
     always_ff @(posedge derotation_clk) begin
         if (reset) begin
@@ -232,7 +200,7 @@ module tfoe_lane #(
             sample_count  <= 3'd0;
         end else if (word_valid) begin
             sample_active <= 1'b1;
-            sample_count  <= 3'd0;
+            sample_count  <= 3'd1;
         end else if (sample_active) begin
             sample_count <= sample_count + 3'd1;
             if (sample_count == 3'd7) begin
@@ -259,20 +227,20 @@ module tfoe_lane #(
     sample_tag_t       x_next_tag;
 
     always_comb begin
-        x_load     = sample_active || product_active || external_valid;
+        x_load     = word_valid || sample_active || product_active || external_valid;
         x_next_tag.product       = 1'b0;
         x_next_tag.external      = 1'b0;
-        x_next_tag.symbol        = word_tag_symbol;
-        x_next_tag.group         = word_tag_group;
-        x_next_tag.tone_lag      = word_tag_tone_lag;
-        x_next_tag.subband_first = word_tag_subband_first;
-        x_next_tag.subband_last  = word_tag_subband_last;
-        x_next_tag.output_enable = word_tag_output;
-        x_next_tag.antenna       = sample_count;
-        x_next_i   = word_register[32 * sample_count +: 16];
-        x_next_q   = word_register[32 * sample_count + 16 +: 16];
-        p_next_i   = word_cos;
-        p_next_q   = word_sin;
+        x_next_tag.symbol        = word_symbol;
+        x_next_tag.group         = word_group;
+        x_next_tag.tone_lag      = word_tone_lag;
+        x_next_tag.subband_first = word_subband_first;
+        x_next_tag.subband_last  = word_subband_last;
+        x_next_tag.output_enable = word_output;
+        x_next_tag.antenna       = sample_index;
+        x_next_i   = word_data[32 * sample_index +: 16];
+        x_next_q   = word_data[32 * sample_index + 16 +: 16];
+        p_next_i   = phasor_cos;
+        p_next_q   = phasor_sin;
         if (product_active) begin
             x_next_tag.product  = 1'b1;
             x_next_tag.external = 1'b0;

@@ -204,14 +204,14 @@ module core_lane_tb;
         reset = 1'b0;
         repeat (4) @(negedge clk);
 
-        // lane pass, with idle cycles between some tones
+        // lane pass, with idle cycles between some tones; the word and its
+        // control stay until the next word, as the snapshot buffer holds them
         for (int word = 0; word < WORDS; word++) begin
             word_valid   = 1'b1;
             word_data    = word_data_table[word];
             word_control = word_control_table[word];
             @(negedge clk);
             word_valid = 1'b0;
-            word_data  = 'x;
             repeat (7) @(negedge clk);
             if (word % (2 * GROUPS) == 2 * GROUPS - 1) begin
                 repeat ($urandom_range(0, 2) == 0 ? $urandom_range(1, 5) : 0) @(negedge clk);
