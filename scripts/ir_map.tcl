@@ -117,8 +117,10 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
 # Drop per rail
 # ----------------------------------------------------------------------------
 
-# The platform gives M8 and M9 no resistance, which stops the grid analysis,
-# so they take the values of its extraction rules, as in the flow.
+# The grid takes the platform's layer and via resistances. It gives M8 and M9
+# none, which stops the analysis, so they take the values of its extraction
+# rules, as in the flow.
+source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
