@@ -54,6 +54,64 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Scan test drives the resets straight from their pins, past the synchronizers.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_reg_n"]
+reason = "test_mode bypasses the reset synchronizers in scan test, and the resets are held inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.sync_stage", "u_register_file.u_core_in_reg_reset_sync.sync_stage"]
+reason = "the core reset asserts asynchronously into its two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_reg_n"]
+to     = ["u_register_file.u_reg_reset_sync.sync_stage", "u_register_file.u_reg_in_core_reset_sync.sync_stage"]
+reason = "the register port reset asserts asynchronously into its two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_reg_n"]
+to     = ["u_register_file.reg_ack"]
+reason = "reg_ack is cleared asynchronously by its own port reset, so that a master reset with it never sees an acknowledge; its D input is held low by the synchronized reset until release"
+
+# Synthesis maps the test-mode bypass of the reset synchronizer into gates in
+# which the raw reset survives as a redundant term. With test_mode at 0 the
+# term is absorbed, so the reset reaches these registers only through the
+# synchronizer and its two pipeline flops.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n"]
+reason = "structural path through the mapped test-mode bypass; with test_mode at 0 the raw reset is absorbed by the synchronized reset term"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.request_toggle", "u_register_file.acknowledge_toggle"]
+stages = 3
+reason = "request and acknowledge toggles of the register port, each through three stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.request_address", "u_register_file.request_wdata", "u_register_file.request_we"]
+reason = "address, data and direction are held from the request toggle until the acknowledge returns, and taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.response_data"]
+reason = "read data are held in the core until the acknowledge toggle has crossed, and taken when the synchronized toggle changes"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
@@ -61,3 +119,250 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# Bump feed points of the floorplan, as flow/power_grid.tcl writes them
+# into power_sources.toml: 8 x 5 bumps on a 50 um pitch, VDD and VSS alternating.
+sources.VDD = [
+    ["M9", 27.160, 27.507],
+    ["M9", 27.160, 32.840],
+    ["M9", 27.160, 38.173],
+    ["M9", 19.160, 27.507],
+    ["M9", 19.160, 32.840],
+    ["M9", 19.160, 38.173],
+    ["M9", 27.160, 127.507],
+    ["M9", 27.160, 132.840],
+    ["M9", 27.160, 138.173],
+    ["M9", 19.160, 127.507],
+    ["M9", 19.160, 132.840],
+    ["M9", 19.160, 138.173],
+    ["M9", 27.160, 227.507],
+    ["M9", 27.160, 232.840],
+    ["M9", 27.160, 238.173],
+    ["M9", 19.160, 227.507],
+    ["M9", 19.160, 232.840],
+    ["M9", 19.160, 238.173],
+    ["M9", 75.160, 77.507],
+    ["M9", 75.160, 82.840],
+    ["M9", 75.160, 88.173],
+    ["M9", 67.160, 77.507],
+    ["M9", 67.160, 82.840],
+    ["M9", 67.160, 88.173],
+    ["M9", 75.160, 177.507],
+    ["M9", 75.160, 182.840],
+    ["M9", 75.160, 188.173],
+    ["M9", 67.160, 177.507],
+    ["M9", 67.160, 182.840],
+    ["M9", 67.160, 188.173],
+    ["M9", 131.160, 27.507],
+    ["M9", 131.160, 32.840],
+    ["M9", 131.160, 38.173],
+    ["M9", 123.160, 27.507],
+    ["M9", 123.160, 32.840],
+    ["M9", 123.160, 38.173],
+    ["M9", 131.160, 127.507],
+    ["M9", 131.160, 132.840],
+    ["M9", 131.160, 138.173],
+    ["M9", 123.160, 127.507],
+    ["M9", 123.160, 132.840],
+    ["M9", 123.160, 138.173],
+    ["M9", 131.160, 227.507],
+    ["M9", 131.160, 232.840],
+    ["M9", 131.160, 238.173],
+    ["M9", 123.160, 227.507],
+    ["M9", 123.160, 232.840],
+    ["M9", 123.160, 238.173],
+    ["M9", 179.160, 77.507],
+    ["M9", 179.160, 82.840],
+    ["M9", 179.160, 88.173],
+    ["M9", 171.160, 77.507],
+    ["M9", 171.160, 82.840],
+    ["M9", 171.160, 88.173],
+    ["M9", 179.160, 177.507],
+    ["M9", 179.160, 182.840],
+    ["M9", 179.160, 188.173],
+    ["M9", 171.160, 177.507],
+    ["M9", 171.160, 182.840],
+    ["M9", 171.160, 188.173],
+    ["M9", 227.160, 27.507],
+    ["M9", 227.160, 32.840],
+    ["M9", 227.160, 38.173],
+    ["M9", 219.160, 27.507],
+    ["M9", 219.160, 32.840],
+    ["M9", 219.160, 38.173],
+    ["M9", 227.160, 127.507],
+    ["M9", 227.160, 132.840],
+    ["M9", 227.160, 138.173],
+    ["M9", 219.160, 127.507],
+    ["M9", 219.160, 132.840],
+    ["M9", 219.160, 138.173],
+    ["M9", 227.160, 227.507],
+    ["M9", 227.160, 232.840],
+    ["M9", 227.160, 238.173],
+    ["M9", 219.160, 227.507],
+    ["M9", 219.160, 232.840],
+    ["M9", 219.160, 238.173],
+    ["M9", 275.160, 77.507],
+    ["M9", 275.160, 82.840],
+    ["M9", 275.160, 88.173],
+    ["M9", 267.160, 77.507],
+    ["M9", 267.160, 82.840],
+    ["M9", 267.160, 88.173],
+    ["M9", 275.160, 177.507],
+    ["M9", 275.160, 182.840],
+    ["M9", 275.160, 188.173],
+    ["M9", 267.160, 177.507],
+    ["M9", 267.160, 182.840],
+    ["M9", 267.160, 188.173],
+    ["M9", 331.160, 27.507],
+    ["M9", 331.160, 32.840],
+    ["M9", 331.160, 38.173],
+    ["M9", 323.160, 27.507],
+    ["M9", 323.160, 32.840],
+    ["M9", 323.160, 38.173],
+    ["M9", 331.160, 127.507],
+    ["M9", 331.160, 132.840],
+    ["M9", 331.160, 138.173],
+    ["M9", 323.160, 127.507],
+    ["M9", 323.160, 132.840],
+    ["M9", 323.160, 138.173],
+    ["M9", 331.160, 227.507],
+    ["M9", 331.160, 232.840],
+    ["M9", 331.160, 238.173],
+    ["M9", 323.160, 227.507],
+    ["M9", 323.160, 232.840],
+    ["M9", 323.160, 238.173],
+    ["M9", 379.160, 77.507],
+    ["M9", 379.160, 82.840],
+    ["M9", 379.160, 88.173],
+    ["M9", 371.160, 77.507],
+    ["M9", 371.160, 82.840],
+    ["M9", 371.160, 88.173],
+    ["M9", 379.160, 177.507],
+    ["M9", 379.160, 182.840],
+    ["M9", 379.160, 188.173],
+    ["M9", 371.160, 177.507],
+    ["M9", 371.160, 182.840],
+    ["M9", 371.160, 188.173],
+]
+sources.VSS = [
+    ["M9", 31.160, 77.507],
+    ["M9", 31.160, 82.840],
+    ["M9", 31.160, 88.173],
+    ["M9", 23.160, 77.507],
+    ["M9", 23.160, 82.840],
+    ["M9", 23.160, 88.173],
+    ["M9", 31.160, 177.507],
+    ["M9", 31.160, 182.840],
+    ["M9", 31.160, 188.173],
+    ["M9", 23.160, 177.507],
+    ["M9", 23.160, 182.840],
+    ["M9", 23.160, 188.173],
+    ["M9", 79.160, 27.507],
+    ["M9", 79.160, 32.840],
+    ["M9", 79.160, 38.173],
+    ["M9", 71.160, 27.507],
+    ["M9", 71.160, 32.840],
+    ["M9", 71.160, 38.173],
+    ["M9", 79.160, 127.507],
+    ["M9", 79.160, 132.840],
+    ["M9", 79.160, 138.173],
+    ["M9", 71.160, 127.507],
+    ["M9", 71.160, 132.840],
+    ["M9", 71.160, 138.173],
+    ["M9", 79.160, 227.507],
+    ["M9", 79.160, 232.840],
+    ["M9", 79.160, 238.173],
+    ["M9", 71.160, 227.507],
+    ["M9", 71.160, 232.840],
+    ["M9", 71.160, 238.173],
+    ["M9", 127.160, 77.507],
+    ["M9", 127.160, 82.840],
+    ["M9", 127.160, 88.173],
+    ["M9", 119.160, 77.507],
+    ["M9", 119.160, 82.840],
+    ["M9", 119.160, 88.173],
+    ["M9", 127.160, 177.507],
+    ["M9", 127.160, 182.840],
+    ["M9", 127.160, 188.173],
+    ["M9", 119.160, 177.507],
+    ["M9", 119.160, 182.840],
+    ["M9", 119.160, 188.173],
+    ["M9", 175.160, 27.507],
+    ["M9", 175.160, 32.840],
+    ["M9", 175.160, 38.173],
+    ["M9", 167.160, 27.507],
+    ["M9", 167.160, 32.840],
+    ["M9", 167.160, 38.173],
+    ["M9", 175.160, 127.507],
+    ["M9", 175.160, 132.840],
+    ["M9", 175.160, 138.173],
+    ["M9", 167.160, 127.507],
+    ["M9", 167.160, 132.840],
+    ["M9", 167.160, 138.173],
+    ["M9", 175.160, 227.507],
+    ["M9", 175.160, 232.840],
+    ["M9", 175.160, 238.173],
+    ["M9", 167.160, 227.507],
+    ["M9", 167.160, 232.840],
+    ["M9", 167.160, 238.173],
+    ["M9", 231.160, 77.507],
+    ["M9", 231.160, 82.840],
+    ["M9", 231.160, 88.173],
+    ["M9", 223.160, 77.507],
+    ["M9", 223.160, 82.840],
+    ["M9", 223.160, 88.173],
+    ["M9", 231.160, 177.507],
+    ["M9", 231.160, 182.840],
+    ["M9", 231.160, 188.173],
+    ["M9", 223.160, 177.507],
+    ["M9", 223.160, 182.840],
+    ["M9", 223.160, 188.173],
+    ["M9", 279.160, 27.507],
+    ["M9", 279.160, 32.840],
+    ["M9", 279.160, 38.173],
+    ["M9", 271.160, 27.507],
+    ["M9", 271.160, 32.840],
+    ["M9", 271.160, 38.173],
+    ["M9", 279.160, 127.507],
+    ["M9", 279.160, 132.840],
+    ["M9", 279.160, 138.173],
+    ["M9", 271.160, 127.507],
+    ["M9", 271.160, 132.840],
+    ["M9", 271.160, 138.173],
+    ["M9", 279.160, 227.507],
+    ["M9", 279.160, 232.840],
+    ["M9", 279.160, 238.173],
+    ["M9", 271.160, 227.507],
+    ["M9", 271.160, 232.840],
+    ["M9", 271.160, 238.173],
+    ["M9", 327.160, 77.507],
+    ["M9", 327.160, 82.840],
+    ["M9", 327.160, 88.173],
+    ["M9", 319.160, 77.507],
+    ["M9", 319.160, 82.840],
+    ["M9", 319.160, 88.173],
+    ["M9", 327.160, 177.507],
+    ["M9", 327.160, 182.840],
+    ["M9", 327.160, 188.173],
+    ["M9", 319.160, 177.507],
+    ["M9", 319.160, 182.840],
+    ["M9", 319.160, 188.173],
+    ["M9", 375.160, 27.507],
+    ["M9", 375.160, 32.840],
+    ["M9", 375.160, 38.173],
+    ["M9", 367.160, 27.507],
+    ["M9", 367.160, 32.840],
+    ["M9", 367.160, 38.173],
+    ["M9", 375.160, 127.507],
+    ["M9", 375.160, 132.840],
+    ["M9", 375.160, 138.173],
+    ["M9", 367.160, 127.507],
+    ["M9", 367.160, 132.840],
+    ["M9", 367.160, 138.173],
+    ["M9", 375.160, 227.507],
+    ["M9", 375.160, 232.840],
+    ["M9", 375.160, 238.173],
+    ["M9", 367.160, 227.507],
+    ["M9", 367.160, 232.840],
+    ["M9", 367.160, 238.173],
+]
