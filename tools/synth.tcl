@@ -53,4 +53,5 @@ report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record -flat $out_dir/synth_registers.tsv
+write_hints $out_dir/hints
 write_netlist -flat $out_dir/$::env(SYNTH_TOP).v

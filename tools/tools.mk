@@ -90,54 +90,6 @@ endef
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The scan chains and their outputs are added after synthesis, so scan_en is
-# held at 0 and the scan outputs are taken off both designs. The checker
-# refuses inputs in its own folder and paths through links, so it runs in the
-# real folder with its inputs one folder below.
-EQUIV_HELD    := scan_en
-EQUIV_REMOVED := scan_out
-EQUIV_CLOCKS  := clk_core clk_reg
-
-# Registers that no reset reaches may start anywhere, so both designs leave
-# reset together, held for the specification's ten register-port cycles and
-# a few more.
-EQUIV_RESETS       := rst_core_n rst_reg_n
-EQUIV_RESET_CYCLES := 12
-EQUIV_WALL_S  := 3600
-
-empty :=
-space := $(empty) $(empty)
-comma := ,
-yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
-yaml_map = {$(subst |, ,$(subst $(space),$(comma)$(space),$(strip $(foreach key,$(1),$(key):|$(2)))))}
-
-# run_equivalence NETLIST DIR: proves NETLIST equal to the RTL, in DIR
-define run_equivalence
-	rm -rf $(2) && mkdir -p $(2)/in && date +%s > $(2)/start
-	$(SYNTH_TOOL) ref --top $(TOP) -G NUM_LANES=$(NUM_LANES) $(foreach lib,$(LIBERTY_SS) $(MACRO_LIBERTY),--lib $(lib)) \
-	    $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
-	    || { tail -5 $(2)/ref.log; exit 1; }
-	python3 tools/equiv_netlist.py $(1) $(EQUIV_REMOVED) > $(2)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: $(call yaml_list,$(LIBERTY_SS) $(MACRO_LIBERTY))"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: $(call yaml_list,$(EQUIV_CLOCKS))"; \
-	  echo "control_rule: off"; \
-	  echo "constants: $(call yaml_map,$(EQUIV_HELD),0)"; \
-	  echo "reset: $(call yaml_map,$(EQUIV_RESETS),0)"; \
-	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: equiv.log"; } > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > equiv.out 2>&1; status=$$?; \
-	    tail -5 equiv.out; echo "equivalence: exit $$status after $$(( $$(date +%s) - $$(cat start) )) s"; exit $$status
-endef
+# Kept apart, so that a change of the proof's job does not count as a new
+# input of synthesis.
+include tools/equiv.mk
