@@ -177,19 +177,20 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.key
 
 # The open layout viewer merges the routed DEF with the cells' layouts. The
 # SRAM views have no layout and stay black boxes.
-KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS     := $(foreach v,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
-GDS_INPUTS    = $(FLOW_DIR)/final.odb flow/gds_merge.py $(KLAYOUT_TECH) $(CELL_GDS)
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach v,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+GDS_INPUTS       = $(FLOW_DIR)/final.odb flow/gds_merge.py $(KLAYOUT_TECH) $(CELL_GDS)
 
 $(FLOW_DIR)/gds.key: $(FLOW_DIR)/final.odb FORCE
-	$(call stage_key,$(GDS_INPUTS),$(CELL_GDS))
+	$(call stage_key,$(GDS_INPUTS),$(CELL_GDS) $(GDS_ALLOW_EMPTY))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
 	@rm -f $@
 	@echo "gds: log in $(FLOW_DIR)/final_gds.log"
 	@klayout -zz -rd design=$(FLOW_DIR)/final.def -rd tech=$(KLAYOUT_TECH) \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" -rd cells="$(CELL_GDS)" \
-	    -rd allow_empty='fakeram.*' -rd out=$@ -r flow/gds_merge.py > $(FLOW_DIR)/final_gds.log 2>&1 \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ -r flow/gds_merge.py > $(FLOW_DIR)/final_gds.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/final_gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/final_gds.log
 

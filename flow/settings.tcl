@@ -167,4 +167,3 @@ set eco(hold_margin)         1
 set final(fillers)           {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                               FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set final(corners)           {SS TT FF}
-set final(gds_allow_empty)   {fakeram.*}
