@@ -14,10 +14,10 @@ The two-lane placement of the RTL of commit ab106b8 (record lanes2_place) was ta
 ``make cts``, ``make route``, ``make eco``, ``make final``, ``make gds`` and ``make handoff``, four
 times in all. Each run below changed one thing that the one before had shown to be wrong. The
 first run took a netlist of 100,213 cells from RTL that was being edited at the time, and the
-others the netlist of 94,530 cells. Timing
-is on extracted wires from the router's own rules, with every scene of the flow loaded (both
-modes at SS and FF) in the last run and functional mode alone in the three before it. The picture
-shows the final layout with the supply grid hidden.
+others the netlist of 94,530 cells. Timing is on extracted wires from the router's own rules,
+with every scene of the flow loaded (both modes at SS and FF) in the fourth run and functional
+mode alone in the three before it. A fifth run on newer RTL is in section 7. The picture shows
+the final layout of the fourth run with the supply grid hidden.
 
 .. image:: pictures/lanes2_final.jpg
    :width: 100%
@@ -131,11 +131,92 @@ have no layout in the platform and stay black boxes. The hand-off folder holds t
 each of SS, TT and FF written in a session of its own from constraints without the driving cell,
 the netlist, the SPEF of each corner, the constraints of both modes and the GDS.
 
-7. Open
+7. Last run
+===========
+
+The RTL of commit d8be94f changed the lanes, and the flow was run again on it from synthesis
+(94,447 cells, 27,962 flip-flops, 4,633 clock gates). The outline followed the netlist to
+398.52 x 265.68 um, with channels of 18.792 um. The table gives the final stage's figures.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Setup WNS, func, SS / FF               13.3 ps / 164.5 ps
+Hold WNS, func, SS / FF                14.3 ps / 5.1 ps
+Setup WNS, shift, SS / FF              5,463.0 ps / 6,161.5 ps
+Hold WNS, shift, SS / FF               13.7 ps / 6.9 ps
+Core clock skew, SS / FF / TT          40.2 ps / 39.8 ps / 37.2 ps
+Tree of clk_core                       8,310 buffers, latency 451.2 to 476.5 ps
+Instances (fillers and taps aside)     122,257
+Cell area                              20,993.7 um2
+Utilization with macros                66.8% of the core
+SLVT share after placement             8.7%
+Hold delay cells                       7,733
+Router markers, antenna nets           0, 0
+Unrouted nets, open supply pins        0, 0
+Detailed route                         43 s
+=====================================  ==========================================
+
+Setup and hold TNS are 0 in every scene. The ECO stage found nothing to repair. The GDS holds 252
+cell layouts, and the hand-off views were written again from this layout.
+
+8. Equivalence and CI
+=====================
+
+The equivalence job first ran in replace mode with both resets named. It found no relation
+between the registers and stopped after 2,737 s:
+
+::
+
+    diagnosis: 56202 registers have no partner
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
+    at 2737 s; no-proof no relation between the registers was found
+
+The platform's flip-flops store the complement of D (``next_state : "!D"`` on ``IQN``), and the
+clock gates of synthesis were not in the hints. With registers paired by name, complements
+allowed, and the hints of synthesis (``write_hints``), the pairing leaves 5,386 registers without
+partner and is done in 30 s, but the proof of the synthesized netlist ran out of its 1,200 s
+budget with no point compared. On the routed netlist the same job stopped after 1,528 s with
+48,200 registers without partner, most of them scan flip-flops (``SDFHx1``) that the checker
+suspects of holding the complement of their RTL register:
+
+::
+
+    diagnosis: suspect: u_output.corr_tdata[0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_SL) net _023166_,
+    may have to be the complement of the golden's corr_tdata[0]
+    diagnosis: 48200 registers have no partner
+    Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+
+No netlist of this flow has been proved equal to the RTL.
+
+The parts of the CI target were timed on the last run, each alone, on 4 to 8 threads. The table
+gives each part's time and result.
+
+=====================================  ==========  ========================================
+Part                                   Time        Result
+=====================================  ==========  ========================================
+Synthesis to detailed route            425 s       routed, no marker
+Equivalence of the routed netlist      1,528 s     exit 2, 48,200 registers without partner
+Early sign-off on the placed DEF       266 s       PARTIAL, 5 checks passed
+Floorplan check                        2 s         fails: ``u_register_file.reg_ack``
+Routing checks, both modes             40 s        pass
+=====================================  ==========  ========================================
+
+The floorplan check fails because ``u_register_file.reg_ack`` is a flip-flop with an asynchronous
+reset (``DFFASRHQNx1``), which has no scan twin, so it stays out of every chain. The routing
+check was seen to fail on a layout with the wire of one net removed (``CHECK_FAULT=unrouted``)
+and on one with the VDD pin of a cell taken off its net (``CHECK_FAULT=supply``).
+
+9. Open
 =======
 
-The delay cells exceed the specification's budget of about one per SRAM input (4,600). The
-repair of the route stage pads endpoints that meet hold by less than it expects coupling and
-variation to take, which added about 3,800 cells for 0.6% of the area. The kit has one set of
-extraction rules, so the three SPEF files hold the same values. The whole sign-off run, the drop
-analysis and the KLayout DRC were not run on this layout.
+No netlist of the flow is proved equal to the RTL yet, so the CI target fails at its equivalence
+part. Its parts add up to about 38 minutes (2,261 s), above the 30 minutes it aims at, and most
+of that is the proof. The floorplan
+check fails on ``u_register_file.reg_ack`` until that register resets synchronously or is named
+as an exception. The delay cells exceed the specification's budget of about one per SRAM input
+(4,600): the repair of the route stage pads endpoints that meet hold by less than it expects
+coupling and variation to take, which added about 3,800 cells for 0.6% of the area. Setup at SS
+keeps 6 to 16 ps from run to run. The kit has one set of extraction rules, so the three SPEF
+files hold the same values. The whole sign-off run, the drop analysis and the KLayout DRC were
+not run on these layouts.
