@@ -95,8 +95,40 @@ foreach line [split $bump_text "\n"] {
     if {[regexp {^sources\.(\w+)\s*=\s*\[} $line -> net]} continue
     if {[regexp {^\s*\]} $line]} {
         set net ""
-    } elseif {$net ne "" && [regexp {\["\w+",\s*([-0-9.]+),\s*([-0-9.]+)\]} $line -> x y]} {
-        lappend points($net) [list $x $y]
+    } elseif {$net ne "" && [regexp {\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\]} $line -> layer x y]} {
+        lappend points($net) [list $layer $x $y]
+    }
+}
+
+# The feed points were written for one floorplan. Each must lie on a strap
+# of its own net on its layer, or the file belongs to another outline.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} continue
+            lappend straps [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    set off 0
+    foreach point $points($net) {
+        lassign $point layer x y
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set on 0
+        foreach strap $straps {
+            lassign $strap strap_layer x0 y0 x1 y1
+            if {$strap_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set on 1
+                break
+            }
+        }
+        incr off [expr {!$on}]
+    }
+    if {$off > 0} {
+        cannot_run $check "$off of [llength $points($net)] $net feed points in $::env(CHECK_BUMP_FILE) lie on no strap of $net, so the file belongs to another floorplan"
     }
 }
 
@@ -107,7 +139,8 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     }
     set source_file [open $::env(CHECK_IR_DIR)/$net.vsrc w]
     foreach point $points($net) {
-        puts $source_file "[join $point {, }], $::env(CHECK_SOURCE_SIZE_UM), $volts"
+        lassign $point layer x y
+        puts $source_file "$x, $y, $::env(CHECK_SOURCE_SIZE_UM), $volts"
     }
     close $source_file
     puts "NOTE $net fed at [llength $points($net)] points"
