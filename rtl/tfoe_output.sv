@@ -165,12 +165,14 @@ module tfoe_output #(
     always_ff @(posedge unit_clk) begin
         if (reset) begin
             corr_tvalid <= 1'b0;
+            corr_tlast  <= 1'b0;
             read_slot   <= '0;
             read_beat   <= '0;
             fifo_space  <= 6'(FIFO_DEPTH);
         end else begin
             if (pop) begin
                 corr_tvalid <= 1'b1;
+                corr_tlast  <= tone_last[read_slot] && read_beat == 3'd7;
                 read_beat   <= read_beat + 3'd1;
                 if (read_beat == 3'd7) begin
                     read_slot <= read_slot == 2'(TONE_SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
@@ -186,7 +188,6 @@ module tfoe_output #(
         if (pop) begin
             corr_tdata <= storage[read_slot][read_beat];
             corr_tuser <= tone_tag[read_slot];
-            corr_tlast <= tone_last[read_slot] && read_beat == 3'd7;
         end
     end
 
