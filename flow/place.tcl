@@ -25,6 +25,10 @@ global_placement -density $place(density)
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/scan_enable_tree.tcl
 
+# Every switching port gets its own buffer, so that no port drives or is
+# driven by logic straight (the handshake inputs feed control gates).
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
