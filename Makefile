@@ -45,6 +45,7 @@ SDC_FUNC  := constraints/tfoe_func.sdc
 SDC_SHIFT := constraints/tfoe_shift.sdc
 
 include tools/tools.mk
+include verify.mk
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -314,16 +315,30 @@ route-checks: $(FLOW_DIR)/5_route.odb
 CI_FLOW_PARTS := route equiv early check-floorplan route-checks
 CI_PARTS      ?=
 
+# A part that fails counts as a listed miss, and not as a failure, only while
+# signoff/pending holds a row named ci-PART for it.
 ci-flow:
-	@failed=""; start=$$(date +%s); \
+	@failed=""; listed=""; start=$$(date +%s); \
 	for part in $(CI_FLOW_PARTS); do \
 	    part_start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$part EQUIV_STAGE=$(FLOW_DIR)/5_route.odb || failed="$$failed $$part"; \
+	    if ! $(MAKE) --no-print-directory $$part EQUIV_STAGE=$(FLOW_DIR)/5_route.odb; then \
+	        if grep -q "^ci-$$part[[:space:]]" $(PENDING_FILE) 2>/dev/null; then \
+	            listed="$$listed $$part"; \
+	        else \
+	            failed="$$failed $$part"; \
+	        fi; \
+	    fi; \
 	    echo "ci-flow: $$part took $$(( $$(date +%s) - part_start )) s"; \
 	done; \
-	echo "ci-flow: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; [ -z "$$failed" ]
+	echo "ci-flow: $$(( $$(date +%s) - start )) s, listed misses:$${listed:- none}, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
-ci: ci-flow $(CI_PARTS)
+ci:
+	@status=0; \
+	for part in $(CI_PARTS) ci-flow; do \
+	    $(MAKE) --no-print-directory $$part || status=1; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

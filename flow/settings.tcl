@@ -101,8 +101,9 @@ set scan(flop_map)           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Synchronizer and reset synchronizer instances are named *_sync. Their flops
 # stay plain and out of every chain, so that no chain passes through a stage
-# that the crossing check follows.
-set scan(exclude)            {{_sync\.}}
+# that the crossing check follows. reg_ack stays plain too, because its
+# asynchronous clear by rst_reg_n has no scan twin in the kit.
+set scan(exclude)            {{_sync\.} {u_register_file\.reg_ack}}
 
 # The enable tree fans out to at most this many scan flops per buffer.
 set scan(enable_fanout)      24

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# verify.mk
+# Model, test cases, testbench and sign-off targets
+# ----------------------------------------------------------------------------
+
+PYTHON        ?= python3
+SIGNOFF       ?= signoff
+SIGNOFF_CFG   := signoff/$(TOP).toml
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_OUT   := $(BUILD)/signoff
+
+.PHONY: model-test cases cases-check bench-signoff function-signoff signoff ci-function
+
+# ----------------------------------------------------------------------------
+# Reference model and its cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+# The committed cases must be what the generator writes now.
+cases-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) model/generate_cases.py --out $(BUILD)/cases > $(BUILD)/cases/generate.log
+	diff -r -q tests/cases $(BUILD)/cases --exclude=generate.log
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+# The testbench on the RTL, with the lock and the design description.
+bench-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+# Mutants and coverage of the testbench on the RTL.
+function-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# The whole sign-off run on the final layout, then the project's own checks.
+# Both run even when the first fails, and either failing fails the target.
+signoff: flow
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+ci-function: model-test cases-check bench-signoff function-signoff
+
+CI_PARTS := ci-function
