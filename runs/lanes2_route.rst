@@ -187,7 +187,18 @@ suspects of holding the complement of their RTL register:
     diagnosis: 48200 registers have no partner
     Verdict: INCONCLUSIVE (exit 2): unmatched-registers
 
-No netlist of this flow has been proved equal to the RTL.
+The routed netlist was then held against the synthesized netlist instead, under the same rules
+and without the hints of synthesis, and proved equal in 13 s:
+
+::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
+    register by register, assuming inputs held at constants: scan_en=0; ...
+    instances dropped: 0 in the golden, 10195 in the candidate
+
+``make equiv`` now runs both jobs, the layout netlist against the synthesized one and that against
+the RTL, and passes only if both do. The layout part holds. The synthesized netlist is not yet
+proved equal to the RTL by the checker, so no netlist of this flow is, and ``make equiv`` fails.
 
 The parts of the CI target were timed on the last run, each alone, on 4 to 8 threads. The table
 gives each part's time and result.
@@ -196,7 +207,8 @@ gives each part's time and result.
 Part                                   Time        Result
 =====================================  ==========  ========================================
 Synthesis to detailed route            425 s       routed, no marker
-Equivalence of the routed netlist      1,528 s     exit 2, 48,200 registers without partner
+Equivalence, routed against synthesis  13 s        exit 0
+Equivalence, synthesis against RTL     1,201 s     exit 2, budget ran out
 Early sign-off on the placed DEF       266 s       PARTIAL, 5 checks passed
 Floorplan check                        2 s         fails: ``u_register_file.reg_ack``
 Routing checks, both modes             40 s        pass
@@ -210,9 +222,9 @@ and on one with the VDD pin of a cell taken off its net (``CHECK_FAULT=supply``)
 9. Open
 =======
 
-No netlist of the flow is proved equal to the RTL yet, so the CI target fails at its equivalence
-part. Its parts add up to about 38 minutes (2,261 s), above the 30 minutes it aims at, and most
-of that is the proof. The floorplan
+The synthesized netlist is not proved equal to the RTL, so the CI target fails at its equivalence
+part. Its parts add up to about 32 minutes (1,946 s), above the 30 minutes it aims at, and 1,200 s
+of that is the proof that runs out. The floorplan
 check fails on ``u_register_file.reg_ack`` until that register resets synchronously or is named
 as an exception. The delay cells exceed the specification's budget of about one per SRAM input
 (4,600): the repair of the route stage pads endpoints that meet hold by less than it expects
