@@ -152,4 +152,35 @@ specification was written. R14 was found by the reference model.
 2. Results
 ==========
 
-The result of each covering test or run is entered in the run records (runs/) as it is made.
+The table gives the result of each covering test or run on the frozen RTL and its layout
+(runs lanes2_freeze and lanes2_route, and the testbench runs of the sign-off command).
+
+=======  ====================================================================================
+ID       Result
+=======  ====================================================================================
+R1       Workload run (six users, three per snapshot) passes. BIST passes on the RTL and on the
+         netlist of lanes2_route. The SRAM model's unit test passes and fails three checks on
+         the platform's model.
+R2       Testbench passes at two lanes and at four. The output unit's unit test packs both.
+R3       Elaboration with ``NUM_LANES`` of 3 fails in Verilator and in Yosys.
+R4       ``reset_core``, ``reset_reg`` and ``reset_both`` pass.
+R5       ``reset_both`` passes from random starts. The four-state run on the final netlist of
+         lanes2_freeze finds no control output unknown after reset.
+R6       No macro clock or enable is active in the idle window (lanes2_route). The SRAM power at
+         full load is 1.66 mW from the requirement's figures, an estimate.
+R7       ``passes`` passes at two and three passes.
+R8       Skew over every clk_core sink, the 19 SRAM clock pins included, is 46.5 ps at SS and
+         49.7 ps at FF (lanes2_freeze). Hold is met at FF. The layout holds about 7,700 hold delay
+         cells, over the budget of about 4,600, which stays open.
+R9       The floorplan check passes with channels of 18.8 um, and the early sign-off tap rule
+         passes.
+R10      User 3 of the cases (all antennas equal) reaches the true angle in the model, and the
+         testbench matches the model's report for it.
+R11      ``backpressure`` passes with ``corr_tready`` low for 1,000 cycles.
+R12      The RTL has two plain flops after each synchronizer and three stages on the toggles.
+         The crossing check accepts the reset chains. The raw reset also reaches 708 registers
+         through a redundant term of the mapped test-mode bypass, which the configuration lists
+         as not verified.
+R13      ``bist`` passes with a start during ingest.
+R14      The model's self-test and the reports of the multipath users match.
+=======  ====================================================================================
