@@ -32,6 +32,40 @@ module fakeram7_256x256 (
     reg [BITS-1:0]       stuck_mask    = {BITS{1'b0}};
     reg                  stuck_value   = 1'b0;
 
+    // ------------------------------------------------------------------------
+    // Stuck bit from the command line
+    // ------------------------------------------------------------------------
+
+    // +sram_stuck=NAME places one stuck bit in each model whose instance path
+    // contains NAME (g_snapshot[12], say). Word, bit and value are 0 unless
+    // +sram_stuck_address, +sram_stuck_bit or +sram_stuck_value give them.
+    initial begin : stuck_plusargs
+        string  target;
+        string  path;
+        integer number;
+        path = $sformatf("%m");
+        if ($value$plusargs("sram_stuck=%s", target) && target.len() > 0) begin
+            for (int i = 0; i + target.len() <= path.len(); i++) begin
+                if (path.substr(i, i + target.len() - 1) == target) begin
+                    stuck_enable = 1'b1;
+                end
+            end
+        end
+        if (stuck_enable) begin
+            stuck_mask = {{(BITS-1){1'b0}}, 1'b1};
+            if ($value$plusargs("sram_stuck_address=%d", number)) begin
+                stuck_address = number[ADDR_WIDTH-1:0];
+            end
+            if ($value$plusargs("sram_stuck_bit=%d", number)) begin
+                stuck_mask = stuck_mask << (number % BITS);
+            end
+            if ($value$plusargs("sram_stuck_value=%d", number)) begin
+                stuck_value = number[0];
+            end
+            $display("SRAM %s: bit %0d of word %0d stuck at %0d", path, $clog2(stuck_mask), stuck_address, stuck_value);
+        end
+    end
+
     always @(*) begin
         stored_word = wd_in;
         if (stuck_enable && addr_in == stuck_address) begin
