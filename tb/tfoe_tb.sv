@@ -127,6 +127,7 @@ module tfoe_tb;
 
     string       test_name      = "";
     int          seed           = 1;
+    int          failing_macro  = -1;
     real         core_period_ns = 0.740;
     real         core_skew_ns   = 0.100;
     real         reg_high_ns    = 5.000;
@@ -1364,10 +1365,19 @@ module tfoe_tb;
         ready_rise_cycle = core_cycle;
     endtask
 
+    // +bist_fail=M names the one macro that the SRAM models were told to
+    // break, and BIST_FAIL must then read exactly bit M.
     task automatic run_bist();
         logic [31:0] value;
         bit          acknowledged;
         longint      report_at;
+        logic [31:0] fail_flags;
+        logic [31:0] fail_status;
+        fail_flags  = failing_macro < 0 ? 32'h0 : 32'h1 << failing_macro;
+        fail_status = failing_macro < 0 ? 32'h0 : STATUS_BIST_FAIL;
+        if (failing_macro > 18) begin
+            fail("settings", $sformatf("+bist_fail=%0d names no macro", failing_macro));
+        end
         initial_reset();
         read_lanes();
         reg_write(ADDR_CONTROL, 32'h3);
@@ -1383,7 +1393,7 @@ module tfoe_tb;
             begin
                 reg_write(ADDR_BIST_CONTROL, 32'h1);
                 reg_expect(ADDR_STATUS, STATUS_BIST_RUNNING, "STATUS during BIST",
-                           STATUS_BIST_PENDING | STATUS_BIST_RUNNING | STATUS_BIST_DONE | STATUS_BIST_FAIL);
+                           STATUS_BIST_PENDING | STATUS_BIST_RUNNING | STATUS_BIST_DONE | (STATUS_BIST_FAIL & ~fail_status));
                 wait_core(BIST_CYCLES / 2);
                 reg_write(ADDR_BIST_CONTROL, 32'h1);
                 reg_access(1'b0, ADDR_PHASOR + 16'h3, 32'h0, value, acknowledged, 0, HELD_LIMIT);
@@ -1398,8 +1408,8 @@ module tfoe_tb;
         end else begin
             note($sformatf("BIST at idle held snap_tready low for %0d core cycles", ready_rise_cycle - ready_fall_cycle));
         end
-        reg_expect(ADDR_STATUS, STATUS_BIST_DONE, "STATUS after BIST");
-        reg_expect(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after BIST");
+        reg_expect(ADDR_STATUS, STATUS_BIST_DONE | fail_status, "STATUS after BIST");
+        reg_expect(ADDR_BIST_FAIL, fail_flags, "BIST_FAIL after BIST");
 
         // BIST started while the second user is received
         load_phasor_table();
@@ -1425,8 +1435,8 @@ module tfoe_tb;
         end
         wait_drained("bist", user_limit);
         wait_core(100);
-        reg_expect(ADDR_STATUS, STATUS_BIST_DONE | STATUS_FRAMING, "STATUS after BIST in traffic");
-        reg_expect(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after BIST in traffic");
+        reg_expect(ADDR_STATUS, STATUS_BIST_DONE | STATUS_FRAMING | fail_status, "STATUS after BIST in traffic");
+        reg_expect(ADDR_BIST_FAIL, fail_flags, "BIST_FAIL after BIST in traffic");
         reg_expect(ADDR_USERS_DONE, 2, "USERS_DONE");
         reg_expect(ADDR_FRAMING_ERRORS, 1, "FRAMING_ERRORS");
     endtask
@@ -1742,6 +1752,9 @@ module tfoe_tb;
         end
         if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
             core_period_ns = 0.740;
+        end
+        if (!$value$plusargs("bist_fail=%d", failing_macro)) begin
+            failing_macro = -1;
         end
         mix = 32'h9E37_79B9 * (seed + 1);
         for (int index = 0; index < test_name.len(); index++) begin
