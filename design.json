@@ -65,7 +65,7 @@
       "+test=malformed",
       "+test=passes",
       "+test=registers",
-      "+test=bist +sram_stuck=g_snapshot[12] +bist_fail=12",
+      "+test=bist +sram_stuck=g_snapshot[12] +sram_stuck_bit=200 +bist_fail=12",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
