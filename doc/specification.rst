@@ -37,25 +37,25 @@ cells (run records, trial synthesis).
 The units below are one module each. Their instance names are fixed, because the floorplan
 scripts find the macros and the unit regions by them.
 
-=============================  ======================  ==============================================
-Module                         Instance                Function
-=============================  ======================  ==============================================
-``tfoe_ingest``                ``u_ingest``            AXI4-Stream sink, beat count, framing check
-``tfoe_snapshot_buffer``       ``u_snapshot_buffer``   16 snapshot SRAMs, write registers, read mux
-``tfoe_lane``                  ``g_lane[l].u_lane``    derotate, round, correlate, accumulate, average
-``tfoe_phase_generator``       ``u_phase_generator``   phase accumulator, phasor table, quadrant fold
-``tfoe_correlation_store``     ``u_correlation_store`` two correlation SRAMs, write queue, read port
-``tfoe_combiner``              ``u_combiner``          power iteration and antenna combination
-``tfoe_angle_unit``            ``u_angle_unit``        normalisation, CORDIC, estimate update
-``tfoe_output``                ``u_output``            beat packing, output FIFO, report register
-``tfoe_sequencer``             ``u_sequencer``         user queue, snapshot ownership, pass control
-``tfoe_register_file``         ``u_register_file``     register map, register port crossing
-``tfoe_memory_bist``           ``u_memory_bist``       March C- controller over all 19 SRAMs
-``tfoe_sram_*``                ``u_sram`` and others   SRAM wrapper, BIST mux, compare, access gate
-``tfoe_clock_gate``            various                 integrated clock gate wrapper
-``tfoe_synchronizer``          various                 two-flop synchronizer wrapper
-``tfoe_reset_synchronizer``    ``u_*_reset_sync``      reset synchronizer and reset pipeline
-=============================  ======================  ==============================================
+=============================  =========================  ==============================================
+Module                         Instance                   Function
+=============================  =========================  ==============================================
+``tfoe_ingest``                ``u_ingest``               AXI4-Stream sink, beat count, framing check
+``tfoe_snapshot_buffer``       ``u_snapshot_buffer``      16 snapshot SRAMs, write registers, read mux
+``tfoe_lane``                  ``g_lane[l].u_lane``       derotate, round, correlate, accumulate, average
+``tfoe_phase_generator``       ``u_phase_generator``      phase accumulator, phasor table, quadrant fold
+``tfoe_correlation_store``     ``u_correlation_store``    two correlation SRAMs, write queue, read port
+``tfoe_combiner``              ``u_combiner``             power iteration and antenna combination
+``tfoe_angle_unit``            ``u_angle_unit``           normalisation, CORDIC, estimate update
+``tfoe_output``                ``u_output``               beat packing, output FIFO, report register
+``tfoe_sequencer``             ``u_sequencer``            user queue, snapshot ownership, pass control
+``tfoe_register_file``         ``u_register_file``        register map, register port crossing
+``tfoe_memory_bist``           ``u_memory_bist``          March C- controller over all 19 SRAMs
+``tfoe_sram``                  ``u_sram`` and others      SRAM wrapper, compare, access gate
+``tfoe_clock_gate``            various                    integrated clock gate wrapper
+``tfoe_synchronizer``          various                    two-flop synchronizer wrapper
+``tfoe_reset_synchronizer``    ``u_*_reset_sync``         reset synchronizer and reset pipeline
+=============================  =========================  ==============================================
 
 2. Arithmetic
 =============
