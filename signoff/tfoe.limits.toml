@@ -106,3 +106,15 @@ top_layer = "M7"
 figure = "user_cycles_four_lanes"
 value  = "bench_user_cycles * bench_lanes / 4"
 max    = 16000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: a 1.5:1 die of 398.52 x 265.68 um, which puts the
+# frozen netlist's cells and macros at 62% of the core.
+[[goal]]
+figure = "die_area_um2"
+min    = 105878
+max    = 105879
+
