@@ -3,6 +3,7 @@
   "files": [
     "rtl/tfoe_clock_gate.sv",
     "rtl/tfoe_synchronizer.sv",
+    "rtl/tfoe_reset_bypass.sv",
     "rtl/tfoe_reset_synchronizer.sv",
     "rtl/tfoe_sram.sv",
     "rtl/tfoe_ingest.sv",

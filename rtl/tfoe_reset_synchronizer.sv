@@ -27,7 +27,13 @@ module tfoe_reset_synchronizer (
         pipe_stage <= {pipe_stage[0], sync_stage[1]};
     end
 
-    // Scan test drives the reset straight from its pin
-    assign reset_out = test_mode ? !reset_n_in : pipe_stage[1];
+    // Scan test drives the reset straight from its pin, through one kept
+    // multiplexer cell
+    tfoe_reset_bypass u_bypass (
+        .test_mode    (test_mode),
+        .reset_n_in   (reset_n_in),
+        .sync_reset_n (!pipe_stage[1]),
+        .reset_out    (reset_out)
+    );
 
 endmodule
