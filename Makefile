@@ -281,6 +281,7 @@ $(FLOW_DIR)/%.jpg: $(FLOW_DIR)/%.odb
 # Any script in the environment of the layout stages, as for a report on a
 # checkpoint: make layout-script SCRIPT=file.tcl
 layout-script:
+	@mkdir -p $(FLOW_DIR)
 	@$(call layout_command,$(SCRIPT),$(FLOW_DIR)/$(notdir $(basename $(SCRIPT))).log); status=$$?; \
 	    cat $(FLOW_DIR)/$(notdir $(basename $(SCRIPT))).log; exit $$status
 
@@ -333,10 +334,21 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, listed misses:$${listed:- none}, failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
+# The bench parts run beside the flow, so that CI stays within its half hour;
+# their output follows the flow's once both have ended.
+CI_LOG_DIR := $(BUILD)/ci
+
 ci:
-	@status=0; \
-	for part in $(CI_PARTS) ci-flow; do \
-	    $(MAKE) --no-print-directory $$part || status=1; \
+	@mkdir -p $(CI_LOG_DIR); status=0; pids=""; \
+	for part in $(CI_PARTS); do \
+	    ( $(MAKE) --no-print-directory $$part > $(CI_LOG_DIR)/$$part.log 2>&1; \
+	      echo $$? > $(CI_LOG_DIR)/$$part.status ) & pids="$$pids $$!"; \
+	done; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$pids; \
+	for part in $(CI_PARTS); do \
+	    echo "==== $$part"; cat $(CI_LOG_DIR)/$$part.log; \
+	    [ "$$(cat $(CI_LOG_DIR)/$$part.status 2>/dev/null)" = 0 ] || { echo "ci: $$part failed"; status=1; }; \
 	done; \
 	exit $$status
 

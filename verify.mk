@@ -41,9 +41,13 @@ function-signoff:
 
 # The whole sign-off run on the final layout, then the project's own checks.
 # Both run even when the first fails, and either failing fails the target.
+# SIGNOFF_FLAGS adds --record or --release to the whole run.
+SIGNOFF_WHOLE_JOBS ?= 8
+SIGNOFF_FLAGS      ?=
+
 signoff: flow
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -24,6 +24,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets are held inactive while the chains shift, so the reset
+# synchronizers' bypass carries no transition in this mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
+
 # ----------------------------------------------------------------------------
 # Environment
 # ----------------------------------------------------------------------------
@@ -46,7 +50,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 # ----------------------------------------------------------------------------
 
 set test_inputs [get_ports {snap_tdata[*] snap_tvalid snap_tlast snap_tuser[*] corr_tready rpt_ready
-                             reg_req reg_we reg_addr[*] reg_wdata[*] rst_core_n rst_reg_n scan_en scan_in[*]}]
+                             reg_req reg_we reg_addr[*] reg_wdata[*] scan_en scan_in[*]}]
 
 set test_outside [at_mean_arrival clk_test]
 set_input_delay  {*}$test_outside -max 3000 $test_inputs

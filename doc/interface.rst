@@ -49,6 +49,7 @@ Port                   Dir    Width  Clock       Function
 =====================  =====  =====  ==========  ==================================================
 
 In functional mode ``test_mode`` and ``scan_en`` are 0. The scan chains are inserted in the layout.
+While the chains shift, ``rst_core_n`` and ``rst_reg_n`` must be held high.
 In the RTL, ``scan_out`` is driven to 0 and ``scan_in`` is not read.
 
 2. Streams

@@ -336,8 +336,10 @@ is ``scan_en``.
 Each reset input passes a two-flop synchronizer with asynchronous assertion and then two plain
 flip-flops, and only the output of the last flop is used, synchronously, by the registers and by
 the clock-gate enables. The plain stages keep the asynchronous assertion edge away from any D
-input or gate enable (design review finding R12). ``test_mode`` bypasses the synchronizers. No
-ASAP7 scan flip-flop has an asynchronous reset, so every other register resets synchronously.
+input or gate enable (design review finding R12). ``test_mode`` bypasses the synchronizers
+through one AND-OR-invert cell for each synchronizer, instantiated in the RTL and kept through
+synthesis, so the raw reset reaches only its synchronizer and that cell (finding R15). No ASAP7
+scan flip-flop has an asynchronous reset, so every other register resets synchronously.
 
 Each domain's reset is also synchronized into the other domain, and the register-port handshake is
 held clear while either domain is in reset. The handshake toggles pass three synchronizer stages,
@@ -351,7 +353,8 @@ each reset alone are given in the interface specification.
 The design has full scan with 16 chains, each within one clock domain, the ``clk_reg`` domain on
 chain 15. Flip-flops are swapped to scan flip-flops after the floorplan and stitched by location
 after a first global placement. The reset synchronizers stay out of the chains. In shift mode
-``clk_test`` drives both clock ports, ``test_mode`` is 1 and ``scan_en`` is timed as a signal.
+``clk_test`` drives both clock ports, ``test_mode`` is 1, both resets are held inactive and
+``scan_en`` is timed as a signal.
 SRAM chip enables are held low while ``scan_en`` is high.
 
 5.4 Memory BIST

@@ -57,13 +57,6 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Scan test drives the resets straight from their pins, past the synchronizers.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_core_n", "rst_reg_n"]
-reason = "test_mode bypasses the reset synchronizers in scan test, and the resets are held inactive while shifting"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
@@ -85,16 +78,6 @@ from   = ["rst_reg_n"]
 to     = ["u_register_file.reg_ack"]
 reason = "reg_ack is cleared asynchronously by its own port reset, so that a master reset with it never sees an acknowledge; its D input is held low by the synchronized reset until release"
 
-# Synthesis maps the test-mode bypass of the reset synchronizer into gates in
-# which the raw reset survives as a redundant term. With test_mode at 0 the
-# term is absorbed, so the reset reaches these registers only through the
-# synchronizer and its two pipeline flops.
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["rst_core_n"]
-reason = "structural path through the mapped test-mode bypass; with test_mode at 0 the raw reset is absorbed by the synchronized reset term"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_register_file.request_toggle", "u_register_file.acknowledge_toggle"]
@@ -110,6 +93,16 @@ reason = "address, data and direction are held from the request toggle until the
 scheme = "qualified"
 from   = ["u_register_file.response_data"]
 reason = "read data are held in the core until the acknowledge toggle has crossed, and taken when the synchronized toggle changes"
+
+# The test-mode bypass of each reset synchronizer is one kept cell. Written as
+# logic, synthesis merged it into the registers' reset gates, where the raw
+# core reset reached 708 registers as a redundant term. The fault brings that
+# mapping back on an unplaced layout of its netlist.
+[[fault]]
+name  = "reset_bypass_as_logic"
+patch = "tests/faults/reset_bypass_as_logic.patch"
+build = "make synth && FAULT_NETLIST=build/synth/lanes2/tfoe.v FAULT_LAYOUT=build/flow/lanes2/final.def make layout-script SCRIPT=tests/faults/netlist_layout.tcl"
+fails = "crossings"
 
 # ----------------------------------------------------------------------------
 # Power
