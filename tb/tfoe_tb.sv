@@ -17,6 +17,8 @@ module tfoe_tb;
     localparam int SETS    = 4;
     localparam int ENTRIES = 256;
 
+    localparam int WORKLOAD_USERS = 6;
+
     localparam logic [15:0] ADDR_ID             = 16'h0000;
     localparam logic [15:0] ADDR_CONTROL        = 16'h0001;
     localparam logic [15:0] ADDR_LAGS           = 16'h0002;
@@ -48,6 +50,16 @@ module tfoe_tb;
     localparam int USABLE_REG_CYCLES = 8;
     localparam int ACCESS_LIMIT      = 40;
     localparam int HELD_LIMIT        = 6000;
+
+    // Schedule of one user: per pass, eight cycles a word and the sweeps of
+    // the combiner, with a fixed part for drain, combiner, angle unit and
+    // setup, and two cycles a user for the report
+    localparam int WORD_CYCLES   = 8;
+    localparam int PASS_FIXED    = 56;
+    localparam int USER_FIXED    = 2;
+    localparam int SWEEP_CYCLES4 = 309;
+    localparam int SWEEP_CYCLES2 = 581;
+    localparam int QUEUE_MARGIN  = 64;
 
     // The reset window covers the synchronizer and pipeline stages before the
     // registers see a reset; outputs are judged only after it.
@@ -269,6 +281,7 @@ module tfoe_tb;
 
     int     exp_stream [$];
     int     exp_report [$];
+    longint exp_ready  [$];
 
     function automatic void finish_run();
         if (run_over) begin
@@ -375,6 +388,7 @@ module tfoe_tb;
     function automatic void expect_user(int user, int set);
         exp_stream.push_back(set * USERS + user);
         exp_report.push_back(set * USERS + user);
+        exp_ready.push_back(core_cycle);
         users_accepted++;
     endfunction
 
@@ -497,6 +511,7 @@ module tfoe_tb;
         judge_core = 1'b1;
         exp_stream.delete();
         exp_report.delete();
+        exp_ready.delete();
         in_user = 1'b0;
         stream_beat = 0;
         stream_started = 1'b0;
@@ -613,9 +628,49 @@ module tfoe_tb;
         corr_user_held = corr_tuser;
     endfunction
 
+    bit     schedule_check     = 1'b0;
+    int     schedule_users     = 0;
+    longint last_report_cycle  = 0;
+    bit     last_report_prompt = 1'b0;
+
+    function automatic int user_schedule(int entry);
+        logic [31:0] sweeps;
+        int          passes;
+        int          total;
+        sweeps = config_iterations(entry / USERS);
+        passes = config_word[entry / USERS][0] ? 3 : 2;
+        total = USER_FIXED;
+        for (int pass = 0; pass < passes; pass++) begin
+            total += WORD_CYCLES * 512 * lane_factor + PASS_FIXED
+                   + int'(sweeps[4 * pass +: 4]) * (lanes == 4 ? SWEEP_CYCLES4 : SWEEP_CYCLES2);
+        end
+        return total;
+    endfunction
+
+    // A user whose input was complete well before the report ahead of it is
+    // processed straight after that report, so the interval between the two
+    // reports is its schedule exactly, when neither report was held.
+    function automatic void check_schedule(int entry, longint ready_cycle);
+        longint interval;
+        int     expected;
+        if (schedule_check && reports_since_reset > 0 && last_report_prompt && !rpt_held
+            && ready_cycle + QUEUE_MARGIN <= last_report_cycle) begin
+            interval = core_cycle - last_report_cycle;
+            expected = user_schedule(entry);
+            schedule_users++;
+            if (interval != longint'(expected)) begin
+                fail("schedule", $sformatf("%s reported %0d core cycles after the report before it, the schedule gives %0d",
+                     stream_name(entry), interval, expected));
+            end
+        end
+        last_report_cycle = core_cycle;
+        last_report_prompt = !rpt_held;
+    endfunction
+
     function automatic void check_report();
         int          entry;
         logic [63:0] expected;
+        longint      ready_cycle;
         if (rpt_held) begin
             if (!rpt_valid) begin
                 fail("report", "rpt_valid fell before the report was taken");
@@ -631,6 +686,7 @@ module tfoe_tb;
                 end
             end else if (rpt_ready) begin
                 entry = exp_report.pop_front();
+                ready_cycle = exp_ready.pop_front();
                 expected = expect_report[entry];
                 if (rpt_data !== expected) begin
                     fail("report", $sformatf("%s: got %h (timing %h, frequency %h, tag %h, passes %0d), expected %h (timing %h, frequency %h, tag %h, passes %0d)",
@@ -640,6 +696,7 @@ module tfoe_tb;
                 if (rpt_data[63:58] != 6'b0) begin
                     fail("report", $sformatf("%s: reserved bits 0x%02h", stream_name(entry), rpt_data[63:58]));
                 end
+                check_schedule(entry, ready_cycle);
                 reports_done++;
                 reports_since_reset++;
                 report_cycle.push_back(core_cycle);
@@ -730,6 +787,9 @@ module tfoe_tb;
             if (reg_ack && ack_before && reg_rdata !== rdata_before) begin
                 fail("register_port", $sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", rdata_before, reg_rdata));
             end
+            if (!reg_ack && rst_reg_n && reg_rdata !== rdata_before && reg_rdata !== 32'h0) begin
+                fail("register_port", $sformatf("reg_rdata changed from 0x%08h to 0x%08h without reg_ack (reg_req %0b)", rdata_before, reg_rdata, reg_req));
+            end
             if (reg_ack && !reg_req && rst_reg_n && rst_core_n) begin
                 ack_lingers++;
                 if (ack_lingers == 3) begin
@@ -756,11 +816,13 @@ module tfoe_tb;
     event ack_seen;
 
     // The master drops its request when rst_reg_n is asserted, as a master
-    // that shares the register-port reset does.
+    // that shares the register-port reset does. With withdraw set it also
+    // drops it, half a cycle later, when it sees rst_core_n asserted.
     task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit acknowledged,
-                              input int hold, input int limit);
+                              input int hold, input int limit, input bit withdraw = 1'b0);
         int waited;
+        bit withdrawn;
         read_data = '0;
         acknowledged = 1'b0;
         while (master_busy) begin
@@ -784,9 +846,14 @@ module tfoe_tb;
         req_rise_time = $realtime;
         ->req_raised;
         waited = 0;
+        withdrawn = 1'b0;
         forever begin
             @(negedge clk_reg);
             if (!rst_reg_n) begin
+                break;
+            end
+            if (withdraw && !rst_core_n && !reg_ack) begin
+                withdrawn = 1'b1;
                 break;
             end
             if (reg_ack) begin
@@ -802,7 +869,9 @@ module tfoe_tb;
                 break;
             end
         end
-        @(posedge clk_reg);
+        if (!withdrawn) begin
+            @(posedge clk_reg);
+        end
         for (int cycle = 0; cycle < hold && acknowledged && rst_reg_n; cycle++) begin
             @(posedge clk_reg);
         end
@@ -973,6 +1042,14 @@ module tfoe_tb;
         end
     endtask
 
+    // A run that relies on the schedule check must have made it
+    task automatic expect_schedules(input int minimum);
+        note($sformatf("%0d users checked against the schedule", schedule_users));
+        if (schedule_users < minimum) begin
+            fail("schedule", $sformatf("%0d users checked against the schedule, at least %0d expected", schedule_users, minimum));
+        end
+    endtask
+
     task automatic wait_drained(input string what, input longint limit);
         longint start;
         start = core_cycle;
@@ -1025,13 +1102,15 @@ module tfoe_tb;
         longint worst;
         longint interval;
         start_block(1'b1, 0);
-        for (int user = 0; user < USERS; user++) begin
+        schedule_check = 1'b1;
+        for (int user = 0; user < WORKLOAD_USERS; user++) begin
             push_good(user, 0, 0);
         end
-        wait_drained("workload", USERS * user_limit);
-        if (report_cycle.size() == USERS) begin
+        wait_drained("workload", WORKLOAD_USERS * user_limit);
+        expect_schedules(WORKLOAD_USERS - 1);
+        if (report_cycle.size() == WORKLOAD_USERS) begin
             worst = 0;
-            for (int index = 1; index < USERS; index++) begin
+            for (int index = 1; index < WORKLOAD_USERS; index++) begin
                 interval = report_cycle[index] - report_cycle[index - 1];
                 note($sformatf("report %0d follows report %0d after %0d core cycles", index, index - 1, interval));
                 if (index >= 2 && interval > worst) begin
@@ -1043,11 +1122,11 @@ module tfoe_tb;
                 fail("throughput", $sformatf("%0d core cycles per user with %0d lanes, limit %0d", worst, lanes, REQUIRED_CYCLES * lane_factor));
             end
             $display("FIGURE load_start_ns %0.1f", report_time[1]);
-            $display("FIGURE load_end_ns %0.1f", report_time[USERS - 1]);
+            $display("FIGURE load_end_ns %0.1f", report_time[WORKLOAD_USERS - 1]);
         end else begin
-            fail("workload", $sformatf("%0d reports seen, %0d expected", report_cycle.size(), USERS));
+            fail("workload", $sformatf("%0d reports seen, %0d expected", report_cycle.size(), WORKLOAD_USERS));
         end
-        reg_expect(ADDR_USERS_DONE, USERS, "USERS_DONE");
+        reg_expect(ADDR_USERS_DONE, WORKLOAD_USERS, "USERS_DONE");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS");
     endtask
 
@@ -1195,6 +1274,7 @@ module tfoe_tb;
     // user waits in one snapshot while the one after it completes in the other.
     task automatic run_passes();
         start_block(1'b1, 1);
+        schedule_check = 1'b1;
         check_config(1, 1'b1);
         push_good(4, 1, 0);
         push_good(2, 3, 0);
@@ -1210,6 +1290,7 @@ module tfoe_tb;
         wait_count("fourth stream", 2 * user_limit, streams_started, 4);
         apply_config(0, 1'b1);
         wait_drained("passes", 5 * user_limit);
+        expect_schedules(4);
         reg_expect(ADDR_USERS_DONE, 5, "USERS_DONE");
     endtask
 
@@ -1485,6 +1566,24 @@ module tfoe_tb;
         core_reset_during_access(0, 30, 1'b1);
         core_reset_during_access(1, 30, 1'b1);
 
+        // reads withdrawn when the core reset starts, with the reset placed
+        // in steps of a sixth of a cycle around the return of the answer
+        for (int step = 0; step < 24; step++) begin
+            fork
+                reg_access(1'b0, ADDR_ID, 32'h0, value, acknowledged, 0, 3 * ACCESS_LIMIT, 1'b1);
+                begin
+                    @(req_raised);
+                    #((2.0 + step / 6.0) * reg_period_ns);
+                    pulse_core_reset();
+                end
+            join
+            if (acknowledged && value !== (32'h7F0E_0100 | lanes)) begin
+                fail("registers", $sformatf("ID reads 0x%08h before a core reset", value));
+            end
+            wait_usable();
+        end
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after withdrawn reads");
+
         // request raised during the reset
         fork
             pulse_core_reset();
@@ -1709,10 +1808,12 @@ module tfoe_tb;
 
         // normal traffic
         load_phasor_table();
+        schedule_check = 1'b1;
         apply_config(1, 1'b1);
         push_good(5, 1, 0);
         push_good(2, 1, 0);
         wait_drained("reset_both", 2 * user_limit);
+        expect_schedules(1);
         reg_expect(ADDR_USERS_DONE, 2, "USERS_DONE");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS");
     endtask
