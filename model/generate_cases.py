@@ -39,6 +39,7 @@ class UserCase:
     equal_antennas: bool = False
     tone_shape: bool = False
     clip: bool = False
+    tone_step: int = 1
 
 
 # The path list holds (excess slope in turns per RB-pair, relative power).
@@ -62,6 +63,8 @@ USERS = (
              snr_db=15.0, antenna_spread_db=30.0),
     UserCase("full scale", "noise-free single path above full scale, clipped to 16 bits",
              0x66, 606, -0.37, 0.26, 40000.0, clip=True),
+    UserCase("even tones", "noise-free single path on even RB-pairs only, odd RB-pairs zero",
+             0x77, 707, 0.09, -0.15, 9000.0, tone_step=2),
 )
 
 
@@ -109,6 +112,8 @@ def channel(case):
                 value = 0j
                 for (slope, _), gain in zip(case.paths, path_gain[antenna]):
                     value += gain * cmath.exp(1j * (rotation + 2.0 * math.pi * slope * (tone - 64)))
+                if tone % case.tone_step:
+                    value = 0j
                 clean[symbol][tone][antenna] = shape * value
 
     power = sum(abs(value) ** 2 for row in clean for tone in row for value in tone)
@@ -232,6 +237,9 @@ def readme_text(cases, truths, errors, saturation, low_level):
     add("expect_corr_C.hex       corrected beats of 32 digits under set C, beat j of user u")
     add("                        at line 2048 u + j")
     add("expect_report_C.hex     report word of 16 digits of each user under set C")
+    add("kept_sweeps.hex         count of 2 digits of the sweeps in which every Z(b) is")
+    add("                        zero and sigma is kept, of user u under set C at line")
+    add("                        %d C + u" % len(cases))
     add("======================  ========================================================")
     add("")
     add("2. Users")
@@ -256,6 +264,11 @@ def readme_text(cases, truths, errors, saturation, low_level):
     add("its last pass saturates %d derotated samples (sat12). In the first pass of user 4" % saturation[1])
     add("a part of a derotated sample averages %.1f LSB in magnitude, and %d of the 1024" % low_level[:2])
     add("tone-lag slots have exponent 0.")
+    add("")
+    even = [index for index, case in enumerate(cases) if case.tone_step == 2][0]
+    add("User %d has signal on even RB-pairs only, so every tone-lag correlation of a pass" % even)
+    add("with a lag field of 0 is zero. Every Z(b) of the sweeps of that pass is then zero,")
+    add("sigma keeps its start value, and the next pass, at a longer lag, starts from it.")
     add("")
     add("3. Configuration sets")
     add("=====================")
@@ -345,11 +358,19 @@ def main(argv=None):
               [beat for beats in all_beats for beat in beats], 64)
 
     errors = [[None] * len(model.CONFIG_SETS) for _ in USERS]
+    kept = []
     for config_index, config in enumerate(model.CONFIG_SETS):
         stream = []
         reports = []
         for user, case in enumerate(USERS):
-            result = model.run_user(all_beats[user], case.tag, config, table)
+            exponents = []
+
+            def keep_exponent(name, *fields):
+                if name == "zexp":
+                    exponents.append(fields[2])
+
+            result = model.run_user(all_beats[user], case.tag, config, table, keep_exponent)
+            kept.append(exponents.count(-1))
             stream.extend(result.beats)
             reports.append(result.report)
             timing, frequency = truths[user]
@@ -368,6 +389,7 @@ def main(argv=None):
                     samples, table, final.tau_in, final.nu_in))
         write_hex(os.path.join(arguments.out, "expect_corr_%d.hex" % config_index), stream, 32)
         write_hex(os.path.join(arguments.out, "expect_report_%d.hex" % config_index), reports, 16)
+    write_hex(os.path.join(arguments.out, "kept_sweeps.hex"), kept, 2)
 
     with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
         handle.write(readme_text(USERS, truths, errors, saturation, low_level))

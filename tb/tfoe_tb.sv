@@ -12,7 +12,7 @@ module tfoe_tb;
     // Sizes, register map and limits
     // ------------------------------------------------------------------------
 
-    localparam int USERS   = 6;
+    localparam int USERS   = 7;
     localparam int BEATS   = 2048;
     localparam int SETS    = 4;
     localparam int ENTRIES = 256;
@@ -53,12 +53,14 @@ module tfoe_tb;
 
     // Schedule of one user: per pass, eight cycles a word and the sweeps of
     // the combiner, with a fixed part for drain, combiner, angle unit and
-    // setup, and two cycles a user for the report
+    // setup, and two cycles a user for the report. A sweep that keeps sigma
+    // skips the refill of sigma.
     localparam int WORD_CYCLES   = 8;
     localparam int PASS_FIXED    = 56;
     localparam int USER_FIXED    = 2;
     localparam int SWEEP_CYCLES4 = 309;
     localparam int SWEEP_CYCLES2 = 581;
+    localparam int REFILL_CYCLES = 16;
     localparam int QUEUE_MARGIN  = 64;
 
     // The reset window covers the synchronizer and pipeline stages before the
@@ -163,6 +165,7 @@ module tfoe_tb;
     logic [31:0]  config_word   [SETS];
     logic [127:0] expect_beat   [SETS * USERS * BEATS];
     logic [63:0]  expect_report [SETS * USERS];
+    logic [7:0]   kept_sweeps   [SETS * USERS];
 
     // ------------------------------------------------------------------------
     // Failure reporting
@@ -257,6 +260,9 @@ module tfoe_tb;
         end
         if (check_file("tests/cases/config.hex", SETS, 8)) begin
             $readmemh("tests/cases/config.hex", config_word);
+        end
+        if (check_file("tests/cases/kept_sweeps.hex", SETS * USERS, 2)) begin
+            $readmemh("tests/cases/kept_sweeps.hex", kept_sweeps);
         end
         for (int set = 0; set < SETS; set++) begin
             if (sets[set]) begin
@@ -639,7 +645,7 @@ module tfoe_tb;
         int          total;
         sweeps = config_iterations(entry / USERS);
         passes = config_word[entry / USERS][0] ? 3 : 2;
-        total = USER_FIXED;
+        total = USER_FIXED - REFILL_CYCLES * int'(kept_sweeps[entry]);
         for (int pass = 0; pass < passes; pass++) begin
             total += WORD_CYCLES * 512 * lane_factor + PASS_FIXED
                    + int'(sweeps[4 * pass +: 4]) * (lanes == 4 ? SWEEP_CYCLES4 : SWEEP_CYCLES2);
@@ -1255,10 +1261,11 @@ module tfoe_tb;
         push_good(3, 2, 0);
         push_bad(JOB_LONG, 1, 3000, 2999, -1, -1);
         push_good(1, 2, 10);
-        wait_drained("malformed", 4 * user_limit);
+        push_good(6, 2, 0);
+        wait_drained("malformed", 5 * user_limit);
         reg_expect(ADDR_FRAMING_ERRORS, 7, "FRAMING_ERRORS");
         reg_expect(ADDR_STATUS, STATUS_FRAMING, "STATUS");
-        reg_expect(ADDR_USERS_DONE, 3, "USERS_DONE");
+        reg_expect(ADDR_USERS_DONE, 4, "USERS_DONE");
         reg_write(ADDR_FRAMING_ERRORS, 32'h0000_1234);
         reg_expect(ADDR_FRAMING_ERRORS, 0, "FRAMING_ERRORS after a write");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS after a FRAMING_ERRORS write");
@@ -1281,6 +1288,7 @@ module tfoe_tb;
         push_good(3, 3, 0);
         push_good(5, 2, 0);
         push_good(0, 0, 0);
+        push_good(6, 0, 0);
         wait_count("first stream", 2 * user_limit, streams_started, 1);
         apply_config(3, 1'b1);
         check_config(3, 1'b1);
@@ -1289,9 +1297,9 @@ module tfoe_tb;
         check_config(2, 1'b1);
         wait_count("fourth stream", 2 * user_limit, streams_started, 4);
         apply_config(0, 1'b1);
-        wait_drained("passes", 5 * user_limit);
-        expect_schedules(4);
-        reg_expect(ADDR_USERS_DONE, 5, "USERS_DONE");
+        wait_drained("passes", 6 * user_limit);
+        expect_schedules(5);
+        reg_expect(ADDR_USERS_DONE, 6, "USERS_DONE");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1692,6 +1700,7 @@ module tfoe_tb;
         // resets while users stream
         push_good(0, 3, 10);
         push_good(4, 3, 10);
+        push_good(6, 3, 10);
         for (int round = 0; round < 6; round++) begin
             wait_core(1500 + random_below(1500));
             fork
@@ -1717,9 +1726,9 @@ module tfoe_tb;
         join
         wait_usable();
         reg_expect(ADDR_CONTROL, control, "CONTROL after a reset during a held access", 32'hFFFF_FFFF, HELD_LIMIT * lane_factor);
-        wait_drained("reset_reg", 2 * user_limit);
+        wait_drained("reset_reg", 3 * user_limit);
         reg_expect(ADDR_PHASOR + 16'h7, phasor_entry[7], "PHASOR[7]");
-        reg_expect(ADDR_USERS_DONE, 2, "USERS_DONE");
+        reg_expect(ADDR_USERS_DONE, 3, "USERS_DONE");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS");
     endtask
 
@@ -1812,9 +1821,10 @@ module tfoe_tb;
         apply_config(1, 1'b1);
         push_good(5, 1, 0);
         push_good(2, 1, 0);
-        wait_drained("reset_both", 2 * user_limit);
-        expect_schedules(1);
-        reg_expect(ADDR_USERS_DONE, 2, "USERS_DONE");
+        push_good(6, 1, 0);
+        wait_drained("reset_both", 3 * user_limit);
+        expect_schedules(2);
+        reg_expect(ADDR_USERS_DONE, 3, "USERS_DONE");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS");
     endtask
 
