@@ -359,3 +359,83 @@ sources.VSS = [
     ["M9", 367.160, 232.840],
     ["M9", 367.160, 238.173],
 ]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Design review findings brought back into the RTL
+
+[[fault]]
+name  = "handshake_one_domain_reset"
+patch = "tests/faults/handshake_one_domain_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eigenvector_phase"
+patch = "tests/faults/eigenvector_phase.patch"
+fails = "bench"
+
+[[fault]]
+name  = "backpressure_ignored"
+patch = "tests/faults/backpressure_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "bist_during_traffic"
+patch = "tests/faults/bist_during_traffic.patch"
+fails = "bench"
+
+# Own checks, each on a bad input planted in the built layout or netlists
+
+[[fault]]
+name    = "skew_late_sink"
+build   = "make layout-script SCRIPT=tests/faults/damage_layout.tcl THREADS=2 FAULT_DEF=build/flow/lanes$lanes/final.def FAULT_SCRIPT=tests/faults/skew_late_sink.tcl"
+command = "make check-skew NUM_LANES=$lanes"
+says    = "CHECK clock_skew_SS FAIL"
+needs   = ["build/flow/lanes$lanes/final.def", "build/flow/lanes$lanes/final_SS.spef",
+           "build/flow/lanes$lanes/final_FF.spef", "build/flow/lanes$lanes/final_TT.spef"]
+
+[[fault]]
+name    = "slvt_swap"
+build   = "make layout-script SCRIPT=tests/faults/damage_layout.tcl THREADS=2 FAULT_DEF=build/flow/lanes$lanes/final.def FAULT_SCRIPT=tests/faults/slvt_swap.tcl"
+command = "make check-slvt NUM_LANES=$lanes"
+says    = "CHECK slvt_share FAIL"
+needs   = ["build/flow/lanes$lanes/final.def", "build/flow/lanes$lanes/final_TT.spef"]
+
+[[fault]]
+name    = "gating_bypass"
+build   = "make layout-script SCRIPT=tests/faults/damage_layout.tcl THREADS=2 FAULT_DEF=build/flow/lanes$lanes/final.def FAULT_SCRIPT=tests/faults/gating_bypass.tcl"
+command = "make check-gating NUM_LANES=$lanes"
+says    = "CHECK clock_gating FAIL"
+needs   = ["build/flow/lanes$lanes/final.def", "build/flow/lanes$lanes/final_TT.spef"]
+
+[[fault]]
+name    = "idle_macro_enabled"
+build   = "python3 tests/faults/damage_netlist.py build/flow/lanes$lanes/final.v u_phase_generator.u_table_sram.g_macro.u_macro ce_in high"
+command = "make check-idle-macros NUM_LANES=$lanes"
+says    = "CHECK idle_macros FAIL"
+needs   = ["build/flow/lanes$lanes/final.v"]
+
+[[fault]]
+name    = "netlist_doubled"
+build   = "cat build/synth/lanes$lanes/tfoe.v build/synth/lanes$lanes/tfoe.v > build/synth/lanes$lanes/doubled.v && mv build/synth/lanes$lanes/doubled.v build/synth/lanes$lanes/tfoe.v"
+command = "make check-utilization NUM_LANES=$lanes"
+says    = "CHECK utilization FAIL"
+needs   = ["build/flow/lanes$lanes/final.def", "build/synth/lanes$lanes/tfoe.v"]
+
+# The placed layout is taken as built (make -o), because the copy lacks the
+# checkpoints from which make would otherwise place it again.
+[[fault]]
+name    = "macro_rotated"
+build   = "make layout-script SCRIPT=tests/faults/damage_layout.tcl THREADS=2 FAULT_DEF=build/flow/lanes$lanes/3_place.def FAULT_SCRIPT=tests/faults/macro_rotated.tcl"
+command = "make -o build/flow/lanes$lanes/3_place.odb check-floorplan NUM_LANES=$lanes"
+says    = "placed R90, neither R0 nor MY"
+needs   = ["build/flow/lanes$lanes/3_place.def", "build/flow/lanes$lanes/2_floorplan.rpt"]
+
+[[fault]]
+name    = "valid_without_reset"
+build   = "python3 tests/faults/damage_netlist.py build/flow/lanes$lanes/final.v u_output.corr_tvalid* D pin:QN"
+command = "make check-four-state NUM_LANES=$lanes"
+says    = "CHECK four_state FAIL"
+needs   = ["build/flow/lanes$lanes/final.v"]
