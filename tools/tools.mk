@@ -86,6 +86,26 @@ define run_simulation
 	$(SIM_TOOL) sim -f $(2) $(foreach top,$(1),--top $(top)) -nospecify --threads $(SIM_THREADS) $(4) > $(3) 2>&1
 endef
 
+# The slow corner's SDF is read for its maximum delays, the fast corner's
+# for its minimum ones.
+SIM_SDF_DELAY_SS := max
+SIM_SDF_DELAY_FF := min
+
+# The SRAM models have no specify block, so the macros take the SDF's delays
+# and checks at their pins.
+SIM_SDF_MACROS = $(subst $(eval) ,$(comma),$(strip $(MACROS)))
+comma := ,
+
+# run_timed_simulation TOPS FILE_LIST LOG PLUSARGS SDF SCOPE CORNER: the same
+# with the layout's delays from SDF annotated on the instance SCOPE, and the
+# cells' specify blocks on. A timing-check violation turns the flop's output
+# unknown, and every violation is listed beside LOG (.violations).
+define run_timed_simulation
+	$(SIM_TOOL) sim -f $(2) $(foreach top,$(1),--top $(top)) --threads $(SIM_THREADS) \
+	    -sdf $(SIM_SDF_DELAY_$(7)):$(6)=$(5) -sdf_macro $(SIM_SDF_MACROS) \
+	    -tchk_xgen -tchk_report $(basename $(3)).violations $(4) > $(3) 2>&1
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
