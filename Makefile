@@ -201,37 +201,57 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
 
 # Each corner's timing view is written in a session of its own, from
 # constraints without the driving cell, which would count the slow library's
-# port buffer into every arc.
+# port buffer into every arc. The constraints of each mode are written with
+# both layout corners loaded, as in the layout stages, and then read back
+# against the project's own on the hand-off netlist and parasitics.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_PINS    := pins/$(TOP)_pins.csv
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/libraries.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 HANDOFF_VIEWS    = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).lib $(HANDOFF_DIR)/$(TOP)_$(c).spef) \
+                   $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc) \
                    $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
-                   $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+                   $(HANDOFF_DIR)/$(TOP)_pins.csv
+HANDOFF_READBACK = $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/readback_$(m).txt)
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
+	@python3 flow/handoff_check.py --dir $(HANDOFF_DIR) --top $(TOP) --def $(FLOW_DIR)/final.def \
+	    --pins $(HANDOFF_PINS) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	    > $(HANDOFF_DIR)/handoff_check.log; status=$$?; cat $(HANDOFF_DIR)/handoff_check.log; exit $$status
 
 $(HANDOFF_DIR)/views_%.sdc: constraints/$(TOP)_%.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	@grep -v '^set_driving_cell' $< > $@
 
-# handoff_session CORNER MODE SDC LIB LEF OUT_SDC
-handoff_session = FLOW_CORNERS=$(1) FLOW_START=$(FLOW_DIR)/final.odb FLOW_MODES=$(2):$(3) \
-    FLOW_SPEF=$(FLOW_DIR)/final_$(1).spef FLOW_HANDOFF_LIB=$(4) FLOW_HANDOFF_LEF=$(5) FLOW_HANDOFF_SDC=$(6) \
-    $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$(1)_$(notdir $(basename $(3))).log)
+# handoff_session CORNERS MODE SDC LOG, then the FLOW_HANDOFF_* outputs
+handoff_session = FLOW_CORNERS="$(1)" FLOW_START=$(FLOW_DIR)/final.odb FLOW_MODES=$(2):$(3) \
+    FLOW_SPEF=$(FLOW_DIR)/final_$(firstword $(1)).spef $(5) \
+    $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/$(4).log)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/views_func.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/views_func.sdc $(HANDOFF_SCRIPTS)
 	@echo "handoff: timing view at $*"
-	@$(call handoff_session,$*,func,$(HANDOFF_DIR)/views_func.sdc,$@,,)
+	@$(call handoff_session,$*,func,$(HANDOFF_DIR)/views_func.sdc,handoff_lib_$*, \
+	    FLOW_HANDOFF_LIB=$@ FLOW_HANDOFF_LEF= FLOW_HANDOFF_SDC=)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "handoff: abstract"
-	@$(call handoff_session,TT,func,$(SDC_FUNC),,$@,)
+	@$(call handoff_session,TT,func,$(SDC_FUNC),handoff_lef, \
+	    FLOW_HANDOFF_LIB= FLOW_HANDOFF_LEF=$@ FLOW_HANDOFF_SDC=)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/$(TOP)_%.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/$(TOP)_%.sdc $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "handoff: $* constraints"
-	@$(call handoff_session,SS,$*,constraints/$(TOP)_$*.sdc,,,$@)
+	@$(call handoff_session,SS FF,$*,constraints/$(TOP)_$*.sdc,handoff_sdc_$*, \
+	    FLOW_HANDOFF_LIB= FLOW_HANDOFF_LEF= FLOW_HANDOFF_SDC=$@)
+
+$(HANDOFF_DIR)/readback_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef \
+                               flow/handoff_readback.tcl
+	@echo "handoff: $* constraints read back"
+	@FLOW_CORNERS="SS FF" FLOW_MODES="written:$< source:constraints/$(TOP)_$*.sdc" \
+	    FLOW_HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef FLOW_HANDOFF_READBACK=$@ \
+	    $(call run_layout,flow/handoff_readback.tcl,$(HANDOFF_DIR)/readback_$*.log)
 
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
@@ -244,6 +264,30 @@ $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	@cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_pins.csv: $(HANDOFF_PINS)
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $< $@
+
+# Built figures of the final layout for the documents: outline, macro rows
+# and channels, clock tree levels and insertion delay at each corner.
+HANDOFF_FIGURE_CORNERS := SS FF
+
+.PHONY: handoff-figures
+handoff-figures: $(foreach c,$(HANDOFF_FIGURE_CORNERS),$(HANDOFF_DIR)/figures_$(c).rpt) $(HANDOFF_DIR)/chains.txt
+
+$(HANDOFF_DIR)/figures_%.rpt: $(FLOW_DIR)/final.odb flow/handoff_figures.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@FLOW_CORNERS=$* FLOW_START=$< FLOW_MODES=func:$(SDC_FUNC) FLOW_SPEF=$(FLOW_DIR)/final_$*.spef \
+	    FLOW_HANDOFF_FIGURES=$@ $(call run_layout,flow/handoff_figures.tcl,$(HANDOFF_DIR)/figures_$*.log)
+	@cat $@
+
+# Chain lengths are traced by the scan check's own script.
+$(HANDOFF_DIR)/chains.txt: $(FLOW_DIR)/final.odb scripts/scan_chains.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_CHAINS=$(SCAN_CHAIN_COUNT) CHECK_PLUSARGS=$(HANDOFF_DIR)/chains.args \
+	    $(call run_layout,scripts/scan_chains.tcl,$(HANDOFF_DIR)/chains.log)
+	@grep '^NOTE' $(HANDOFF_DIR)/chains.log | tee $@
 
 # ----------------------------------------------------------------------------
 # Equivalence
