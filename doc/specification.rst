@@ -330,6 +330,30 @@ While a domain's reset is asserted, every clock gate enable of that domain is fo
 the synchronous reset reaches every register (design review finding R5). Every gate's test enable
 is ``scan_en``.
 
+The built trees of run lanes2_bypass are given in the table below. The buffer count comes from the
+clock tree stage. The levels and the insertion delay come from the final layout on extracted
+wires (``make handoff-figures``), from the clock port with the driving cell of the constraints
+and without the on-chip variation derates. A level is one buffer or one clock gate between the
+clock port and a sink.
+
+=====================================  ======================================  ====================
+Figure, run lanes2_bypass              ``clk_core``                            ``clk_reg``
+=====================================  ======================================  ====================
+Sinks                                  27,866 registers, 19 SRAM clock pins    96 registers
+Buffer levels                          9 to 14                                 5 to 8
+Clock gate levels                      0 to 3                                  0 to 2
+Levels in all                          12 to 14                                7 to 8
+Insertion delay at SS                  419.6 to 454.8 ps, mean 436.8 ps        221.6 to 224.8 ps
+Insertion delay at FF                  243.9 to 277.6 ps, mean 251.7 ps        123.7 to 130.7 ps
+Spread of arrival at SS and FF         35.2 and 33.7 ps                        3.2 and 7.0 ps
+=====================================  ======================================  ====================
+
+Of the ``clk_core`` sinks, 16,765 lie behind three clock gates, 10,346 behind two, 736 behind one
+and 38 behind none. The two trees hold 8,780 LVT buffers (5,644 ``BUFx4``, 727 ``BUFx6f``, 63
+``BUFx8``, 484 ``BUFx12f`` and 1,862 ``BUFx16f``), and the design holds 4,633 clock gates. At the
+tree stage, on placement estimates, ``clk_core`` arrived from 445.0 to 475.5 ps with a spread of
+30.4 ps.
+
 5.2 Resets
 ----------
 
@@ -375,7 +399,7 @@ both snapshots, the correlations and the phasor table.
 
 The outline is a 1.5:1 rectangle, long side south, sized for 62% utilization of the core by the
 trial netlist (cells and macros over the core area) and fixed at RTL freeze. The estimate below
-comes from the plan. The measured figures are in the run records.
+comes from the plan. The built figures are given in section 6.1.
 
 =========================================================  ==============
 Item                                                       Area (um2)
@@ -402,6 +426,34 @@ The register file, sequencer and BIST controller sit at the west end of the sout
 the west-edge pins. The south edge carries, from west to east, the snapshot input, the report and
 the corrected output, in the order of the pin list (pins/). The west edge carries the clocks,
 resets, register port and test pins. Signals use M1 to M7. M8 and M9 carry only the supply grid.
+
+6.1 Built floorplan
+-------------------
+
+The table below gives the outline and macro placement of run lanes2_bypass. The outline and the
+start utilization come from the floorplan stage, and the macro rows and gaps from the final
+layout (``make handoff-figures``). Gaps are measured between the macros' own edges, which lie up
+to 20 nm inside the whole sites that the placement script counts, so a channel of 18.792 um in
+the script is 18.806 um between two snapshot macros.
+
+=============================================  ==================================================
+Figure, run lanes2_bypass                      Value
+=============================================  ==================================================
+Die                                            398.52 x 265.68 um
+Core                                           394.20 x 261.36 um, 2.16 um inside each die edge
+Cells and macros at the start                  15,990.9 and 47,848.1 um2, 61.96% of the core
+Upper macro row                                10 macros, y from 179.28 to 263.28 um
+Lower macro row                                9 macros, y from 95.04 to 179.04 um
+Macro columns                                  x from 2.16 to 396.13 um
+South band under the macros                    92.88 um high
+Pin channel of a lane column                   18.806 um
+Pin channel of the central column              18.812 um
+Gap between columns back to back               0.122 um, 0.128 um beside the central column
+Gap between the macro rows                     0.24 um
+=============================================  ==================================================
+
+The central column holds the two correlation macros in the upper row and the phasor table alone
+in the lower row, on the east side of its channel.
 
 7. Power and IR drop
 ====================
