@@ -5,19 +5,45 @@
 
 # The scan chains and their outputs are added after synthesis, so scan_en is
 # held at 0 and the scan outputs are taken off both designs. The checker
-# refuses inputs in its own folder and paths through links, so it runs in the
-# real folder with its inputs one folder below.
-EQUIV_HELD    := scan_en
-EQUIV_REMOVED := scan_out
-EQUIV_CLOCKS  := clk_core clk_reg
-EQUIV_WALL_S  := 1200
+# refuses inputs in its own folder and paths through links, so each job runs
+# in the real folder with its inputs one folder below.
+EQUIV_HELD        := scan_en
+EQUIV_REMOVED     := scan_out
+EQUIV_CLOCKS      := clk_core clk_reg
+EQUIV_UNIT_CLOCKS := clk clk_reg
+EQUIV_WALL_S      := 600
+EQUIV_JOB_THREADS := 1
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# The flat netlist is not proved against the RTL in one job, which found no
+# answer in 1,200 s. A second synthesis keeps these modules with the ports
+# of their text. Each unit is proved against its RTL module, the top with
+# the units as boxes, and the flat netlist against the hierarchical one.
+EQUIV_SYNTH_SCRIPT := tools/synth_hier.tcl
+EQUIV_UNITS        := tfoe_register_file tfoe_ingest tfoe_snapshot_buffer tfoe_sequencer \
+                      tfoe_phase_generator tfoe_lane tfoe_correlation_store tfoe_combiner \
+                      tfoe_angle_unit tfoe_output tfoe_memory_bist
+
+# ----------------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------------
 
 # Registers are paired one to one by name, as synthesis keeps them. The
 # platform's flip-flops store the complement of D (next_state "!D" on IQN),
-# so a pair may hold complements, which needs plain clocks and clears.
-# Synthesis writes its clock gates into the hints, and the job takes them as
-# the enables of their registers.
-EQUIV_RULES   := registers:paired polarity:either controls:plain clock_gates:as_enables
+# so a pair may hold complements, which needs plain clocks and clears. Clock
+# gates count as the enables of their registers.
+EQUIV_RULES      := golden_x:free registers:paired polarity:either controls:plain clock_gates:as_enables
+
+# These units read past the end of an array (the warning SV-276), where the
+# RTL leaves the value open and synthesis picks one. An open value of the
+# RTL may then take any value, which the checker allows only with registers
+# matched by behaviour, and in one direction: every power-up of the netlist
+# acts as one of the RTL.
+EQUIV_OPEN_UNITS := tfoe_correlation_store tfoe_output
+EQUIV_OPEN_RULES := golden_x:dont_care mode:replace registers:free controls:plain clock_gates:as_enables
 
 empty :=
 space := $(empty) $(empty)
@@ -25,46 +51,68 @@ comma := ,
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 yaml_map = {$(subst |, ,$(subst $(space),$(comma)$(space),$(strip $(foreach key,$(1),$(key):|$(2)))))}
 
-# equiv_job DIR GOLDEN COARSE HINTS: the job file of DIR, the netlist in
-# DIR/in/net.v
+# equiv_keys FILE RULES COARSE: the keys that every job of a run shares
+equiv_keys = { echo "liberty_files: $(call yaml_list,$(LIBERTY_SS) $(MACRO_LIBERTY))"; \
+  echo "coarse_cells: $(3)"; \
+  $(foreach rule,$(2),echo "$(subst :,: ,$(rule))";) \
+  echo "threads: $(EQUIV_JOB_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: equiv.log"; } > $(1)
+
+# equiv_job DIR GOLDEN CANDIDATE BOXES KEYS: the job of DIR on the whole
+# block, its inputs in DIR/in
 equiv_job = { echo "input_paths:"; \
-  echo "  - ['in/$(2)', 'in/boxes']"; \
-  echo "  - ['in/net.v', 'in/boxes']"; \
+  echo "  - ['in/$(2)'$(if $(4),$(comma) 'in/$(4)')]"; \
+  echo "  - ['in/$(3)'$(if $(4),$(comma) 'in/$(4)')]"; \
   echo "verilog_design1_top: '$(TOP)'"; \
   echo "verilog_design2_top: '$(TOP)'"; \
-  echo "liberty_files: $(call yaml_list,$(LIBERTY_SS) $(MACRO_LIBERTY))"; \
-  echo "golden_x: free"; \
-  echo "coarse_cells: $(3)"; \
   echo "clock: $(call yaml_list,$(EQUIV_CLOCKS))"; \
   echo "control_rule: off"; \
   echo "constants: $(call yaml_map,$(EQUIV_HELD),0)"; \
-  $(foreach rule,$(EQUIV_RULES),echo "$(subst :,: ,$(rule))";) \
-  $(if $(4),echo "hints: ['in/$(4)']";) \
-  echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-  echo "report_json: report.json"; \
-  echo "log_file: equiv.log"; } > $(1)/job.yaml
+  cat $(5); } > $(1)/job.yaml
 
-# equiv_run DIR: runs the job of DIR in its real folder and prints the verdict
-equiv_run = ( cd $$(realpath $(1)) && start=$$(date +%s) && $(EQUIV_TOOL) --config job.yaml > equiv.out 2>&1; status=$$?; \
-    echo "equivalence, $(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s"; \
-    grep -m 1 'Verdict' equiv.out; exit $$status )
+equiv_libraries = $(foreach lib,$(LIBERTY_SS) $(MACRO_LIBERTY),--lib $(lib))
 
-# run_equivalence NETLIST DIR: proves NETLIST equal to the RTL in two jobs,
-# the netlist against the synthesized one (DIR/layout) and that against the
-# RTL (DIR/synthesis). Both run, and both must pass. The hints of synthesis
-# guide only the second, since they mislead a search between two netlists.
+# run_equivalence NETLIST DIR: proves NETLIST equal to the RTL in a chain of
+# jobs, all of which must pass:
+#   DIR/layout       NETLIST against the flat synthesized netlist
+#   DIR/flat         the flat synthesized netlist against the hierarchical one
+#   DIR/top          the top of the hierarchical netlist against the RTL top,
+#                    with the units as boxes
+#   DIR/units/UNIT   each unit against its RTL module and parameters
 define run_equivalence
-	rm -rf $(2) && mkdir -p $(2)/layout/in $(2)/synthesis/in
-	$(SYNTH_TOOL) ref --top $(TOP) -G NUM_LANES=$(NUM_LANES) $(foreach lib,$(LIBERTY_SS) $(MACRO_LIBERTY),--lib $(lib)) \
-	    $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) -o $(2)/synthesis/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
-	    || { tail -5 $(2)/ref.log; exit 1; }
-	python3 tools/equiv_netlist.py $(SYNTH_DIR)/$(TOP).v $(EQUIV_REMOVED) > $(2)/synthesis/in/net.v
-	python3 tools/equiv_netlist.py $(1) $(EQUIV_REMOVED) > $(2)/layout/in/net.v
-	cp $(2)/synthesis/in/net.v $(2)/layout/in/synth.v
-	for job in layout synthesis; do cp $(2)/synthesis/in/ref.v.boxes $(2)/$$job/in/boxes; done
-	cp -r $(SYNTH_DIR)/hints $(2)/synthesis/in/hints
-	$(call equiv_job,$(2)/layout,synth.v,false,)
-	$(call equiv_job,$(2)/synthesis,ref.v,true,hints)
-	status=0; $(call equiv_run,$(2)/layout) || status=1; $(call equiv_run,$(2)/synthesis) || status=1; exit $$status
+	rm -rf $(2) && mkdir -p $(2)/hier $(2)/layout/in $(2)/flat/in $(2)/top/in
+	@echo "equivalence: hierarchical synthesis, references and jobs in $(2)"
+	@$(subst $(SYNTH_SCRIPT),$(EQUIV_SYNTH_SCRIPT),SYNTH_KEEP_MODULES="$(EQUIV_UNITS)" $(call run_synthesis,$(2)/hier))
+
+	@$(SYNTH_TOOL) ref --top $(TOP) -G NUM_LANES=$(NUM_LANES) $(equiv_libraries) \
+	    $(foreach unit,$(EQUIV_UNITS),--blackbox $(unit)) --boxes-by-parameters \
+	    $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) -o $(2)/top/in/ref.v $(RTL_FILES) > $(2)/top/ref.log 2>&1 \
+	    || { tail -5 $(2)/top/ref.log; exit 1; }
+	@cp $(2)/top/in/ref.v.boxes $(2)/top/in/boxes
+
+	@python3 tools/equiv_netlist.py $(1) $(EQUIV_REMOVED) > $(2)/layout/in/net.v
+	@python3 tools/equiv_netlist.py $(SYNTH_DIR)/$(TOP).v $(EQUIV_REMOVED) > $(2)/flat/in/net.v
+	@cp $(2)/flat/in/net.v $(2)/layout/in/synth.v
+	@python3 tools/equiv_netlist.py $(2)/hier/$(TOP).v --top $(TOP) $(EQUIV_REMOVED) > $(2)/flat/in/hier.v
+
+	@$(call equiv_keys,$(2)/keys.yaml,$(EQUIV_RULES),false)
+	@$(call equiv_keys,$(2)/unit_keys.yaml,$(EQUIV_RULES),true)
+	@$(call equiv_keys,$(2)/open_keys.yaml,$(EQUIV_OPEN_RULES),true)
+	@python3 tools/equiv_units.py $(2)/flat/in/hier.v $(2)/top/in/ref.v $(TOP) $(2)/units \
+	    --clocks "$(EQUIV_UNIT_CLOCKS)" --held "$(EQUIV_HELD)" --keys $(2)/unit_keys.yaml \
+	    --open-keys $(2)/open_keys.yaml --open "$(EQUIV_OPEN_UNITS)" > $(2)/units.txt
+	@mv $(2)/units/top.v $(2)/top/in/net.v
+
+	@for unit in $(2)/units/*/; do \
+	    $(SYNTH_TOOL) ref --top $$(cat $$unit/module) $$(cat $$unit/parameters) $(equiv_libraries) \
+	        -o $$unit/in/ref.v $(RTL_FILES) > $$unit/ref.log 2>&1 || { tail -5 $$unit/ref.log; exit 1; }; \
+	    cp $$unit/in/ref.v.boxes $$unit/in/boxes; \
+	done
+
+	@$(call equiv_job,$(2)/layout,synth.v,net.v,,$(2)/keys.yaml)
+	@$(call equiv_job,$(2)/flat,hier.v,net.v,,$(2)/keys.yaml)
+	@$(call equiv_job,$(2)/top,ref.v,net.v,boxes,$(2)/unit_keys.yaml)
+	@python3 tools/equiv_run.py $(EQUIV_TOOL) $(THREADS) $(2)/layout $(2)/flat $(2)/top $(2)/units/*/
 endef
