@@ -642,4 +642,17 @@ module tfoe #(
         .bist_fail       (bist_fail_status)
     );
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Turnaround: 25 cycles after Gt enters the arctangent in a pass that is
+    // not the last, lane 0 derotates samples of the next pass, which then
+    // follow without a gap. A pass start that waits for a held report or for
+    // room in the output FIFO is not judged.
+    a_turnaround: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+        $past(angle_valid, 25) && !$past(angle_valid, 26) && !$past(word_output, 25)
+        && !$past(report_full, 25) && $past(fifo_space, 25) >= 6'd8
+        |-> g_lane[0].u_lane.y_valid);
+
 endmodule

@@ -220,4 +220,18 @@ module tfoe_angle_unit (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // No estimate without input
+    a_done_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        estimate_done |-> $past(angle_valid && angle_symbol, 11));
+
+    a_tau_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        tau != $past(tau) |-> $past(estimate_clear) || $past(angle_valid && !angle_symbol, 11));
+
+    a_nu_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        nu != $past(nu) |-> $past(estimate_clear) || $past(angle_valid && angle_symbol, 11));
+
 endmodule

@@ -1033,4 +1033,15 @@ module tfoe_lane #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Correlation gate open only on a request and its hold
+    a_correlation_gate_opens: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        correlation_enable && !$past(correlation_enable) |-> correlation_start);
+
+    a_correlation_hold_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        correlation_hold <= 7'(CORRELATION_HOLD));
+
 endmodule

@@ -220,4 +220,13 @@ module tfoe_memory_bist (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Unit clock stopped at idle
+    a_idle_clock_stopped: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        !reset && state == STATE_IDLE && !bist_start && !bist_run && !$past(bist_start) && !$past(bist_run)
+        |-> !unit_enable);
+
 endmodule
