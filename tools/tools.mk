@@ -99,12 +99,18 @@ comma := ,
 # run_timed_simulation TOPS FILE_LIST LOG PLUSARGS SDF SCOPE CORNER: the same
 # with the layout's delays from SDF annotated on the instance SCOPE, and the
 # cells' specify blocks on. A timing-check violation turns the flop's output
-# unknown, and every violation is listed beside LOG (.violations).
+# unknown, and every violation, at the macros' pins too, is listed in the
+# file that timing_violation_file names.
 define run_timed_simulation
 	$(SIM_TOOL) sim -f $(2) $(foreach top,$(1),--top $(top)) --threads $(SIM_THREADS) \
 	    -sdf $(SIM_SDF_DELAY_$(7)):$(6)=$(5) -sdf_macro $(SIM_SDF_MACROS) \
-	    -tchk_xgen -tchk_report $(basename $(3)).violations $(4) > $(3) 2>&1
+	    -tchk_xgen -tchk_report $(call timing_violation_file,$(3)) $(4) > $(3) 2>&1
 endef
+
+# timing_violations LOG: the number of violations of a timed run, for the
+# shell; the list has one heading line and a line for each violation
+timing_violation_file = $(basename $(1)).violations
+timing_violations     = $$(( $$(wc -l < $(call timing_violation_file,$(1))) - 1 ))
 
 # ----------------------------------------------------------------------------
 # Equivalence
