@@ -17,3 +17,4 @@ lanes2_final,lanes2_route.rst,ab106b8,2,final,94530,6.1,0,6.5,0,0,21324
 lanes2_final,lanes2_route.rst,d8be94f,2,final,94447,13.3,0,5.1,0,0,20994
 lanes2_freeze,lanes2_freeze.rst,7beab18,2,final,92984,7.1,0,3.7,0,0,20872
 signoff_freeze,signoff_freeze.rst,7beab18,2,signoff,92965,11.8,0,1.9,0,0,20875
+lanes2_bypass,lanes2_bypass.rst,45db5df,2,final,92754,15.8,0,7.5,0,0,20896
