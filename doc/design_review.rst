@@ -14,7 +14,7 @@ The plan was reviewed by working concrete cases through it. Each finding below g
 case, its severity, the fix taken (or the reason for none) and the test or run that covers it.
 Findings R1 to R9 came from the first review of the plan. R10 to R13 came from a second reading
 of the plan against the requirements, in which nothing was run, and were settled while the
-specification was written. R14 was found by the reference model.
+specification was written. R14 was found by the reference model. R15 and later came from the sign-off runs after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,17 @@ specification was written. R14 was found by the reference model.
        shifted left by 14 to the width of Gt. The eigenvector weighting is kept for the timing
        correlation, which needs it.
      - Model self-test and the multipath users of the test cases; testbench compares the reports.
+   * - R15
+     - Found in the crossing report of the whole sign-off run on the frozen layout. Synthesis
+       merged the test-mode bypass of the reset synchronizer into the registers' reset gates, so
+       the raw core reset stayed a structural input at 703 registers. The configuration excused
+       it with an entry of scheme "other" and no ``to``, which would also have hidden a real path
+       from the raw reset added later.
+     - moderate
+     - The bypass is one AND-OR-invert cell behind a wrapper, instantiated and kept through
+       synthesis as the clock gates are. The shift-mode constraints hold both resets inactive.
+       Every crossing entry left names its ``to``.
+     - Sign-off crossing check; its fault ``reset_bypass_as_logic`` plants the old mapping.
 
 2. Results
 ==========
@@ -178,9 +189,9 @@ R10      User 3 of the cases (all antennas equal) reaches the true angle in the 
          testbench matches the model's report for it.
 R11      ``backpressure`` passes with ``corr_tready`` low for 1,000 cycles.
 R12      The RTL has two plain flops after each synchronizer and three stages on the toggles.
-         The crossing check accepts the reset chains. The raw reset also reaches 708 registers
-         through a redundant term of the mapped test-mode bypass, which the configuration lists
-         as not verified.
+         The crossing check accepts the reset chains (run lanes2_bypass).
 R13      ``bist`` passes with a start during ingest.
 R14      The model's self-test and the reports of the multipath users match.
+R15      The crossing check passes 10 of 10 items with no raw-reset crossing excused, and fails
+         with 703 unlisted crossings when the old mapping is planted (run lanes2_bypass).
 =======  ====================================================================================
