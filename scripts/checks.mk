@@ -73,9 +73,9 @@ BENCH         := tb/tfoe_tb.sv
 CHECK_TARGETS := check-skew check-slvt check-gating check-idle-macros check-utilization \
                  check-power check-ir check-scan check-bist check-four-state
 
-.PHONY: own-checks $(CHECK_TARGETS) check-faults
+.PHONY: own-checks $(CHECK_TARGETS) check-faults power
 
-$(CHECK_TARGETS) check-faults: THREADS = $(CHECK_THREADS)
+$(CHECK_TARGETS) check-faults power: THREADS = $(CHECK_THREADS)
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -268,11 +268,20 @@ $(CHECK_BUILD)/power/%.log: $(CHECK_BUILD)/gate/%.vcd
 	    status=$$?; ( $(call judge,power_$*,$@.partial,$$status) ) > /dev/null || \
 	    { grep '^CHECK' $@.partial; exit 2; }; mv $@.partial $@
 
-check-power: $(CHECK_BUILD)/power/idle.log $(CHECK_BUILD)/power/quarter.log $(CHECK_BUILD)/power/workload.log
-	@python3 scripts/power_summary.py $^ --idle-max-pct $(IDLE_POWER_MAX_PCT) \
-	    --quarter-max-pct $(QUARTER_POWER_MAX_PCT) --sram-accessed-mw $(SRAM_ACCESSED_MW) \
-	    --sram-disabled-mw $(SRAM_DISABLED_MW) --macros $(MACRO_COUNT) > $(CHECK_BUILD)/power.log; \
-	    status=$$?; $(call judge,power,$(CHECK_BUILD)/power.log,$$status)
+POWER_LOGS   := $(foreach workload,idle quarter workload,$(CHECK_BUILD)/power/$(workload).log)
+POWER_REPORT  = $(CHECK_BUILD)/power_report.txt
+
+power_summary = rm -f $(POWER_REPORT); python3 scripts/power_summary.py $(POWER_LOGS) --idle-max-pct $(IDLE_POWER_MAX_PCT) \
+    --quarter-max-pct $(QUARTER_POWER_MAX_PCT) --sram-accessed-mw $(SRAM_ACCESSED_MW) \
+    --sram-disabled-mw $(SRAM_DISABLED_MW) --macros $(MACRO_COUNT) --report $(POWER_REPORT) > $(CHECK_BUILD)/power.log
+
+check-power: $(POWER_LOGS)
+	@$(power_summary); status=$$?; $(call judge,power,$(CHECK_BUILD)/power.log,$$status)
+
+# The same, with the split by group and load printed
+power: $(POWER_LOGS)
+	@$(power_summary); status=$$?; test -f $(POWER_REPORT) && cat $(POWER_REPORT); \
+	    $(call judge,power,$(CHECK_BUILD)/power.log,$$status)
 
 check-ir: $(CHECK_BUILD)/gate/workload.vcd
 	@mkdir -p $(CHECK_BUILD)/ir

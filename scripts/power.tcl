@@ -31,7 +31,7 @@ figure power_${workload}_annotated_pct [format %.1f $annotated]
 # Power by group
 # ----------------------------------------------------------------------------
 
-report_power -format json > $::env(CHECK_REPORT)
+report_power -format json -digits 6 > $::env(CHECK_REPORT)
 set report_file [open $::env(CHECK_REPORT)]
 set report [read $report_file]
 close $report_file
@@ -52,10 +52,14 @@ if {[catch {
     cannot_run $check $message
 }
 
+# The clock group holds the tree's buffers and gates, and each register's
+# own clock pin counts with the registers.
 set standard_cells [expr {$watts(Sequential) + $watts(Combinational) + $watts(Clock)}]
-figure power_${workload}_stdcell_mw [format %.3f [expr {1000.0 * $standard_cells}]]
-figure power_${workload}_clock_mw [format %.3f [expr {1000.0 * $watts(Clock)}]]
-figure power_${workload}_macro_liberty_mw [format %.3f [expr {1000.0 * $watts(Macro)}]]
+figure power_${workload}_stdcell_mw [format %.4f [expr {1000.0 * $standard_cells}]]
+figure power_${workload}_clock_mw [format %.4f [expr {1000.0 * $watts(Clock)}]]
+figure power_${workload}_register_mw [format %.4f [expr {1000.0 * $watts(Sequential)}]]
+figure power_${workload}_logic_mw [format %.4f [expr {1000.0 * $watts(Combinational)}]]
+figure power_${workload}_macro_liberty_mw [format %.4f [expr {1000.0 * $watts(Macro)}]]
 
 # ----------------------------------------------------------------------------
 # SRAM accesses
@@ -65,5 +69,6 @@ foreach macro [sram_access_rates $check] {
     puts [format "SRAM %s %s %.5f" {*}$macro]
 }
 
+puts "NOTE power_$workload: $::env(CHECK_DEF), parasitics $parasitics"
 puts [format "CHECK $check PASS %.3f mW of standard cells over the $workload window, %s" \
     [expr {1000.0 * $standard_cells}] $parasitics]
