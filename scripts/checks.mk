@@ -73,9 +73,9 @@ BENCH         := tb/tfoe_tb.sv
 CHECK_TARGETS := check-skew check-slvt check-gating check-idle-macros check-utilization \
                  check-power check-ir check-scan check-bist check-four-state
 
-.PHONY: own-checks $(CHECK_TARGETS) check-faults power
+.PHONY: own-checks $(CHECK_TARGETS) check-faults power ir
 
-$(CHECK_TARGETS) check-faults power: THREADS = $(CHECK_THREADS)
+$(CHECK_TARGETS) check-faults power ir: THREADS = $(CHECK_THREADS)
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -283,12 +283,17 @@ power: $(POWER_LOGS)
 	@$(power_summary); status=$$?; test -f $(POWER_REPORT) && cat $(POWER_REPORT); \
 	    $(call judge,power,$(CHECK_BUILD)/power.log,$$status)
 
+IR_WORST_POINTS := 10
+
+# The drop per rail, its worst points and the map
+ir: check-ir
+
 check-ir: $(CHECK_BUILD)/gate/workload.vcd
 	@mkdir -p $(CHECK_BUILD)/ir
 	@$(call need_file,$(BUMP_FILE),ir_drop)
 	@$(power_env) CHECK_VCD=$< CHECK_BUMP_FILE=$(BUMP_FILE) CHECK_SUPPLY_V=$(SUPPLY_V_$(POWER_CORNER)) \
 	    CHECK_SOURCE_SIZE_UM=$(BUMP_SOURCE_UM) CHECK_LOAD_FACTOR=$(IR_LOAD_FACTOR) CHECK_IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
-	    CHECK_IR_DIR=$(CHECK_BUILD)/ir CHECK_SRAM_ACCESSED_MW="$(SRAM_ACCESSED_MW)" \
+	    CHECK_IR_DIR=$(CHECK_BUILD)/ir CHECK_IR_WORST_POINTS=$(IR_WORST_POINTS) CHECK_SRAM_ACCESSED_MW="$(SRAM_ACCESSED_MW)" \
 	    CHECK_SRAM_DISABLED_MW=$(SRAM_DISABLED_MW) \
 	    $(call layout_command,scripts/ir_map.tcl,$(CHECK_BUILD)/ir.log); \
 	    status=$$?; if [ $$status -le 1 ]; then python3 scripts/ir_picture.py $(CHECK_BUILD)/ir \
@@ -407,7 +412,7 @@ fault-ir: $(CHECK_BUILD)/gate/workload.vcd
 	    /^ *\[/ { if (first) print; first = 0; next } { print }' $(BUMP_FILE) > $(FAULT_BUILD)/one_bump.toml
 	@$(power_env) CHECK_VCD=$< CHECK_BUMP_FILE=$(FAULT_BUILD)/one_bump.toml CHECK_SUPPLY_V=$(SUPPLY_V_$(POWER_CORNER)) \
 	    CHECK_SOURCE_SIZE_UM=$(BUMP_SOURCE_UM) CHECK_LOAD_FACTOR=$(IR_LOAD_FACTOR) CHECK_IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
-	    CHECK_IR_DIR=$(FAULT_BUILD)/ir CHECK_SRAM_ACCESSED_MW="$(SRAM_ACCESSED_MW)" \
+	    CHECK_IR_DIR=$(FAULT_BUILD)/ir CHECK_IR_WORST_POINTS=$(IR_WORST_POINTS) CHECK_SRAM_ACCESSED_MW="$(SRAM_ACCESSED_MW)" \
 	    CHECK_SRAM_DISABLED_MW=$(SRAM_DISABLED_MW) \
 	    $(call layout_command,scripts/ir_map.tcl,$(FAULT_BUILD)/ir.log); \
 	    status=$$?; $(call expect_miss,ir_drop,$$status,$(FAULT_BUILD)/ir.log)

@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] check_session.tcl]
 
 set check ir_drop
 need_env $check {CHECK_VCD CHECK_VCD_SCOPE CHECK_SDC CHECK_MIN_ANNOTATED_PCT CHECK_BUMP_FILE CHECK_SUPPLY_V
-    CHECK_SOURCE_SIZE_UM CHECK_LOAD_FACTOR CHECK_IR_LIMIT_PCT CHECK_IR_DIR CHECK_SRAM_ACCESSED_MW CHECK_SRAM_DISABLED_MW}
+    CHECK_SOURCE_SIZE_UM CHECK_LOAD_FACTOR CHECK_IR_LIMIT_PCT CHECK_IR_DIR CHECK_SRAM_ACCESSED_MW CHECK_SRAM_DISABLED_MW
+    CHECK_IR_WORST_POINTS}
 need_file $check $::env(CHECK_BUMP_FILE)
 set factor $::env(CHECK_LOAD_FACTOR)
 
@@ -170,12 +171,17 @@ foreach {net nominal} [list VDD $supply VSS 0.0] {
     set worst 0.0
     set worst_at ""
     set pin_count 0
+    set drops {}
     while {[gets $csv line] >= 0} {
         set fields [split $line ,]
         if {[llength $fields] < 3} continue
         lassign [lrange $fields end-2 end] x y volts
+        if {![string is double -strict $volts]} {
+            cannot_run $check "unreadable line in $voltages: $line"
+        }
         set drop [expr {abs($volts - $nominal)}]
         incr pin_count
+        lappend drops [list $drop $x $y]
         if {$drop > $worst} {
             set worst $drop
             set worst_at [format "%.1f %.1f um" $x $y]
@@ -184,6 +190,21 @@ foreach {net nominal} [list VDD $supply VSS 0.0] {
     close $csv
     if {$pin_count == 0} {
         cannot_run $check "no voltages in $voltages"
+    }
+
+    # Worst points, one a square micron, so that the pins of one cell do not
+    # fill the list
+    set listed {}
+    set rank 0
+    foreach point [lsort -real -decreasing -index 0 $drops] {
+        lassign $point drop x y
+        set square [format "%d,%d" [expr {int($x)}] [expr {int($y)}]]
+        if {$square in $listed} continue
+        lappend listed $square
+        incr rank
+        puts [format "NOTE ir_worst_%s %2d  x %7.2f um  y %7.2f um  drop %6.2f mV  %.3f%%" \
+            $net $rank $x $y [expr {1000.0 * $drop}] [expr {100.0 * $drop / $supply}]]
+        if {$rank == $::env(CHECK_IR_WORST_POINTS)} break
     }
     set percent [expr {100.0 * $worst / $supply}]
     figure ir_drop_${net}_pct [format %.3f $percent]

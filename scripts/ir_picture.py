@@ -103,9 +103,17 @@ def main():
         for row in range(panel_height + GAP, height):
             pixels[row][column] = rgb
 
+    # Black ticks on the bar at every whole percent of the supply
+    ticks = int(arguments.limit_pct + 1e-9)
+    for tick in range(ticks + 1):
+        column = min(width - 1, round((width - 1) * tick / arguments.limit_pct))
+        for row in range(panel_height + GAP, panel_height + GAP + BAR_HEIGHT // 2):
+            pixels[row][column] = (0, 0, 0)
+
     write_png(arguments.picture, width, height, pixels)
     print(f"NOTE {arguments.picture}: VDD left, VSS right, {BIN_UM:g} um a pixel, colour bar from 0 "
-          f"to the limit of {1000.0 * limit:.2f} mV, magenta over it ({over} pins)")
+          f"to the limit of {1000.0 * limit:.2f} mV ({arguments.limit_pct:g}% of {arguments.supply:g} V) "
+          f"with a tick at every 1%, magenta over it ({over} pins)")
     return 0
 
 
