@@ -159,6 +159,18 @@ specification was written. R14 was found by the reference model. R15 and later c
        synthesis as the clock gates are. The shift-mode constraints hold both resets inactive.
        Every crossing entry left names its ``to``.
      - Sign-off crossing check; its fault ``reset_bypass_as_logic`` plants the old mapping.
+   * - R16
+     - The equivalence proof of the flat synthesized netlist against the RTL, in one job with
+       registers paired by name, ended without an answer after its 1,200 s budget, so CI listed
+       it as a miss. The block's registers pair at once only where each unit is held against its
+       own RTL module.
+     - moderate
+     - A second synthesis, for the proof alone, keeps the eleven units of the top. The chain
+       proves the routed netlist against the flat one, the flat one against the hierarchical one,
+       the top with the units as boxes, and each unit against its RTL module. The correlation
+       store and the output unit read past the end of an array, where the RTL leaves the value
+       open, so they are proved with registers matched by behaviour, in one direction.
+     - ``make equiv`` in CI (record equivalence, with four planted faults).
 
 2. Results
 ==========
@@ -194,4 +206,6 @@ R13      ``bist`` passes with a start during ingest.
 R14      The model's self-test and the reports of the multipath users match.
 R15      The crossing check passes 10 of 10 items with no raw-reset crossing excused, and fails
          with 703 unlisted crossings when the old mapping is planted (run lanes2_bypass).
+R16      The chain of 15 jobs proves the routed netlist of run lanes2_bypass equal to the RTL in
+         76 s on 4 threads. Each planted fault fails it (record equivalence).
 =======  ====================================================================================
