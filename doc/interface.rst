@@ -118,9 +118,9 @@ An access is a four-phase handshake on ``clk_reg``. The master raises ``reg_req`
 ``reg_ack`` high, with ``reg_rdata`` valid for a read, until ``reg_req`` is low, and lowers
 ``reg_ack`` in the next ``clk_reg`` cycle at the latest. The master raises ``reg_req`` again only
 after ``reg_ack`` is low. For a write, ``reg_rdata`` is 0. While ``rst_reg_n`` is high,
-``reg_rdata`` takes a new value other than 0 only in the cycle in which ``reg_ack`` rises. The request crosses into ``clk_core``
-by a toggle and the acknowledge returns by a toggle, each through three synchronizer stages, so an
-access to an ordinary register takes about six ``clk_reg`` cycles.
+``reg_rdata`` takes a new value other than 0 only in the cycle in which ``reg_ack`` rises. The
+request crosses into ``clk_core`` by a toggle and the acknowledge returns by a toggle, each through
+three synchronizer stages, so an access to an ordinary register takes about six ``clk_reg`` cycles.
 
 Addresses are word addresses. An unmapped address reads 0, ignores a write, and is acknowledged.
 A read of a write-only register reads 0.
