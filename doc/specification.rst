@@ -263,6 +263,22 @@ lanes double the lane and sweep rows, to about 28,500 cycles against 32,000, whi
 requirement scaled to two lanes. The testbench measures the
 steady-state interval between reports in a continuous stream (figure ``user_cycles``).
 
+The RTL as built keeps the schedule below, which the testbench holds exactly for every user that
+starts at once (testbench section 4.1). A sweep takes 309 cycles at four lanes against the 282 of
+the budget, so a user of set 0 takes 14,621 cycles at four lanes and 28,813 at two, 8.6% and
+10.0% under the requirement.
+
+=============================================  ==========  =========
+Part                                           Four lanes  Two lanes
+=============================================  ==========  =========
+Words of a pass, 8 cycles each                 4,096       8,192
+Fixed part of a pass                           56          56
+Sweep                                          309         581
+Sweep that keeps sigma                         293         565
+Report, once per user                          2           2
+User of set 0 (passes of 3, 2 and 2 sweeps)    14,621      28,813
+=============================================  ==========  =========
+
 3.4 Turnaround
 --------------
 
@@ -281,6 +297,10 @@ Quadrant fold                               1
 Derotating multiply and rounding            5
 Total                                       22
 ==========================================  ======
+
+The RTL adds the cycle in which Gs enters the unit and the sequencer's setup of the next pass,
+so the turnaround measures 24 cycles. The RTL asserts the bound of 25 in every pass that does not
+wait for a held report or for room in the output FIFO (testbench section 4.2).
 
 4. Memories
 ===========
