@@ -8,7 +8,8 @@ BUILD      ?= $(ROOT)/build/rtl_core/unit
 THREADS    ?= 4
 PYTHON     ?= python3
 FLOW_HOME  ?= /opt/orfs/flow
-CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_DIR   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL := $(CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS)
 
@@ -26,7 +27,8 @@ core_lane_2_1_SETTINGS := 2 1 3
 ANGLE_SOURCES := $(ROOT)/rtl/tfoe_angle_unit.sv $(ROOT)/rtl/tfoe_clock_gate.sv $(CELL_MODEL)
 
 TOP_SOURCES := $(filter-out $(ROOT)/rtl/tfoe_clock_gate.sv,$(wildcard $(ROOT)/rtl/*.sv)) \
-               $(ROOT)/rtl/tfoe_clock_gate.sv $(wildcard $(ROOT)/tb/sram_models/*.v) $(CELL_MODEL)
+               $(ROOT)/rtl/tfoe_clock_gate.sv $(wildcard $(ROOT)/tb/sram_models/*.v) $(CELL_MODEL) \
+               $(CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 TESTS := $(LANE_TESTS) core_angle core_top
 
