@@ -7,8 +7,13 @@ ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD      ?= $(ROOT)/build/rtl_periphery/unit
 THREADS    ?= 4
 FLOW_HOME  ?= /opt/orfs/flow
-CELL_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CELL_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+CELL_DIR     := $(FLOW_HOME)/platforms/asap7
+CELL_MODEL   := $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+                $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+CELL_LIBERTY := $(CELL_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+                $(CELL_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
+                $(CELL_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
                    --x-assign unique --x-initial unique
@@ -16,8 +21,10 @@ SEED            ?= 1
 RUN_FLAGS       := +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 SRAM_MODELS := $(wildcard $(ROOT)/tb/sram_models/*.v)
+SRAM_NAMES  := $(basename $(notdir $(SRAM_MODELS)))
 WRAPPERS    := $(ROOT)/rtl/tfoe_sram.sv $(ROOT)/rtl/tfoe_clock_gate.sv \
-               $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_synchronizer.sv
+               $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_bypass.sv \
+               $(ROOT)/rtl/tfoe_reset_synchronizer.sv
 
 PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv output.sv register_file.sv memory_bist.sv)
 
@@ -85,6 +92,8 @@ LINT_TOPS := tfoe_snapshot_buffer:NUM_LANES=4 tfoe_snapshot_buffer:NUM_LANES=2 t
 .PHONY: lint
 
 # The cell library has warnings of its own, so only lines naming rtl/ count.
+# The SRAM models take plusargs in an initial block, which synthesis cannot
+# read, so they stand as black boxes, and the RTL assertions are skipped.
 lint: $(CELL_MODEL) $(CELL_LIBERTY)
 	mkdir -p $(BUILD)/lint
 	status=0; \
@@ -98,7 +107,8 @@ lint: $(CELL_MODEL) $(CELL_LIBERTY)
 	        grep -E '^%(Warning|Error)' $(BUILD)/lint/$$top.log | grep '/rtl/'; status=1; \
 	    fi; \
 	    yosys -q -l $(BUILD)/lint/$$top.yosys.log -p "read_liberty -lib $(CELL_LIBERTY); \
-	        read_verilog -lib $(SRAM_MODELS); read_slang --top $$top $$parameter $(PERIPHERY); \
+	        read_slang --ignore-assertions $(addprefix --blackboxed-module ,$(SRAM_NAMES)) \
+	        --top $$top $$parameter $(PERIPHERY) $(SRAM_MODELS); \
 	        hierarchy -check -top $$top" || status=1; \
 	done; \
 	exit $$status
