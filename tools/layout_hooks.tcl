@@ -36,6 +36,18 @@ proc hook_clock_trees {max_skew buffers root_buffer} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Pads only the ends that miss the margin. Without -hold_missed_only the
+# repair also pads ends that already meet it, by an allowance of its own for
+# the wires to come, which the flow's margins hold already: on the frozen
+# layout that allowance took about 3,400 delay cells at global route.
+proc hook_hold_repair {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -45,9 +57,10 @@ proc hook_routability {report} {
 }
 
 # Setup and hold repair on extracted wires, with a new route after each round.
+# Hold is padded as by hook_hold_repair.
 proc hook_routed_repair {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+        -hold_args [list -hold_missed_only] -extract_args [list -ext_model_file $rules]
 }
 
 # Markers that the router left, mended in place.
