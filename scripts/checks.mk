@@ -305,18 +305,137 @@ check-ir: $(CHECK_BUILD)/gate/workload.vcd
 # Gate-level benches
 # ----------------------------------------------------------------------------
 
-check-scan: $(CHECK_BUILD)/gate.f
-	@mkdir -p $(CHECK_BUILD)/scan
-	@$(call check_env,TT) CHECK_SCAN_CHAINS=$(SCAN_CHAIN_COUNT) CHECK_PLUSARGS=$(CHECK_BUILD)/scan/chains.args \
+# The scan and BIST benches run the final netlist with the layout's delays
+# at the slow and the fast corner.
+TIMED_CORNERS     := SS FF
+CHECK_SIM_JOBS    := 4
+TIMED_SIM_THREADS := 2
+
+# A synchronizer's first stage samples a signal of the other clock and may
+# miss its setup or hold window, which in silicon only delays the signal by
+# one cycle. Its timing checks are taken out of the simulation's delays, so
+# that such a miss does not make the stage unknown. Both stages of a reset
+# synchronizer are asserted asynchronously and are treated alike.
+SYNCHRONIZER_STAGES := '_sync\.stage\[0\]' '_sync\.sync_stage\['
+
+# The final layout by name, size and date. The file is rewritten only when
+# one of these changes, so that the delays and chains follow the layout that
+# the command line names.
+LAYOUT_KEY := $(CHECK_BUILD)/layout.key
+
+$(LAYOUT_KEY): FORCE
+	@mkdir -p $(dir $@)
+	@$(call need_file,$(FINAL_DEF),layout_key)
+	@stat -c '%n %s %Y' $(FINAL_DEF) $(FINAL_NETLIST) $(wildcard $(basename $(FINAL_DEF))_*.spef) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The timer writes the delays of the final DEF and the corner's SPEF under
+# one mode's constraints (func_SS, shift_FF, say). The mode matters, because
+# an arc that the mode's constant inputs disable is written with no delay.
+sdf_mode   = $(word 1,$(subst _, ,$(1)))
+sdf_corner = $(word 2,$(subst _, ,$(1)))
+
+$(CHECK_BUILD)/sdf/%.sdf: $(LAYOUT_KEY) scripts/write_sdf.tcl scripts/sdf_drop_checks.py
+	@mkdir -p $(dir $@)
+	@$(call check_env,$(call sdf_corner,$*)) CHECK_MODE=$(call sdf_mode,$*) CHECK_CORNER=$(call sdf_corner,$*) \
+	    CHECK_LIBERTY="$(LIBERTY_$(call sdf_corner,$*))" CHECK_SDC=constraints/$(TOP)_$(call sdf_mode,$*).sdc \
+	    CHECK_SDF=$@.timer $(call layout_command,scripts/write_sdf.tcl,$(basename $@).log); \
+	    status=$$?; ( $(call judge,sdf_$*,$(basename $@).log,$$status) ) || exit 2
+	@python3 scripts/sdf_drop_checks.py $@.timer $@.partial --instances $(SYNCHRONIZER_STAGES) \
+	    >> $(basename $@).log; status=$$?; rm -f $@.timer; \
+	    ( $(call judge,sdf_checks,$(basename $@).log,$$status) ) > /dev/null || \
+	    { grep '^CHECK sdf_checks' $(basename $@).log; exit 2; }
+	@mv $@.partial $@
+
+# timed_run NAME TOP LOG PLUSARGS MODE CORNER: one bench on the final netlist
+# with the delays of the mode and corner; the log is kept only when the bench
+# gave a verdict
+timed_sdf = $(CHECK_BUILD)/sdf/$(1)_$(2).sdf
+timed_run = $(call run_timed_simulation,$(2),$(CHECK_BUILD)/gate.f,$(3).partial,$(4) +expect_delays,$(call timed_sdf,$(5),$(6)),$(2).dut,$(6)); \
+    echo $$? > $(3).status; \
+    if ! grep -qE '^CHECK $(1) (PASS|FAIL) ' $(3).partial; then \
+        echo "CHECK $(1) ERROR no verdict in $(3).partial"; rm -f $(3); exit 2; fi; \
+    if ! test -f $(call timing_violation_file,$(3).partial); then \
+        echo "CHECK $(1) ERROR no list of timing-check violations beside $(3).partial"; rm -f $(3); exit 2; fi; \
+    violations=$(call timing_violations,$(3).partial); echo "FIGURE timing_violations $$violations" >> $(3).partial; \
+    if [ $$violations -ne 0 ]; then \
+        echo "CHECK $(1) FAIL $$violations timing-check violations in $(call timing_violation_file,$(3).partial)" >> $(3).partial; fi; \
+    mv $(3).partial $(3)
+
+# judge_runs NAME LOGS MAKE_LOG: the verdict of every timed run; a run that
+# left no log could not run
+judge_runs = worst=0; \
+    for log in $(2); do \
+        echo "NOTE $$log"; \
+        if [ -f $$log ]; then \
+            ( $(call judge,$(1),$$log,$$(cat $$log.status)) ); status=$$?; \
+        else \
+            grep -h '^CHECK ' $$log.partial 2>/dev/null; \
+            echo "CHECK $(1) ERROR $$log was not written, see $(3)"; status=2; \
+        fi; \
+        [ $$status -gt $$worst ] && worst=$$status; \
+    done; \
+    exit $$worst
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_LOGS := $(foreach corner,$(TIMED_CORNERS),$(CHECK_BUILD)/scan/shift_$(corner).log)
+
+$(CHECK_BUILD)/scan/chains.args: $(LAYOUT_KEY) scripts/scan_chains.tcl
+	@mkdir -p $(dir $@)
+	@$(call check_env,TT) CHECK_SCAN_CHAINS=$(SCAN_CHAIN_COUNT) CHECK_PLUSARGS=$@ \
 	    $(call layout_command,scripts/scan_chains.tcl,$(CHECK_BUILD)/scan/chains.log); \
-	    status=$$?; ( $(call judge,scan_chains,$(CHECK_BUILD)/scan/chains.log,$$status) ) || exit 2
-	@$(call run_simulation,scan_shift_tb,$<,$(CHECK_BUILD)/scan/shift.log, \
-	    tests/gate/scan_shift_tb.sv $$(cat $(CHECK_BUILD)/scan/chains.args)); \
-	    status=$$?; $(call judge,scan_shift,$(CHECK_BUILD)/scan/shift.log,$$status)
+	    status=$$?; ( $(call judge,scan_chains,$(CHECK_BUILD)/scan/chains.log,$$status) ) || { rm -f $@; exit 2; }
+
+TIMED_INPUTS = $(CHECK_BUILD)/gate.f $(SRAM_MODELS) $(wildcard $(FINAL_NETLIST))
+
+$(CHECK_BUILD)/scan/shift_%.log: $(CHECK_BUILD)/sdf/shift_%.sdf $(TIMED_INPUTS) $(CHECK_BUILD)/scan/chains.args \
+        tests/gate/scan_shift_tb.sv
+	@$(call timed_run,scan_shift,scan_shift_tb,$@,tests/gate/scan_shift_tb.sv $$(cat $(CHECK_BUILD)/scan/chains.args),shift,$*)
+
+check-scan: $(CHECK_BUILD)/gate.f $(CHECK_BUILD)/scan/chains.args
+	@grep -E '^(FIGURE|CHECK) ' $(CHECK_BUILD)/scan/chains.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(CHECK_SIM_JOBS) SIM_THREADS=$(TIMED_SIM_THREADS) \
+	    $(SCAN_LOGS) \
+	    > $(CHECK_BUILD)/scan/make.log 2>&1; \
+	    $(call judge_runs,scan_shift,$(SCAN_LOGS),$(CHECK_BUILD)/scan/make.log)
+
+# ----------------------------------------------------------------------------
+# Memory BIST
+# ----------------------------------------------------------------------------
+
+# One run with every macro sound, and one with a stuck bit in one macro of
+# each type, whose fail flag alone must then be set (+bist_fail).
+BIST_RUNS := pass snapshot correlation phasor
+
+bist_plusargs_pass        :=
+bist_plusargs_snapshot    := '+sram_stuck=g_snapshot[9]' +sram_stuck_address=37 +sram_stuck_bit=140 \
+                             +sram_stuck_value=1 +bist_fail=9
+bist_plusargs_correlation := +sram_stuck=u_symbol_sram +sram_stuck_address=200 +sram_stuck_bit=100 \
+                             +sram_stuck_value=0 +bist_fail=17
+bist_plusargs_phasor      := +sram_stuck=u_table_sram +sram_stuck_address=255 +sram_stuck_bit=31 \
+                             +sram_stuck_value=1 +bist_fail=18
+
+BIST_LOGS := $(foreach corner,$(TIMED_CORNERS),$(foreach run,$(BIST_RUNS),$(CHECK_BUILD)/bist/$(run)_$(corner).log))
+
+$(CHECK_BUILD)/bist/%_SS.log: $(CHECK_BUILD)/sdf/func_SS.sdf $(TIMED_INPUTS) tests/gate/bist_tb.sv
+	@mkdir -p $(dir $@)
+	@$(call timed_run,memory_bist,bist_tb,$@,tests/gate/bist_tb.sv $(bist_plusargs_$*),func,SS)
+
+$(CHECK_BUILD)/bist/%_FF.log: $(CHECK_BUILD)/sdf/func_FF.sdf $(TIMED_INPUTS) tests/gate/bist_tb.sv
+	@mkdir -p $(dir $@)
+	@$(call timed_run,memory_bist,bist_tb,$@,tests/gate/bist_tb.sv $(bist_plusargs_$*),func,FF)
 
 check-bist: $(CHECK_BUILD)/gate.f
-	@$(call run_simulation,bist_tb,$<,$(CHECK_BUILD)/bist.log,tests/gate/bist_tb.sv); \
-	    status=$$?; $(call judge,memory_bist,$(CHECK_BUILD)/bist.log,$$status)
+	@mkdir -p $(CHECK_BUILD)/bist
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(CHECK_SIM_JOBS) SIM_THREADS=$(TIMED_SIM_THREADS) \
+	    $(BIST_LOGS) \
+	    > $(CHECK_BUILD)/bist/make.log 2>&1; \
+	    $(call judge_runs,memory_bist,$(BIST_LOGS),$(CHECK_BUILD)/bist/make.log)
+
+.PRECIOUS: $(CHECK_BUILD)/sdf/%.sdf
 
 # The netlist is run when there is a final netlist, and the RTL otherwise.
 ifneq ($(wildcard $(FINAL_NETLIST)),)
@@ -417,16 +536,30 @@ fault-ir: $(CHECK_BUILD)/gate/workload.vcd
 	    $(call layout_command,scripts/ir_map.tcl,$(FAULT_BUILD)/ir.log); \
 	    status=$$?; $(call expect_miss,ir_drop,$$status,$(FAULT_BUILD)/ir.log)
 
-# Chain 3 announced one flop longer than it is, as if a flop were lost.
-fault-scan: $(CHECK_BUILD)/gate.f
+# Chain 3 announced one flop longer than it is, as if a flop were lost. A
+# timed run at SS with a shift clock far too fast for the chains must miss
+# on its timing checks.
+FAULT_SHIFT_PERIOD_NS := 0.1
+
+fault-scan: $(CHECK_BUILD)/gate.f $(CHECK_BUILD)/scan/chains.args
 	@mkdir -p $(FAULT_BUILD)
-	@$(call need_file,$(CHECK_BUILD)/scan/chains.args,scan_shift)
 	@awk -F= '/^\+chain_length_3=/ { print $$1 "=" $$2 + 1; next } { print }' \
 	    $(CHECK_BUILD)/scan/chains.args > $(FAULT_BUILD)/chains.args
 	@$(call run_simulation,scan_shift_tb,$<,$(FAULT_BUILD)/scan.log, \
 	    tests/gate/scan_shift_tb.sv $$(cat $(FAULT_BUILD)/chains.args)); \
 	    status=$$?; grep -q '^CHECK scan_shift FAIL' $(FAULT_BUILD)/scan.log && status=1; \
 	    $(call expect_miss,scan_shift,$$status,$(FAULT_BUILD)/scan.log)
+	@$(call run_simulation,scan_shift_tb,$<,$(FAULT_BUILD)/scan_untimed.log, \
+	    tests/gate/scan_shift_tb.sv $$(cat $(CHECK_BUILD)/scan/chains.args) +expect_delays); \
+	    grep -E '^CHECK ' $(FAULT_BUILD)/scan_untimed.log; \
+	    if grep -q '^CHECK scan_shift ERROR .* not timed' $(FAULT_BUILD)/scan_untimed.log; then \
+	        echo "FAULT scan_shift refused a run without delays as it should"; \
+	    else echo "FAULT scan_shift took a run without delays"; exit 1; fi
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(call timed_sdf,shift,SS) > $(FAULT_BUILD)/scan_fast_make.log 2>&1
+	@$(call timed_run,scan_shift,scan_shift_tb,$(FAULT_BUILD)/scan_fast.log, \
+	    tests/gate/scan_shift_tb.sv $$(cat $(CHECK_BUILD)/scan/chains.args) +period_ns=$(FAULT_SHIFT_PERIOD_NS),shift,SS); \
+	    ( $(call judge,scan_shift,$(FAULT_BUILD)/scan_fast.log,$$(cat $(FAULT_BUILD)/scan_fast.log.status)) ) > /dev/null; \
+	    status=$$?; $(call expect_miss,scan_shift,$$status,$(FAULT_BUILD)/scan_fast.log)
 
 fault-bist: $(CHECK_BUILD)/gate.f
 	@mkdir -p $(FAULT_BUILD)
@@ -434,6 +567,10 @@ fault-bist: $(CHECK_BUILD)/gate.f
 	    tests/gate/bist_tb.sv tests/faults/bist_stuck_output.sv); \
 	    status=$$?; grep -q '^CHECK memory_bist FAIL' $(FAULT_BUILD)/bist.log && status=1; \
 	    $(call expect_miss,memory_bist,$$status,$(FAULT_BUILD)/bist.log)
+	@$(call run_simulation,bist_tb,$<,$(FAULT_BUILD)/bist_other_flag.log, \
+	    tests/gate/bist_tb.sv $(filter-out +bist_fail=%,$(bist_plusargs_snapshot)) +bist_fail=8); \
+	    status=$$?; grep -q '^CHECK memory_bist FAIL' $(FAULT_BUILD)/bist_other_flag.log && status=1; \
+	    $(call expect_miss,memory_bist,$$status,$(FAULT_BUILD)/bist_other_flag.log)
 
 fault-four-state: $(FOUR_STATE_FILES)
 	@mkdir -p $(FAULT_BUILD)

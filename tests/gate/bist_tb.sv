@@ -26,6 +26,8 @@ module bist_tb;
     localparam int STATUS_BIST_DONE    = 4;
     localparam int STATUS_BIST_FAIL    = 5;
 
+    localparam int MACROS = 19;
+
     // ------------------------------------------------------------------------
     // Block
     // ------------------------------------------------------------------------
@@ -84,6 +86,24 @@ module bist_tb;
     always #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
 
     // ------------------------------------------------------------------------
+    // Output delay
+    // ------------------------------------------------------------------------
+
+    // The first rise of reg_ack is timed from the clk_reg edge before it. A
+    // run given +expect_delays must see the clock tree and the flop in that
+    // time, or the layout's delays were never applied.
+    realtime reg_edge_time = 0.0;
+    realtime ack_delay     = -1.0;
+
+    always @(posedge clk_reg) reg_edge_time = $realtime;
+
+    always @(posedge reg_ack) begin
+        if (ack_delay < 0.0) begin
+            ack_delay = $realtime - reg_edge_time;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Register port
     // ------------------------------------------------------------------------
 
@@ -133,7 +153,24 @@ module bist_tb;
         logic [31:0] status;
         logic [31:0] flags;
         logic [31:0] ignored;
+        logic [31:0] expected_flags;
+        bit          expected_fail;
+        int          failing_macro;
         real         started;
+
+        // +bist_fail=M names the one macro that the SRAM models were told to
+        // break (+sram_stuck), and BIST_FAIL must then read exactly bit M.
+        expected_flags = '0;
+        expected_fail  = 1'b0;
+        if ($value$plusargs("bist_fail=%d", failing_macro)) begin
+            if (failing_macro < 0 || failing_macro >= MACROS) begin
+                $display("CHECK memory_bist ERROR +bist_fail=%0d names no macro", failing_macro);
+                $finish;
+            end
+            expected_flags = 32'h1 << failing_macro;
+            expected_fail  = 1'b1;
+            $display("NOTE macro %0d is faulty, so BIST_FAIL must read 0x%05h", failing_macro, expected_flags);
+        end
 
         #(RESET_CYCLES * REG_PERIOD_NS);
         rst_core_n = 1'b1;
@@ -155,18 +192,30 @@ module bist_tb;
         if (status[STATUS_BIST_DONE] !== 1'b1) begin
             fail("STATUS.BIST_DONE is not set");
         end
-        if (status[STATUS_BIST_FAIL] !== 1'b0 || status[STATUS_BIST_RUNNING] !== 1'b0 || status[STATUS_BIST_PENDING] !== 1'b0) begin
-            fail("STATUS shows a failing, running or pending BIST");
+        if (status[STATUS_BIST_FAIL] !== expected_fail) begin
+            fail($sformatf("STATUS.BIST_FAIL is %b, %b expected", status[STATUS_BIST_FAIL], expected_fail));
         end
-        if (flags !== 32'h0) begin
-            fail($sformatf("BIST_FAIL is 0x%05h", flags));
+        if (status[STATUS_BIST_RUNNING] !== 1'b0 || status[STATUS_BIST_PENDING] !== 1'b0) begin
+            fail("STATUS shows a running or pending BIST");
+        end
+        if (flags !== expected_flags) begin
+            fail($sformatf("BIST_FAIL is 0x%05h, 0x%05h expected", flags, expected_flags));
         end
 
         $display("FIGURE bist_fail_flags 0x%05h", flags);
-        if (errors == 0) begin
-            $display("CHECK memory_bist PASS BIST_DONE set and BIST_FAIL clear for all 19 macros");
-        end else begin
+        $display("FIGURE reg_ack_delay_ns %0.3f", ack_delay);
+
+        // Without delays the acknowledge rises in the clock edge's own time
+        // step, which reads as 0 or as a whole period. Such a run cannot
+        // pass, but an error fails it all the same.
+        if (errors != 0) begin
             $display("CHECK memory_bist FAIL %0d errors", errors);
+        end else if ($test$plusargs("expect_delays") && (ack_delay < 0.001 || ack_delay > REG_PERIOD_NS - 0.001)) begin
+            $display("CHECK memory_bist ERROR reg_ack follows clk_reg with no delay, so the run is not timed");
+        end else if (expected_fail) begin
+            $display("CHECK memory_bist PASS BIST_DONE set and BIST_FAIL 0x%05h, exactly macro %0d", flags, failing_macro);
+        end else begin
+            $display("CHECK memory_bist PASS BIST_DONE set and BIST_FAIL clear for all %0d macros", MACROS);
         end
         $finish;
     end

@@ -61,7 +61,38 @@ module scan_shift_tb;
         .scan_out    (scan_out)
     );
 
-    always #(PERIOD_NS / 2.0) clk_test = ~clk_test;
+    // +period_ns gives another shift period, as a fault run does to make
+    // the timing checks fire.
+    real period_ns = PERIOD_NS;
+
+    initial begin : test_clock
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk_test = ~clk_test;
+    end
+
+    // ------------------------------------------------------------------------
+    // Output delay
+    // ------------------------------------------------------------------------
+
+    // The first change of a scan_out bit between known values is timed from
+    // the clock edge before it. A run given +expect_delays must see the clock
+    // tree and the flop in that time, or the layout's delays were never
+    // applied.
+    realtime           edge_time    = 0.0;
+    realtime           out_delay    = -1.0;
+    logic [CHAINS-1:0] previous_out = 'x;
+
+    always @(posedge clk_test) edge_time = $realtime;
+
+    always @(scan_out) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            if (out_delay < 0.0 && !$isunknown({previous_out[chain], scan_out[chain]})
+                && previous_out[chain] != scan_out[chain]) begin
+                out_delay = $realtime - edge_time;
+            end
+        end
+        previous_out = scan_out;
+    end
 
     // ------------------------------------------------------------------------
     // Flush
@@ -140,10 +171,17 @@ module scan_shift_tb;
             end
         end
         $display("FIGURE scan_failed_chains %0d", failed_chains);
-        if (failed_chains == 0) begin
-            $display("CHECK scan_shift PASS %0d bits flushed through each of %0d chains", PATTERN_BITS, CHAINS);
-        end else begin
+        $display("FIGURE scan_out_delay_ns %0.3f", out_delay);
+
+        // Without delays the output changes in the clock edge's own time
+        // step, which reads as 0 or as a whole period. Such a run cannot
+        // pass, but a lost bit fails it all the same.
+        if (failed_chains != 0) begin
             $display("CHECK scan_shift FAIL %0d of %0d chains lose or change bits", failed_chains, CHAINS);
+        end else if ($test$plusargs("expect_delays") && (out_delay < 0.001 || out_delay > period_ns - 0.001)) begin
+            $display("CHECK scan_shift ERROR scan_out follows clk_test with no delay, so the run is not timed");
+        end else begin
+            $display("CHECK scan_shift PASS %0d bits flushed through each of %0d chains", PATTERN_BITS, CHAINS);
         end
         $finish;
     end
