@@ -241,3 +241,13 @@ Core registers, streams and processing are not affected.
 ---------------
 
 Both resets together clear the whole block as in 5.2 and 5.3. They may start and end in any order.
+
+5.5 Resets in test mode
+-----------------------
+
+While ``test_mode`` is 1, each reset bypasses its synchronizers, so what it clears in 5.2 or 5.3 is
+reset at the first edge of each clock at which it is low and released at the first edge after it
+rises, with no minimum length. ``snap_tready`` is then low from the first ``clk_core`` edge of
+``rst_core_n``, and ``reg_ack`` and ``reg_rdata`` are 0 from the first ``clk_reg`` edge of either
+reset. ``test_mode`` must fall only while both resets are low, and both are then held for the
+minimum length of 5.1.
