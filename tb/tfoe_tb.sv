@@ -1733,6 +1733,96 @@ module tfoe_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Resets in test mode
+    // ------------------------------------------------------------------------
+
+    // The reset falls just after a core edge while a read is acknowledged, and
+    // rises after the next clk_reg edge. Each domain is checked at its first
+    // edge, which a reset through the synchronizers reaches two edges later.
+    task automatic test_mode_reset(input bit core);
+        string       name;
+        logic [31:0] value;
+        bit          acknowledged;
+        name = core ? "rst_core_n" : "rst_reg_n";
+        fork
+            reg_access(1'b0, ADDR_ID, 32'h0, value, acknowledged, 4, ACCESS_LIMIT);
+            begin
+                @(ack_seen);
+                @(posedge clk_reg);
+                #(reg_skew_ns);
+                @(posedge clk_core);
+                #(core_skew_ns);
+                if (snap_tready !== 1'b1 || reg_ack !== 1'b1 || reg_rdata === 32'h0) begin
+                    fail("test_mode", $sformatf("before %s: snap_tready %0b, reg_ack %0b, reg_rdata 0x%08h, expected 1, 1 and the ID",
+                         name, snap_tready, reg_ack, reg_rdata));
+                end
+                if (core) begin
+                    rst_core_n = 1'b0;
+                end else begin
+                    rst_reg_n = 1'b0;
+                end
+                fork
+                    begin
+                        @(posedge clk_core);
+                        @(negedge clk_core);
+                        if (snap_tready !== !core) begin
+                            fail("test_mode", $sformatf("snap_tready is %0b at the first core edge of %s in test mode", snap_tready, name));
+                        end
+                    end
+                    begin
+                        @(posedge clk_reg);
+                        @(negedge clk_reg);
+                        if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+                            fail("test_mode", $sformatf("reg_ack %0b, reg_rdata 0x%08h at the first clk_reg edge of %s in test mode",
+                                 reg_ack, reg_rdata, name));
+                        end
+                    end
+                join
+                rst_core_n = 1'b1;
+                rst_reg_n = 1'b1;
+            end
+        join
+        if (!acknowledged || value !== (32'h7F0E_0100 | lanes)) begin
+            fail("test_mode", $sformatf("ID read before %s reads 0x%08h, acknowledged %0b", name, value, acknowledged));
+        end
+    endtask
+
+    // Each reset alone for about one clk_reg cycle with test_mode high and
+    // scan_en low, then back to functional mode. test_mode falls while both
+    // resets are held, because the bypass cell can pulse its output while
+    // test_mode falls.
+    task automatic test_mode_resets();
+        reg_write(ADDR_CONTROL, 32'h1);
+        wait_reg(2);
+        #(reg_skew_ns);
+        test_mode = 1'b1;
+
+        // core reset
+        test_mode_reset(1'b1);
+        reg_expect(ADDR_CONTROL, RESET_CONTROL, "CONTROL after a core reset in test mode");
+        reg_write(ADDR_CONTROL, 32'h1);
+
+        // register-port reset
+        test_mode_reset(1'b0);
+        reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after a register-port reset in test mode");
+
+        // functional mode
+        wait_reg(1);
+        #(reg_skew_ns);
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        wait_reg(3);
+        #(reg_skew_ns);
+        test_mode = 1'b0;
+        #(RESET_REG_CYCLES * reg_period_ns);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+        release_time = $realtime;
+        wait_usable();
+        reg_expect(ADDR_CONTROL, RESET_CONTROL, "CONTROL after leaving test mode");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run: both resets
     // ------------------------------------------------------------------------
 
@@ -1814,6 +1904,9 @@ module tfoe_tb;
             reg_expect(ADDR_CONTROL, RESET_CONTROL, $sformatf("CONTROL after both resets at %0.2f ns into an access", offset));
             reg_expect(ADDR_USERS_DONE, 32'h0, "USERS_DONE after both resets");
         end
+
+        // each reset in test mode
+        test_mode_resets();
 
         // normal traffic
         load_phasor_table();
