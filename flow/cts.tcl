@@ -33,6 +33,53 @@ set_dont_touch $enable_buffers
 hook_clock_trees $cts(max_skew) $cts(buffers) $cts(root_buffer)
 report_cts -out_file $::env(FLOW_RESULT)_tree.rpt
 
+# ----------------------------------------------------------------------------
+# Test clock balance
+# ----------------------------------------------------------------------------
+
+# In shift mode the test clock drives both clock ports, so every path between
+# the two trees, the register port and chain 15 are timed as paths of one
+# clock. The clk_reg tree comes out about 200 ps shorter than clk_core, which
+# hold repair would pad on every such path. Buffers go in at the clk_reg port
+# instead, one at a time, until its mean register arrival at SS is within
+# half a buffer of that of clk_core. Functional timing of clk_reg does not
+# change, since its ports count from its own mean arrival and its crossings
+# ignore clock latency.
+proc mean_register_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {$clock ni [lmap item [get_property $pin clocks] { get_property $item name }]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} { error "cts: no register on $clock" }
+    return [expr {$sum / $count}]
+}
+
+unset_timing_derate
+estimate_parasitics -placement
+set core_arrival [mean_register_arrival clk_core]
+set register_arrival [mean_register_arrival clk_reg]
+set balance_buffers {}
+set step 0.0
+while {$core_arrival - $register_arrival > $step / 2} {
+    if {[llength $balance_buffers] == $cts(balance_limit)} {
+        error "cts: clk_reg still [expr {$core_arrival - $register_arrival}] ps short after $cts(balance_limit) buffers"
+    }
+    set root [get_nets -of_objects [get_ports clk_reg]]
+    lappend balance_buffers [insert_buffer -buffer_cell $cts(balance_buffer) -net $root \
+        -buffer_name clk_reg_balance -net_name clk_reg_balance]
+    estimate_parasitics -placement
+    set arrival [mean_register_arrival clk_reg]
+    set step [expr {$arrival - $register_arrival}]
+    set register_arrival $arrival
+}
+if {[llength $balance_buffers]} { set_dont_touch $balance_buffers }
+set balance_line [format "balance %d buffers, clk_reg mean %.1f ps against clk_core %.1f ps at SS" \
+    [llength $balance_buffers] $register_arrival $core_arrival]
+puts $balance_line
+
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again now that it stands.
 set ::clock_tree_built 1
@@ -66,6 +113,7 @@ foreach inst [$block getInsts] {
     if {[string match HB* [[$inst getMaster] getName]]} { incr hold_cells }
 }
 puts $summary "hold_cells      $hold_cells"
+puts $summary $balance_line
 close $summary
 
 report_checks -path_delay max -corner func_SS -group_path_count 20 -format full_clock_expanded \

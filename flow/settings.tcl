@@ -133,6 +133,11 @@ set cts(max_skew)            40
 set cts(buffers)             {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer)         BUFx16f_ASAP7_75t_L
 
+# In shift mode the clk_reg tree is brought to the mean insertion delay of
+# clk_core by buffers at its port.
+set cts(balance_buffer)      BUFx4_ASAP7_75t_L
+set cts(balance_limit)       40
+
 # Repair after the tree. The delay cells are barred from synthesis and
 # placement but serve hold, above all at the SRAM inputs.
 set cts(setup_margin)        10
