@@ -96,7 +96,7 @@ detailed_placement
 repair_timing -setup -setup_margin $cts(setup_margin)
 
 unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $cts(hold_margin)
+hook_hold_repair $cts(hold_margin)
 detailed_placement
 check_placement
 

@@ -12,7 +12,6 @@ read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
-unset_dont_use $cts(hold_cells)
 set_dont_touch [get_cells scan_enable_tree_*]
 
 set block [ord::get_db_block]
@@ -47,18 +46,43 @@ foreach scene [flow_scenes] {
     lappend before [worst_slack -max -corner $scene] [worst_slack -min -corner $scene]
 }
 
+# SRAM inputs keep a hold margin of their own: their long clock and data
+# nets are read later by sign-off's extraction than by the flow's.
+proc sram_hold_pins {margin} {
+    set pins {}
+    foreach scene [flow_scenes] {
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                          -endpoint_path_count 1 -corner $scene] {
+            set pin [get_property $path endpoint]
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+            if {![get_property [get_property $pin instance] is_memory]} continue
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+set sram_pins [sram_hold_pins $eco(sram_hold_margin)]
+set padded {}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # Cells that the repair adds or resizes are placed and their nets routed
-# again; every other wire stays.
-set repaired 0
-if {[misses] > 0} {
-    set repaired 1
+# again; every other wire stays. A new route can move an SRAM input back
+# under its margin, so rounds go on while one is.
+set rounds 0
+while {([misses] > 0 || [llength $sram_pins] > 0) && $rounds < $eco(rounds)} {
+    incr rounds
     global_route -start_incremental
+    foreach pin $sram_pins {
+        insert_buffer -buffer_cell $eco(sram_hold_cell) -load_pins [get_pins $pin] \
+            -buffer_name hold_sram -net_name hold_sram
+    }
     repair_timing -setup -setup_margin $eco(setup_margin)
-    repair_timing -hold -hold_margin $eco(hold_margin)
+    unset_dont_use $cts(hold_cells)
+    hook_hold_repair $eco(hold_margin)
+    set_dont_use $cts(hold_cells)
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
@@ -66,7 +90,10 @@ if {[misses] > 0} {
     hook_route_cleanup
     checkpoint
     extract_for_timing $rules $::env(FLOW_RESULT).spef
-} else {
+    lappend padded {*}$sram_pins
+    set sram_pins [sram_hold_pins $eco(sram_hold_margin)]
+}
+if {$rounds == 0} {
     puts "ECO: every corner meets setup and hold, nothing to repair"
 }
 
@@ -75,7 +102,8 @@ if {[misses] > 0} {
 # ----------------------------------------------------------------------------
 
 set summary [open $::env(FLOW_RESULT).rpt w]
-puts $summary "repaired        $repaired"
+puts $summary "rounds          $rounds"
+puts $summary "sram_hold_pins  [llength $padded] padded, [llength $sram_pins] under $eco(sram_hold_margin) ps after"
 set index 0
 foreach scene [flow_scenes] {
     foreach side {max min} {

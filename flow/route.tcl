@@ -12,7 +12,6 @@ read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
-unset_dont_use $cts(hold_cells)
 set_dont_touch [get_cells scan_enable_tree_*]
 
 set block [ord::get_db_block]
@@ -24,10 +23,13 @@ set rules $::env(FLOW_PLATFORM_DIR)/$route(rules)
 
 global_route -congestion_report_file $::env(FLOW_RESULT)_congestion.rpt -verbose
 
+# The delay cells are freed from the first hold repair on, so that setup
+# repair on the global routes does not take them as small buffers.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
+unset_dont_use $cts(hold_cells)
+hook_hold_repair $route(hold_margin)
 detailed_placement
 check_placement
 
@@ -45,7 +47,7 @@ detailed_route -output_drc $::env(FLOW_RESULT)_drc.rpt \
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-hook_routed_repair $route(setup_margin) $route(hold_margin) $rules
+hook_routed_repair $route(setup_margin) $route(routed_hold_margin) $rules
 hook_route_cleanup
 
 # ----------------------------------------------------------------------------
@@ -77,3 +79,4 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $::env(FLOW_RESULT)_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_RESULT)_electrical.rpt
 hook_failing_paths $::env(FLOW_RESULT)_failing.tsv
+

@@ -139,9 +139,11 @@ set cts(balance_buffer)      BUFx4_ASAP7_75t_L
 set cts(balance_limit)       40
 
 # Repair after the tree. The delay cells are barred from synthesis and
-# placement but serve hold, above all at the SRAM inputs.
+# placement but serve hold. Every hold margin follows the specification's
+# derivation of the hold margins at FF. This one is that of the global
+# routes, since the route stage repairs again what the estimates miss.
 set cts(setup_margin)        10
-set cts(hold_margin)         5
+set cts(hold_margin)         7
 set cts(hold_cells)          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
@@ -152,16 +154,23 @@ set cts(hold_cells)          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_AS
 set route(bottom_layer)      M2
 set route(top_layer)         M7
 set route(setup_margin)      5
-set route(hold_margin)       3
 set route(rules)             rcx_patterns.rules
+
+# Hold margins on global routes and on extracted wires.
+set route(hold_margin)         7
+set route(routed_hold_margin)  6
 
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 
 # The ECO repairs what the routed layout still misses, on extracted wires.
+# SRAM inputs keep a margin of their own, in up to three rounds of routing.
 set eco(setup_margin)        0
-set eco(hold_margin)         1
+set eco(hold_margin)         6
+set eco(sram_hold_margin)    10
+set eco(sram_hold_cell)      HB1xp67_ASAP7_75t_R
+set eco(rounds)              3
 
 # ----------------------------------------------------------------------------
 # Final
