@@ -80,3 +80,116 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_RESULT)_electrical.rpt
 hook_failing_paths $::env(FLOW_RESULT)_failing.tsv
 
+# ----------------------------------------------------------------------------
+# Hold cells by class
+# ----------------------------------------------------------------------------
+
+# A chain of delay cells counts by what it feeds: an SRAM input, a scan data
+# input, or else by the worst hold path through its end, which may be a
+# shift-mode path between a clk_reg and a clk_core register, a path from or to
+# a port, or another path between registers.
+proc is_delay_cell {inst} {
+    string match HB* [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc chain_head {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [is_delay_cell [$driver getInst]]} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Worst hold path through a pin over every scene: {slack scene start end}
+proc worst_hold_path {pin} {
+    set worst {}
+    foreach scene [flow_scenes] {
+        foreach path [find_timing_paths -through $pin -path_delay min -group_path_count 1 -corner $scene] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack $scene [get_property $path startpoint] [get_property $path endpoint]]
+            }
+        }
+    }
+    return $worst
+}
+
+set_mode func
+array set tree {}
+foreach pin [all_registers -clock_pins] {
+    set tree([get_full_name [get_property $pin instance]]) [lmap item [get_property $pin clocks] { get_property $item name }]
+}
+
+proc register_tree {pin} {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} { return port }
+    set name [get_full_name [get_property $pin instance]]
+    if {[info exists ::tree($name)]} { return $::tree($name) }
+    return none
+}
+
+array set class_cells {sram 0 scan 0 crossing 0 port 0 other 0}
+foreach head [$block getInsts] {
+    if {![is_delay_cell $head] || ![chain_head $head]} continue
+    set cells 0
+    set loads {}
+    set todo [list $head]
+    while {[llength $todo]} {
+        set todo [lassign $todo inst]
+        incr cells
+        set net [output_net $inst]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_delay_cell [$iterm getInst]]} {
+                lappend todo [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        foreach bterm [$net getBTerms] { lappend loads $bterm }
+    }
+    set class other
+    foreach load $loads {
+        if {[string match *BTerm* $load]} continue
+        if {[[[$load getInst] getMaster] isBlock]} { set class sram; break }
+        if {[[$load getMTerm] getName] eq "SI"} { set class scan }
+    }
+    if {$class eq "other" && [llength $loads]} {
+        set load [lindex $loads 0]
+        if {[string match *BTerm* $load]} {
+            set pin [get_ports [$load getName]]
+        } else {
+            set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+        lassign [worst_hold_path $pin] slack scene start end
+        if {$scene ne ""} {
+            set start_tree [register_tree $start]
+            set end_tree [register_tree $end]
+            if {[string match shift_* $scene] && "port" ni [list $start_tree $end_tree]
+                && $start_tree ne $end_tree} {
+                set class crossing
+            } elseif {"port" in [list $start_tree $end_tree]} {
+                set class port
+            }
+        }
+    }
+    incr class_cells($class) $cells
+}
+
+set summary [open $::env(FLOW_RESULT).rpt a]
+set total 0
+foreach class {sram scan crossing port other} {
+    puts $summary [format "hold_cells_%-9s %d" $class $class_cells($class)]
+    incr total $class_cells($class)
+}
+puts $summary [format "hold_cells      %d" $total]
+close $summary
