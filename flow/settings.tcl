@@ -143,7 +143,7 @@ set cts(balance_limit)       40
 # derivation of the hold margins at FF. This one is that of the global
 # routes, since the route stage repairs again what the estimates miss.
 set cts(setup_margin)        10
-set cts(hold_margin)         7
+set cts(hold_margin)         8
 set cts(hold_cells)          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
@@ -157,8 +157,8 @@ set route(setup_margin)      5
 set route(rules)             rcx_patterns.rules
 
 # Hold margins on global routes and on extracted wires.
-set route(hold_margin)         7
-set route(routed_hold_margin)  6
+set route(hold_margin)         8
+set route(routed_hold_margin)  7
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -167,7 +167,7 @@ set route(routed_hold_margin)  6
 # The ECO repairs what the routed layout still misses, on extracted wires.
 # SRAM inputs keep a margin of their own, in up to three rounds of routing.
 set eco(setup_margin)        0
-set eco(hold_margin)         6
+set eco(hold_margin)         7
 set eco(sram_hold_margin)    10
 set eco(sram_hold_cell)      HB1xp67_ASAP7_75t_R
 set eco(rounds)              3
