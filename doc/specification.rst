@@ -508,7 +508,38 @@ Flip-flops behind clock gates                  at least 95%
 Macros enabled at idle                         none
 =============================================  =====================================
 
+8.1 Hold margins and delay cells
+--------------------------------
+
 The SRAM inputs need 50 ps of hold plus derate and uncertainty, against about 25 to 35 ps of
 clock-to-output at FF. Any lead given to the SRAM clocks must stay within the 60 ps skew, so the
 rest is met with delay cells, budgeted at about one per SRAM input (4,600 instances), with the
-launch registers placed in the channels (design review finding R8).
+launch registers placed in the channels (design review finding R8). No delay cell pads a skew
+that the clock trees can remove. In shift mode the test clock drives both clock ports, so the
+``clk_reg`` tree is delayed at its port until its mean register arrival at SS is within half a
+buffer of that of ``clk_core``. Paths between the two trees, the register port and chain 15 then
+see the skew of one balanced tree.
+
+Hold repair pads only the endpoints whose slack at FF is below its margin. The constraints hold
+the on-chip variation and the hold uncertainty, so a margin covers only what the repair cannot yet
+see. Before routing that is the coupling capacitance and the routed wires that the estimates lack.
+On extracted wires it is the difference between the flow's extraction and that of sign-off, which
+reads long nets with about the same capacitance but more delay. The table gives these losses of
+hold slack at FF over the endpoints within 30 ps of their limit. The first two rows were measured
+on the frozen layout (run lanes2_freeze), the others on the layout with balanced trees (run
+hold_eco).
+
+==============================================  ========  ===========  ========
+Loss of hold slack at FF                        Median    5% exceed    Largest
+==============================================  ========  ===========  ========
+Placement estimates to global routes            0.0 ps    1.1 ps       10.9 ps
+Global routes to extracted wires                -0.2 ps   1.1 ps       14.7 ps
+Flow's extraction to sign-off's, SRAM inputs    2.9 ps    8.4 ps       9.9 ps
+Flow's extraction to sign-off's, other ends     0.5 ps    1.6 ps       6.4 ps
+==============================================  ========  ===========  ========
+
+Nothing repairs after the extracted wires, so their margins cover the largest loss to sign-off:
+7 ps, and 10 ps at the SRAM inputs. A repair on global routes must leave no more than 5% of its
+endpoints to the repair on extracted wires, so its margin is 7 + 1.1 ps, rounded to 8 ps. The
+clock tree stage takes the same 8 ps, because the cells that it adds stay and the route stage pads
+again what the placement estimates miss.
