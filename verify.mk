@@ -39,16 +39,20 @@ bench-signoff:
 function-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
-# The whole sign-off run on the final layout, then the project's own checks.
-# Both run even when the first fails, and either failing fails the target.
-# SIGNOFF_FLAGS adds --record or --release to the whole run.
+# The whole sign-off run on the final layout, and the project's own checks
+# beside it on the same layout. Both run to the end even when the other
+# fails, and either failing fails the target. SIGNOFF_FLAGS adds --record or
+# --release to the whole run.
 SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_FLAGS      ?=
+OWN_CHECKS_LOG     := $(BUILD)/own_checks.log
 
 signoff: flow
 	@status=0; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$own || status=1; \
+	echo "==== own checks"; cat $(OWN_CHECKS_LOG); \
 	exit $$status
 
 ci-function: model-test cases-check bench-signoff function-signoff
