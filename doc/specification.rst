@@ -525,21 +525,24 @@ the on-chip variation and the hold uncertainty, so a margin covers only what the
 see. Before routing that is the coupling capacitance and the routed wires that the estimates lack.
 On extracted wires it is the difference between the flow's extraction and that of sign-off, which
 reads long nets with about the same capacitance but more delay. The table gives these losses of
-hold slack at FF over the endpoints within 30 ps of their limit. The first two rows were measured
-on the frozen layout (run lanes2_freeze), the others on the layout with balanced trees (run
-hold_eco).
+hold slack at FF over the endpoints within 30 ps of their limit, on the frozen layout (run
+lanes2_freeze) and on two layouts with balanced trees (runs hold_eco and hold_margins).
 
-==============================================  ========  ===========  ========
-Loss of hold slack at FF                        Median    5% exceed    Largest
-==============================================  ========  ===========  ========
-Placement estimates to global routes            0.0 ps    1.1 ps       10.9 ps
-Global routes to extracted wires                -0.2 ps   1.1 ps       14.7 ps
-Flow's extraction to sign-off's, SRAM inputs    2.9 ps    8.4 ps       9.9 ps
-Flow's extraction to sign-off's, other ends     0.5 ps    1.6 ps       6.4 ps
-==============================================  ========  ===========  ========
+=============================================================  ========  =========  ========
+Loss of hold slack at FF                                       Median    5% exceed  Largest
+=============================================================  ========  =========  ========
+Placement estimates to global routes (lanes2_freeze)           0.0 ps    1.1 ps     10.9 ps
+Global routes to extracted wires (lanes2_freeze)               -0.2 ps   1.1 ps     14.7 ps
+Flow's extraction to sign-off's, SRAM inputs (hold_eco)        2.9 ps    8.4 ps     9.9 ps
+Flow's extraction to sign-off's, SRAM inputs (hold_margins)    2.4 ps    10.3 ps    12.2 ps
+Flow's extraction to sign-off's, other ends (hold_eco)          0.5 ps    1.6 ps     6.4 ps
+Flow's extraction to sign-off's, other ends (hold_margins)      0.5 ps    1.6 ps     5.8 ps
+=============================================================  ========  =========  ========
 
 Nothing repairs after the extracted wires, so their margins cover the largest loss to sign-off:
-7 ps, and 10 ps at the SRAM inputs. A repair on global routes must leave no more than 5% of its
+7 ps, and 13 ps at the SRAM inputs. The loss at an SRAM input comes mostly from the clock path of
+its macro, so all inputs of one macro lose about the same, and it differs from layout to layout
+(6.2 ps at most on the frozen layout). A repair on global routes must leave no more than 5% of its
 endpoints to the repair on extracted wires, so its margin is 7 + 1.1 ps, rounded to 8 ps. The
 clock tree stage takes the same 8 ps, because the cells that it adds stay and the route stage pads
 again what the placement estimates miss.
