@@ -171,6 +171,30 @@ specification was written. R14 was found by the reference model. R15 and later c
        store and the output unit read past the end of an array, where the RTL leaves the value
        open, so they are proved with registers matched by behaviour, in one direction.
      - ``make equiv`` in CI (record equivalence, with four planted faults).
+   * - R17
+     - Six mutants survived the sign-off mutant check on the frozen RTL, and a seventh came with
+       the kept reset bypass. No test measured the 25-cycle turnaround or each user's schedule,
+       no case user had a sweep of zero Z with nonzero sigma, the bench allowed ``reg_rdata`` to
+       change without an acknowledge, and no run drove a reset in test mode.
+     - moderate
+     - The bench holds each user's report interval to the built schedule, adds case user 6 (zero
+       Z in every slot of its first pass), checks ``reg_rdata`` against the rule of the interface
+       specification and pulses each reset in test mode. RTL assertions bound the turnaround,
+       the angle unit's outputs after reset, the correlation gate's hold and the BIST clock at
+       idle. Three mutants change power only and stay survivors, since the mutant check drops
+       assertions.
+     - Sign-off mutant check (runs mutants and bypass_mutants; testbench README, section 8).
+   * - R18
+     - The frozen layout held 7,251 hold delay cells against the budget of about 4,600. Hold
+       repair padded endpoints that already met its margin, by an allowance of its own for wires
+       to come (3,376 cells at global route), and in shift mode the ``clk_reg`` tree ended about
+       215 ps before ``clk_core``, so every path between the trees and chain 15 was padded.
+     - moderate
+     - Every hold repair pads only endpoints under its margin. The margins (8, 8 and 7 ps, and
+       13 ps at the SRAM inputs in the ECO) follow from the losses of hold slack measured at FF
+       up to sign-off. The ``clk_reg`` tree is delayed at its root to the mean arrival of
+       ``clk_core``.
+     - Delay cells counted by class at the route stage; sign-off hold slack at FF (record hold).
 
 2. Results
 ==========
@@ -208,4 +232,9 @@ R15      The crossing check passes 10 of 10 items with no raw-reset crossing exc
          with 703 unlisted crossings when the old mapping is planted (run lanes2_bypass).
 R16      The chain of 15 jobs proves the routed netlist of run lanes2_bypass equal to the RTL in
          76 s on 4 threads. Each planted fault fails it (record equivalence).
+R17      The mutant check catches 29 of 30 mutants over all modules and 18 of 20 in control
+         logic (run bypass_mutants). The three survivors are caught by RTL assertions in the RTL
+         bench only.
+R18      2,716 delay cells on the layout of run hold_final, of which 1,747 on scan data and 41
+         between the trees, with hold met at FF (record hold).
 =======  ====================================================================================
