@@ -42,7 +42,8 @@ function-signoff:
 # The whole sign-off run on the final layout, and the project's own checks
 # beside it on the same layout. Both run to the end even when the other
 # fails, and either failing fails the target. SIGNOFF_FLAGS adds --record or
-# --release to the whole run.
+# --release to the whole run; the command takes only one of the two in a run,
+# since a release compares its figures with the record.
 SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_FLAGS      ?=
 OWN_CHECKS_LOG     := $(BUILD)/own_checks.log
