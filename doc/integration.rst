@@ -17,8 +17,8 @@ share no signal inside the block. Its function, ports and registers are given in
 specification (Suzhou-TFOE timing and frequency estimator) and the interface specification
 (Suzhou-TFOE interface specification).
 
-Unless a row names another, the figures come from the final layout of run lanes2_bypass (RTL of
-commit 45db5df). The table below gives the main figures of one copy.
+Unless a row names another, the figures come from the final layout of run lanes2_release, built
+by ``make signoff`` from a clean checkout of commit 5feaa4e. The table below gives the main figures of one copy.
 
 ======================================  =====================================================
 Figure                                  Value
@@ -30,7 +30,7 @@ Supply layers and pins                  M8 and M9, pins ``VDD`` and ``VSS`` on M
 Supply                                  one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
 Core clock                              ``clk_core``, 1.35 GHz (0.740 ns) at SS
 Register port clock                     ``clk_reg``, 100 MHz, asynchronous to ``clk_core``
-Instances without fillers and taps      120,713, with 20,896 um2 of cell area
+Instances without fillers and taps      116,508, with 20,729.7 um2 of cell area
 ======================================  =====================================================
 
 2. Pins
@@ -94,15 +94,16 @@ as clock tree paths, so a chip tree can be balanced against them.
 =============  =========  ============================  ============================
 Clock          Period     Insertion delay at SS (ps)    Insertion delay at FF (ps)
 =============  =========  ============================  ============================
-``clk_core``   0.740 ns   419.6, 436.8, 454.8           243.9, 251.7, 277.6
-``clk_reg``    10 ns      221.6, 222.8, 224.8           123.7, 126.8, 130.7
+``clk_core``   0.740 ns   419.5, 434.0, 449.5           242.8, 251.5, 273.7
+``clk_reg``    10 ns      440.0, 442.2, 445.3           255.8, 259.3, 264.1
 ``clk_test``   10 ns      that of each port's tree      that of each port's tree
 =============  =========  ============================  ============================
 
 ``clk_core`` drives every unit but the register-port side of the crossing, which ``clk_reg``
 drives, and the two are asynchronous to each other. In scan shift the tester's clock drives both
-ports. The SS timing view gives a minimum period of 724.2 ps for ``clk_core`` and minimum pulse
-widths of about 150 ps for ``clk_core`` and 90 ps for ``clk_reg``.
+ports. The ``clk_reg`` tree is delayed to the mean arrival of ``clk_core``, so that the two trees
+match in scan shift. The SS timing view gives a minimum period of 721.0 ps for ``clk_core`` and
+minimum pulse widths of about 145 ps for ``clk_core`` and 80 ps for ``clk_reg``.
 
 3.2 Resets
 ----------
@@ -193,8 +194,8 @@ netlist and parasitics).
 ==========================================  ===================  ===================
 Worst slack at the ports                    SS                   FF
 ==========================================  ===================  ===================
-Inputs, setup and hold                      28.5 and 24.4 ps     201.9 and 14.1 ps
-Outputs, setup and hold                     76.5 and 49.3 ps     215.7 and 21.9 ps
+Inputs, setup and hold                      28.1 and 32.5 ps     198.3 and 11.3 ps
+Outputs, setup and hold                     85.3 and 38.5 ps     214.0 and 18.8 ps
 ==========================================  ===================  ===================
 
 5. Test
@@ -302,19 +303,19 @@ brought the layout up to date, and then checks them. Each timing view is written
 that loads its corner alone, from the functional constraints without the driving cell, because
 the driving cell would be counted into every arc. The constraints are written with the slow and
 fast corners loaded, as in the layout stages. The views are not kept in the repository. The
-table gives each view and its size for run lanes2_bypass.
+table gives each view and its size for run lanes2_release.
 
 ======================  =======================  ========  ==============================================
 View                    File                     Size      Content
 ======================  =======================  ========  ==============================================
-Layout                  ``tfoe.gds``             244 MB    routed layout with the platform's cell layouts;
+Layout                  ``tfoe.gds``             240 MB    routed layout with the platform's cell layouts;
                                                            the SRAM macros are cells without layout
 Abstract                ``tfoe.lef``             96 kB     outline, pins, obstructions on M1 to M9
 Timing views            ``tfoe_SS.lib``,         1.6 MB    one cell in functional mode at SS, TT or FF,
                         ``tfoe_TT.lib``,         each      with the library conditions of its corner
                         ``tfoe_FF.lib``
-Netlist                 ``tfoe.v``               17 MB     final netlist without fillers and taps
-Parasitics              ``tfoe_SS.spef``,        219 MB    extracted wires of the final layout
+Netlist                 ``tfoe.v``               16 MB     final netlist without fillers and taps
+Parasitics              ``tfoe_SS.spef``,        217 MB    extracted wires of the final layout
                         ``tfoe_TT.spef``,        each
                         ``tfoe_FF.spef``
 Constraints             ``tfoe_func.sdc``,       0.3 MB    each mode's constraints on the final layout,
@@ -324,7 +325,7 @@ Pin list                ``tfoe_pins.csv``        1 kB      pin order by edge
 
 The written constraints stand alone and name no library of one corner, so they serve every
 corner. The checks at the end of ``make handoff`` are listed below, and all pass for run
-lanes2_bypass. The checks of size, edge, corner conditions, clock-to-output order and read-back
+lanes2_release. The checks of size, edge, corner conditions, clock-to-output order and read-back
 were seen to fail on bad inputs (an abstract with a wrong height and a pin moved, an FF view
 replaced by the SS one, input budgets changed from 300 to 250 ps). The others were not tried on a
 bad input.
@@ -333,7 +334,7 @@ bad input.
   on its edge and in its order, signal pins on M1 to M7 and supply pins on M8 and M9 only.
 * Each timing view has the pins of the abstract and the conditions of its corner, and the
   clock-to-output at every output falls from SS to TT to FF (at the smallest slew and load, up to
-  611.3, 448.2 and 355.3 ps).
+  738.9, 525.6 and 400.9 ps).
 * The written constraints of each mode, read with the hand-off netlist and parasitics, give the
   same worst setup and hold slack as the project's own, over all paths and at the inputs and
   outputs, at SS and FF, and the same constraint gaps.

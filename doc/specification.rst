@@ -350,29 +350,31 @@ While a domain's reset is asserted, every clock gate enable of that domain is fo
 the synchronous reset reaches every register (design review finding R5). Every gate's test enable
 is ``scan_en``.
 
-The built trees of run lanes2_bypass are given in the table below. The buffer count comes from the
-clock tree stage. The levels and the insertion delay come from the final layout on extracted
+The built trees of run lanes2_release are given in the table below. The buffer count comes from
+the clock tree stage. The levels and the insertion delay come from the final layout on extracted
 wires (``make handoff-figures``), from the clock port with the driving cell of the constraints
 and without the on-chip variation derates. A level is one buffer or one clock gate between the
-clock port and a sink.
+clock port and a sink. The ``clk_reg`` tree starts with nine buffers that delay it to the mean
+arrival of ``clk_core``, so that in shift mode, where the test clock drives both ports, paths
+between the two trees need no hold padding (design review finding R18).
 
-=====================================  ======================================  ====================
-Figure, run lanes2_bypass              ``clk_core``                            ``clk_reg``
-=====================================  ======================================  ====================
+=====================================  ======================================  ======================
+Figure, run lanes2_release             ``clk_core``                            ``clk_reg``
+=====================================  ======================================  ======================
 Sinks                                  27,866 registers, 19 SRAM clock pins    96 registers
-Buffer levels                          9 to 14                                 5 to 8
+Buffer levels                          9 to 15                                 14 to 18
 Clock gate levels                      0 to 3                                  0 to 2
-Levels in all                          12 to 14                                7 to 8
-Insertion delay at SS                  419.6 to 454.8 ps, mean 436.8 ps        221.6 to 224.8 ps
-Insertion delay at FF                  243.9 to 277.6 ps, mean 251.7 ps        123.7 to 130.7 ps
-Spread of arrival at SS and FF         35.2 and 33.7 ps                        3.2 and 7.0 ps
-=====================================  ======================================  ====================
+Levels in all                          11 to 15                                16 to 18
+Insertion delay at SS                  419.5 to 449.5 ps, mean 434.0 ps        440.0 to 445.3 ps
+Insertion delay at FF                  242.8 to 273.7 ps, mean 251.5 ps        255.8 to 264.1 ps
+Spread of arrival at SS and FF         30.1 and 30.9 ps                        5.2 and 8.3 ps
+=====================================  ======================================  ======================
 
 Of the ``clk_core`` sinks, 16,765 lie behind three clock gates, 10,346 behind two, 736 behind one
-and 38 behind none. The two trees hold 8,780 LVT buffers (5,644 ``BUFx4``, 727 ``BUFx6f``, 63
-``BUFx8``, 484 ``BUFx12f`` and 1,862 ``BUFx16f``), and the design holds 4,633 clock gates. At the
-tree stage, on placement estimates, ``clk_core`` arrived from 445.0 to 475.5 ps with a spread of
-30.4 ps.
+and 38 behind none. The two trees hold 8,797 LVT buffers (5,587 ``BUFx4``, 593 ``BUFx6f``, 72
+``BUFx8``, 681 ``BUFx12f`` and 1,864 ``BUFx16f``), and the design holds 4,633 clock gates. At the
+tree stage, on placement estimates, ``clk_core`` arrived from 440.5 to 468.2 ps with a spread of
+27.6 ps, and the mean of ``clk_reg`` was 457.3 ps against 452.6 ps for ``clk_core`` at SS.
 
 5.2 Resets
 ----------
@@ -450,14 +452,14 @@ resets, register port and test pins. Signals use M1 to M7. M8 and M9 carry only 
 6.1 Built floorplan
 -------------------
 
-The table below gives the outline and macro placement of run lanes2_bypass. The outline and the
+The table below gives the outline and macro placement of run lanes2_release. The outline and the
 start utilization come from the floorplan stage, and the macro rows and gaps from the final
 layout (``make handoff-figures``). Gaps are measured between the macros' own edges, which lie up
 to 20 nm inside the whole sites that the placement script counts, so a channel of 18.792 um in
 the script is 18.806 um between two snapshot macros.
 
 =============================================  ==================================================
-Figure, run lanes2_bypass                      Value
+Figure, run lanes2_release                     Value
 =============================================  ==================================================
 Die                                            398.52 x 265.68 um
 Core                                           394.20 x 261.36 um, 2.16 um inside each die edge
