@@ -520,7 +520,8 @@ launch registers placed in the channels (design review finding R8). No delay cel
 that the clock trees can remove. In shift mode the test clock drives both clock ports, so the
 ``clk_reg`` tree is delayed at its port until its mean register arrival at SS is within half a
 buffer of that of ``clk_core``. Paths between the two trees, the register port and chain 15 then
-see the skew of one balanced tree.
+see the skew of one balanced tree. The layout of run lanes2_release holds 2,716 delay cells, of
+which 1,747 pad scan data and 269 the SRAM inputs (record hold gives every class).
 
 Hold repair pads only the endpoints whose slack at FF is below its margin. The constraints hold
 the on-chip variation and the hold uncertainty, so a margin covers only what the repair cannot yet
