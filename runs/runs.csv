@@ -18,3 +18,9 @@ lanes2_final,lanes2_route.rst,d8be94f,2,final,94447,13.3,0,5.1,0,0,20994
 lanes2_freeze,lanes2_freeze.rst,7beab18,2,final,92984,7.1,0,3.7,0,0,20872
 signoff_freeze,signoff_freeze.rst,7beab18,2,signoff,92965,11.8,0,1.9,0,0,20875
 lanes2_bypass,lanes2_bypass.rst,45db5df,2,final,92754,15.8,0,7.5,0,0,20896
+hold_base,hold.rst,7beab18,2,route,92754,20.0,0,7.8,0,0,
+hold_route,hold.rst,worktree,2,final,92754,13.6,0,6.0,0,0,20600
+hold_eco,hold.rst,643fed4,2,final,92754,13.6,0,6.0,0,0,20602
+hold_margins,hold.rst,ff87bba,2,final,92754,19.0,0,7.2,0,0,20726
+hold_final,hold.rst,176987e,2,final,92754,19.0,0,7.2,0,0,20730
+signoff_hold_final,hold.rst,176987e,2,signoff,92754,28.0,0,3.4,,,20730
