@@ -269,8 +269,8 @@ Nets                                       alternating in both directions, VDD w
 The south-west bump is therefore VDD. The drop analysis feeds each rail at three points on every
 M9 strap under a pad of its net. The block's drop counts from the bumps, so the drop of the
 chip's supply up to the bumps adds to it. The chip must keep its part within the rest of the 3%
-per rail at 1.25 times full-load power, which is 1.71% beside the block's 1.29% (run
-lanes2_route).
+per rail at 1.25 times full-load power, which is 1.42% beside the block's 1.58% on VSS (run
+lanes2_release).
 
 6.2 Power and drop
 ------------------
@@ -279,21 +279,24 @@ Full load is a continuous user stream, with the ingest of one user overlapping t
 one before it. The table gives each figure with the run that measured it, at TT (0.70 V) from the
 testbench's workloads.
 
-===================================================  =======================  ================
-Figure                                               Value                    Run
-===================================================  =======================  ================
-Block at full load                                   49.67 mW                 signoff_freeze
-SRAM part of it, from the macros' Liberty            4.51 mW                  signoff_freeze
-Standard-cell power at idle, of full load            2.2% (limit 15%)         lanes2_route
-Standard-cell power at quarter load, of full load    29.9% (limit 40%)        lanes2_route
-SRAM power at idle, quarter and full load            0.95, 1.14 and 1.66 mW   lanes2_route
-Macros enabled at idle                               none                     lanes2_route
-Static drop at 1.25 x full load, VDD and VSS         1.18% and 1.29%          lanes2_route
-Static drop at full load, sign-off                   1.32% (limit 2.4%)       signoff_freeze
-===================================================  =======================  ================
+=================================================  =============================  ===============
+Figure                                             Value                          Run
+=================================================  =============================  ===============
+Standard cells at full load                        46.99 mW                       lanes2_release
+of which clock network, registers, logic           23.34, 13.02 and 10.63 mW      lanes2_release
+Standard cells at quarter load, of full load       14.11 mW, 30.0% (limit 40%)    lanes2_release
+Standard cells at idle, of full load               1.13 mW, 2.4% (limit 15%)      lanes2_release
+SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_release
+Block at full load (estimate)                      48.65 mW                       lanes2_release
+Macros enabled at idle                             none                           lanes2_release
+Static drop at 1.25 x full load, VDD and VSS       1.38% and 1.58% (limit 3%)     lanes2_release
+Block at full load, sign-off (estimate)            51.06 mW                       signoff_release
+=================================================  =============================  ===============
 
-The two copies draw twice these figures. The SRAM figures of run lanes2_route are estimates
-(section 8).
+The two copies draw twice these figures. The worst drop of VDD lies at x 297.0, y 39.2 um and
+that of VSS at x 133.2, y 13.0 um, both in the south band. The sign-off figure takes the macros'
+power from their Liberty (4.50 mW at full load, mostly leakage), where the project's checks take
+the requirement's access figures. The SRAM figures are estimates (section 8).
 
 7. Hand-off views
 =================
@@ -362,6 +365,3 @@ Some figures above rest on models that the kit gives only in part, as listed bel
   or to a port crosses between the two clocks, so no port arc depends on them.
 * The SRAM macros have no layout in the platform, so the chip's layout must take theirs from the
   memory views.
-
-The power and drop figures come from runs before lanes2_bypass and will be measured again on the
-final layout.
