@@ -24,3 +24,5 @@ hold_eco,hold.rst,643fed4,2,final,92754,13.6,0,6.0,0,0,20602
 hold_margins,hold.rst,ff87bba,2,final,92754,19.0,0,7.2,0,0,20726
 hold_final,hold.rst,176987e,2,final,92754,19.0,0,7.2,0,0,20730
 signoff_hold_final,hold.rst,176987e,2,signoff,92754,28.0,0,3.4,,,20730
+lanes2_release,lanes2_release.rst,5feaa4e,2,final,92754,19.0,0,7.2,0,0,20730
+signoff_release,lanes2_release.rst,5feaa4e,2,signoff,92735,28.0,0,3.4,0,0,20733
