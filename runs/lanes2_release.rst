@@ -3,9 +3,9 @@
 .. Release build from a clean checkout and its sign-off
 .. ----------------------------------------------------------------------------
 
-=========================================
+==========================================
 Release build and sign-off, lanes2_release
-=========================================
+==========================================
 
 1. Run
 ======
