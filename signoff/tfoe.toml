@@ -439,3 +439,13 @@ build   = "python3 tests/faults/damage_netlist.py build/flow/lanes$lanes/final.v
 command = "make check-four-state NUM_LANES=$lanes"
 says    = "CHECK four_state FAIL"
 needs   = ["build/flow/lanes$lanes/final.v"]
+
+# The power logs of the own checks stand as built (make -o), since the copy
+# lacks the activity dumps. Release runs only, because make signoff runs the
+# own checks beside the whole run, so their logs may not exist yet there.
+[[fault]]
+name    = "idle_power_high"
+build   = "cp tests/faults/power/idle.log build/checks/power/idle.log.new && mv build/checks/power/idle.log.new build/checks/power/idle.log"
+command = "make check-power -o build/checks/gate.f -o build/checks/gate/macro_probes.sv -o build/checks/gate/idle.log -o build/checks/gate/quarter.log -o build/checks/gate/workload.log -o build/checks/gate/idle.vcd -o build/checks/gate/quarter.vcd -o build/checks/gate/workload.vcd"
+says    = "CHECK power FAIL"
+release = true
