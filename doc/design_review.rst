@@ -199,8 +199,10 @@ specification was written. R14 was found by the reference model. R15 and later c
 2. Results
 ==========
 
-The table gives the result of each covering test or run on the frozen RTL and its layout
-(runs lanes2_freeze and lanes2_route, and the testbench runs of the sign-off command).
+The table gives the result of each covering test or run. R1 to R14 were run on the frozen RTL
+and its layout (runs lanes2_freeze and lanes2_route, and the testbench runs of the sign-off
+command), R15 to R18 on the runs after the freeze that each row names. The whole sign-off run on
+the release build (run signoff_release) passes every check that covers them.
 
 =======  ====================================================================================
 ID       Result
