@@ -291,6 +291,7 @@ Block at full load (estimate)                      48.65 mW                     
 Macros enabled at idle                             none                           lanes2_release
 Static drop at 1.25 x full load, VDD and VSS       1.38% and 1.58% (limit 3%)     lanes2_release
 Block at full load, sign-off (estimate)            51.06 mW                       signoff_release
+Static drop at full load, sign-off                 1.36% (limit 2.4%)             signoff_release
 =================================================  =============================  ===============
 
 The two copies draw twice these figures. The worst drop of VDD lies at x 297.0, y 39.2 um and

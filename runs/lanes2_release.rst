@@ -118,5 +118,18 @@ hand-off views were written from this build by ``make handoff`` and passed their
 4. Release run
 ==============
 
-The release run (``signoff run signoff/tfoe.toml -j 11 --release``) was started on the same build
-at commit 6dcea44 and had not ended when this record was written.
+The release run (``signoff run signoff/tfoe.toml -j 11 --release``) ran on the same build at
+commit 6dcea44 in 88 minutes, with CI of a fresh clone beside it for 18 minutes. Its verdict
+and last lines::
+
+    PASS  gatesim      24 of 24 items passed, 3148 s
+    PASS  drc          3 of 3 items passed, 3459 s
+    PASS  ir           2 of 2 items passed, 4571 s
+    PASS  routing      5 of 5 items passed, 4966 s
+    PASS  faults       12 of 12 items passed, 272 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS tfoe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run judged the same figures as the whole run (setup +28.0 ps, hold +3.4 ps at FF,
+51.06 mW), and gives sign-off's own drop at the workload's power as 1.36% (9.5 mV). The power
+fault added after commit 6dcea44 was not in it.
