@@ -9,7 +9,7 @@ SIGNOFF_CFG   := signoff/$(TOP).toml
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_OUT   := $(BUILD)/signoff
 
-.PHONY: model-test cases cases-check bench-signoff function-signoff signoff ci-function
+.PHONY: model-test cases cases-check bench-signoff function-signoff signoff ci-function mutant-proofs mutant-proofs-quick
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -26,6 +26,28 @@ cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/generate_cases.py --out $(BUILD)/cases > $(BUILD)/cases/generate.log
 	diff -r -q tests/cases $(BUILD)/cases --exclude=generate.log
+
+# ----------------------------------------------------------------------------
+# Proofs of the surviving mutants
+# ----------------------------------------------------------------------------
+
+# Sequential equivalence proofs of the mutants that the benches do not catch,
+# each over the units that its effect passes through, with the entries that
+# must fail on a context too small (tests/mutants/survivors.toml).
+# MUTANT_PROOFS names some entries; empty runs them all.
+MUTANT_PROOF_JOBS ?= 4
+MUTANT_PROOFS     ?=
+
+MUTANT_PROOFS_QUICK := bist_alone bist_sequencer angle_alone
+
+mutant-proofs:
+	$(PYTHON) tests/mutants/prove_survivors.py --config tests/mutants/survivors.toml \
+	    --work $(BUILD)/mutant_proofs --liberty $(MACRO_LIBERTY) --jobs $(MUTANT_PROOF_JOBS) \
+	    $(if $(MUTANT_PROOFS),--only $(MUTANT_PROOFS))
+
+# The entries that end in seconds, for CI
+mutant-proofs-quick:
+	@$(MAKE) --no-print-directory mutant-proofs MUTANT_PROOFS="$(MUTANT_PROOFS_QUICK)"
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -56,6 +78,6 @@ signoff: flow
 	echo "==== own checks"; cat $(OWN_CHECKS_LOG); \
 	exit $$status
 
-ci-function: model-test cases-check bench-signoff function-signoff
+ci-function: model-test cases-check bench-signoff function-signoff mutant-proofs-quick
 
 CI_PARTS := ci-function
