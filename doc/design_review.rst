@@ -182,8 +182,10 @@ specification was written. R14 was found by the reference model. R15 and later c
        specification and pulses each reset in test mode. RTL assertions bound the turnaround,
        the angle unit's outputs after reset, the correlation gate's hold and the BIST clock at
        idle. Three mutants change power only and stay survivors, since the mutant check drops
-       assertions.
-     - Sign-off mutant check (runs mutants and bypass_mutants; testbench README, section 8).
+       assertions. Each survivor then gets a sequential equivalence proof over the units through
+       which it acts, with a context too small for it shown to fail.
+     - Sign-off mutant check (runs mutants and bypass_mutants; testbench README, section 8);
+       ``make mutant-proofs`` (record mutant_proofs).
    * - R18
      - The frozen layout held 7,251 hold delay cells against the budget of about 4,600. Hold
        repair padded endpoints that already met its margin, by an allowance of its own for wires
@@ -235,8 +237,12 @@ R15      The crossing check passes 10 of 10 items with no raw-reset crossing exc
 R16      The chain of 15 jobs proves the routed netlist of run lanes2_bypass equal to the RTL in
          76 s on 4 threads. Each planted fault fails it (record equivalence).
 R17      The mutant check catches 29 of 30 mutants over all modules and 18 of 20 in control
-         logic (run bypass_mutants). The three survivors are caught by RTL assertions in the RTL
-         bench only.
+         logic (run bypass_mutants, and the same in both release runs). The three survivors are
+         caught by RTL assertions in the RTL bench only. Two are proved equivalent (record
+         mutant_proofs): the BIST root enable with the sequencer in 7 s, and lane 1's
+         correlation hold by a gate property proved with the combiner and sequencer in 152 s.
+         The angle unit's stage valid reset is not proved: no proof over the unit and the
+         sequencer, phase generator and output unit ended.
 R18      2,716 delay cells on the layout of run hold_final, of which 1,747 on scan data and 41
          between the trees, with hold met at FF (record hold).
 =======  ====================================================================================

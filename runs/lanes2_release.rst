@@ -133,3 +133,18 @@ and last lines::
 The release run judged the same figures as the whole run (setup +28.0 ps, hold +3.4 ps at FF,
 51.06 mW), and gives sign-off's own drop at the workload's power as 1.36% (9.5 mV). The power
 fault added after commit 6dcea44 was not in it.
+
+A second release run on the same build, at commit 9ed53e4, took in the power check's fault
+(``idle_power_high``) as well. It ran ``signoff run signoff/tfoe.toml -j 11 --release`` in 84
+minutes, with the surviving mutant proofs beside it (``tests/mutants/README.rst``), and gave the
+same figures (setup +28.0 ps, hold +3.4 ps at FF, 51.06 mW, drop 1.36%) and the same three
+survivors of the mutant check::
+
+    PASS  mutants      2 of 2 items passed, 2832 s
+    PASS  gatesim      24 of 24 items passed, 2860 s
+    PASS  drc          3 of 3 items passed, 3164 s
+    PASS  ir           2 of 2 items passed, 4200 s
+    PASS  routing      5 of 5 items passed, 4701 s
+    PASS  faults       13 of 13 items passed, 302 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS tfoe: 30 passed; not applicable: frozen, antenna, rebuilt, levels

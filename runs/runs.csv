@@ -27,3 +27,4 @@ signoff_hold_final,hold.rst,176987e,2,signoff,92754,28.0,0,3.4,,,20730
 lanes2_release,lanes2_release.rst,5feaa4e,2,final,92754,19.0,0,7.2,0,0,20730
 signoff_release,lanes2_release.rst,5feaa4e,2,signoff,92735,28.0,0,3.4,0,0,20733
 release_v1.0,lanes2_release.rst,6dcea44,2,signoff,92735,28.0,0,3.4,0,0,20733
+release_9ed53e4,lanes2_release.rst,9ed53e4,2,signoff,92735,28.0,0,3.4,0,0,20733
