@@ -38,7 +38,7 @@ cases-check:
 MUTANT_PROOF_JOBS ?= 4
 MUTANT_PROOFS     ?=
 
-MUTANT_PROOFS_QUICK := bist_alone bist_sequencer angle_alone
+MUTANT_PROOFS_QUICK := bist_alone bist_sequencer angle_alone angle_window_early sequencer_window
 
 mutant-proofs:
 	$(PYTHON) tests/mutants/prove_survivors.py --config tests/mutants/survivors.toml \

@@ -26,6 +26,10 @@
 # that gate in more cycles then changes nothing; "equivalent" stands for that
 # property holding, and "differs" for a cycle in which it fails.
 #
+# A "quiet" entry is another property of the RTL alone: in the window from a
+# reset to the next named event, the nets it lists stay low and a state net
+# holds one of the values allowed (reset_monitor.py).
+#
 # An entry states what it expects: "equivalent", or "differs" for a context
 # too small to hold the mutant's effect, which shows the proof failing on a
 # bad input. A result that is not the one expected, a proof that is not
@@ -197,7 +201,7 @@ def prove(entry, rtl_files, liberty, work_root):
     result = {"name": name, "expect": entry["expect"], "mutant": entry["mutant"]}
     try:
         aiger = os.path.join(work, "miter.aig")
-        if entry.get("transparency"):
+        if entry.get("transparency") or entry.get("quiet"):
             # One design: its single output rises when a register behind the
             # named gate would change while that gate is closed.
             kept, cut = elaborate(entry, "gold", rtl_files, liberty, work)
@@ -227,14 +231,21 @@ def prove(entry, rtl_files, liberty, work_root):
             file.write(f"hierarchy -top {top}\nwrite_json {word}\n")
         if run(["yosys", "-q", "-s", script], os.path.join(work, "miter_word.log")) != 0:
             raise StepError("Yosys could not build the miter (see miter_word.log)")
-        after_reset = entry.get("after_reset")
+        after_reset = entry.get("after_reset") or entry.get("quiet")
         if after_reset:
-            bounded(entry, after_reset, rtl_files, liberty, work, result)
+            if "context" in after_reset:
+                bounded(entry, after_reset, rtl_files, liberty, work, result)
             monitored = os.path.join(work, "miter_monitor.json")
-            if run([sys.executable, os.path.join(HERE, "reset_monitor.py"), word, monitored,
-                    "--reset", after_reset["reset"], "--event", after_reset["event"],
-                    "--cycles", str(after_reset["cycles"])],
-                   os.path.join(work, "reset_monitor.log")) != 0:
+            mode = "quiet" if entry.get("quiet") else after_reset.get("mode", "distance")
+            command = [sys.executable, os.path.join(HERE, "reset_monitor.py"), word, monitored,
+                       "--reset", after_reset["reset"], "--event", after_reset["event"],
+                       "--cycles", str(after_reset.get("cycles", 1)), "--mode", mode]
+            if mode == "quiet":
+                command += ["--quiet"] + after_reset.get("nets", [])
+                if "state" in after_reset:
+                    command += ["--state", after_reset["state"], "--allowed"] + \
+                               [str(v) for v in after_reset["allowed"]]
+            if run(command, os.path.join(work, "reset_monitor.log")) != 0:
                 raise StepError("the reset monitor could not be added (see reset_monitor.log)")
             word = monitored
         script = os.path.join(work, "miter.ys")
@@ -259,6 +270,10 @@ def prove(entry, rtl_files, liberty, work_root):
             # alone, for a difference that lies deeper than dprove's bounded
             # search.
             commands = f"read_aiger {aiger}; print_stats; strash; &get; &scorr; &put; pdr -T {seconds}"
+        elif engine == "scorr_dprove":
+            # Signal correspondence first, then dprove on what is left
+            commands = (f"read_aiger {aiger}; print_stats; strash; &get; &scorr; &put; print_stats; "
+                        f"dprove -v -r -m -T {seconds}")
         else:
             raise StepError(f"unknown engine '{engine}'")
         status = run(["yosys-abc", "-c", commands], abc_log, timeout=3 * seconds + 300, cwd=work)
@@ -318,8 +333,12 @@ def main():
     for entry in config["proof"]:
         if args.only and entry["name"] not in args.only:
             continue
-        needed = ("name", "mutant", "context", "expect", "transparency") if entry.get("transparency") else \
-                 ("name", "mutant", "file", "line", "find", "replace", "context", "expect")
+        if entry.get("transparency"):
+            needed = ("name", "mutant", "context", "expect", "transparency")
+        elif entry.get("quiet"):
+            needed = ("name", "mutant", "context", "expect", "quiet")
+        else:
+            needed = ("name", "mutant", "file", "line", "find", "replace", "context", "expect")
         for key in needed:
             if key not in entry:
                 print(f"CHECK mutant_proofs ERROR entry {entry.get('name', '?')} lacks '{key}'")
