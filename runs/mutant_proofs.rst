@@ -109,26 +109,79 @@ zeros (Yosys ``sat``, 10 cycles): a user needs 2,048 beats after a reset, and th
 leave the unit within 8 cycles of it, so the clear at the next user's start removes them before
 anything reads ``tau`` or ``nu``.
 
-No entry for this mutant ended with a proof. PDR stopped growing its frames (frame 21 after
-1,800 s, with over 17,000 clauses), so the search for an invariant over the sequencer, the
-phase generator and the output unit did not converge in the time given. **Mutant 93 is not
-proved**; the argument of the testbench README, section 8, stands unproved, and the entry
-``angle_after_reset`` of ``tests/mutants/survivors.toml`` is a listed miss of ``make
-mutant-proofs``.
+None of these ended with a proof: PDR stopped growing its frames (frame 21 after 1,800 s, with
+over 17,000 clauses) over the sequencer, the phase generator and the output unit. The entry
+``angle_after_reset`` stays in ``tests/mutants/survivors.toml`` as a listed miss.
+
+The proof was then split so that no engine has to carry ``tau`` across the idle time between a
+reset and the next user:
+
+==========================  ==================  =====================  ==============  ========
+Proof                       Context             Kind                   Result          Wall
+==========================  ==================  =====================  ==============  ========
+angle_window_s0 to _s3      u_angle_unit        window, 300 s          undecided       350 to 378 s
+angle_window_s3             u_angle_unit        window, 1,200 s        equivalent      460 s
+angle_window_s0 to _s2      u_angle_unit        window, 1,200 s        undecided       1,262 to 1,286 s
+angle_window_s0             u_angle_unit        window, dprove -F 12   undecided       1,425 s
+angle_window_s4 to _s7      u_angle_unit        window, 300 s          equivalent      41 to 50 s
+angle_window_early          u_angle_unit        window ending after 4  differs, 9      21 s
+sequencer_window            u_sequencer         quiet                  proved          3.7 s
+(bound, in _s7)             u_sequencer,        bounded, any state     proved          in _s7
+                            u_ingest
+==========================  ==================  =====================  ==============  ========
+
+* **Window (A).** Each stage's mutant alone against the written unit, with the outputs compared
+  only outside the windows that open with a reset and close with the first ``estimate_clear``
+  at least 9 cycles after it (engine: signal correspondence, then dprove). A window that may
+  close 4 cycles after the reset lets the false estimate through (``angle_window_early``).
+* **Bound (B).** On the sequencer and ingest, from any state: with a reset in one cycle,
+  ``take_user`` stays low in the 9 cycles after it; and from a start of zeros in the first 9
+  (Yosys ``sat``). A user needs 2,048 beats after a reset. ``estimate_clear`` follows only
+  ``take_user``, one cycle later, so the window of A ends at the first clear after its reset.
+* **Quiet (C).** On the sequencer: from a reset to the next ``estimate_clear`` the sequencer's
+  state is IDLE or SETUP, and ``phase_start``, ``phase_valid`` and ``report_load`` stay low.
+
+The step that joins them: ``tau``, ``nu`` and ``estimate_done`` are read only by the sequencer
+(``estimate_done`` in its angle state; ``tau`` and ``nu`` only as the report word, which the
+output unit takes on ``report_load``) and by the phase generator (only on ``phase_start`` and
+``phase_valid``), as the RTL of the top and of these units shows. By B and C, inside a window no
+register outside the angle unit takes a value that depends on them, and by A the angle unit's
+outputs are equal outside the windows, given equal inputs. By induction over the cycles every
+register outside the angle unit, and so every output of the block, is equal in both designs.
+**Mutant 93 is proved equivalent if it lies in stages 3 to 7** (A for each of them, B, C and the
+step). For stages 0 to 2, A ended undecided: the false valid then runs through more stages, whose
+vectors differ from the written unit's until real data overwrite them, and the engine found no
+invariant for that in the time given (also with induction 12 cycles deep). The check prints the
+statement but not which stage its mutant changes, so mutant 93 as drawn is not proved, and the
+entries ``angle_window_s0`` to ``_s2`` are listed misses of ``make mutant-proofs``.
 
 5. Summary
 ==========
 
-================  ======================================  =============================
-Mutant            Answer                                  Proof
-================  ======================================  =============================
-95 (control)      equivalent                              bist_sequencer
-2 (all)           equivalent                              lane_gate_context and the step
-                                                          of section 3
-93 (control)      not proved                              --
-================  ======================================  =============================
+================  ============================================  ==================================
+Mutant            Answer                                        Proof
+================  ============================================  ==================================
+95 (control)      equivalent                                    bist_sequencer
+2 (all)           equivalent                                    lane_gate_context and the step
+                                                                of section 3
+93 (control)      equivalent in stages 3 to 7; stages 0 to 2    angle_window_s3 to _s7,
+                  not proved                                    sequencer_window, the bound and
+                                                                the step of section 4
+================  ============================================  ==================================
 
-``make mutant-proofs`` runs the entries of ``survivors.toml``: bist_alone, bist_sequencer,
-angle_alone, angle_after_reset (dprove, 900 s), lane_gate_alone and lane_gate_context (pdr). The
-entries of the attempts above that are not among them were run from copies of that file with
-other contexts or engines.
+``make mutant-proofs`` runs the entries of ``tests/mutants/survivors.toml``. Its run on the
+entries of commit e500d01 took 20 minutes on four jobs and ended with 5 of 6 as expected, the
+miss being ``angle_after_reset`` (undecided after 1,180 s)::
+
+    bist_alone         95 differs     differs     ... 5.9   an output differs in cycle 2
+    bist_sequencer     95 equivalent  equivalent  ... 7.8
+    angle_alone        93 differs     differs     ... 13.1  an output differs in cycle 11
+    angle_after_reset  93 equivalent  undecided   ... 1179.5   MISS
+    lane_gate_alone     2 differs     differs     ... 285.3 an output differs in cycle 87
+    lane_gate_context   2 equivalent  equivalent  ... 126.5
+    CHECK mutant_proofs FAIL 5 of 6 proofs as expected
+
+The window entries came after it; their figures above are from runs of the same entries. With
+them the target has four listed misses (``angle_after_reset`` and ``angle_window_s0`` to
+``_s2``) and takes about 25 minutes. The entries of the other attempts above were run from copies
+of that file with other contexts or engines. The five quick entries run in CI.
