@@ -123,6 +123,7 @@ angle_window_s0 to _s3      u_angle_unit        window, 300 s          undecided
 angle_window_s3             u_angle_unit        window, 1,200 s        equivalent      460 s
 angle_window_s0 to _s2      u_angle_unit        window, 1,200 s        undecided       1,262 to 1,286 s
 angle_window_s0             u_angle_unit        window, dprove -F 12   undecided       1,425 s
+angle_window_s0 to _s2      u_angle_unit        window, 3,000 s        undecided       3,000 s
 angle_window_s4 to _s7      u_angle_unit        window, 300 s          equivalent      41 to 50 s
 angle_window_early          u_angle_unit        window ending after 4  differs, 9      21 s
 sequencer_window            u_sequencer         quiet                  proved          3.7 s
@@ -181,7 +182,27 @@ miss being ``angle_after_reset`` (undecided after 1,180 s)::
     lane_gate_context   2 equivalent  equivalent  ... 126.5
     CHECK mutant_proofs FAIL 5 of 6 proofs as expected
 
-The window entries came after it; their figures above are from runs of the same entries. With
-them the target has four listed misses (``angle_after_reset`` and ``angle_window_s0`` to
-``_s2``) and takes about 25 minutes. The entries of the other attempts above were run from copies
-of that file with other contexts or engines. The five quick entries run in CI.
+The run of every entry at commit 6b4a67c took 33 minutes on four jobs, beside five other proof
+runs, and ended with 12 of 16 as expected; its four misses are the undecided entries::
+
+    bist_alone          95 differs     differs     ...    7.7   an output differs in cycle 2
+    bist_sequencer      95 equivalent  equivalent  ...    9.0
+    angle_alone         93 differs     differs     ...   15.1   an output differs in cycle 11
+    angle_window_s0     93 equivalent  undecided   ... 1293.4   MISS
+    angle_window_s1     93 equivalent  undecided   ... 1286.1   MISS
+    angle_window_s2     93 equivalent  undecided   ... 1263.3   MISS
+    angle_window_s3     93 equivalent  equivalent  ...  537.1
+    angle_window_s4     93 equivalent  equivalent  ...   58.9
+    angle_window_s5     93 equivalent  equivalent  ...   52.2
+    angle_window_s6     93 equivalent  equivalent  ...   45.6
+    angle_window_s7     93 equivalent  equivalent  ...   49.3
+    angle_window_early  93 differs     differs     ...   16.9   an output differs in cycle 9
+    sequencer_window    93 equivalent  equivalent  ...    3.7
+    angle_after_reset   93 equivalent  undecided   ... 1227.1   MISS
+    lane_gate_alone      2 differs     differs     ...  334.5   an output differs in cycle 87
+    lane_gate_context    2 equivalent  equivalent  ...  153.9
+    CHECK mutant_proofs FAIL 12 of 16 proofs as expected
+
+The entries of the other attempts above were run from copies of that file with other contexts
+or engines. The five quick entries run in CI (711 s for the whole CI run from a fresh clone at
+6b4a67c).
