@@ -61,8 +61,8 @@ lane_gate_context   g_lane[1].u_lane,           gate         pdr           prove
 
 The gate entries prove a property of the RTL as written: no register behind lane 1's correlation
 gate would change in a cycle where that gate is closed and the lane gate above it is open. On
-the lane alone it fails at cycle 87, since ``comb_start``, which does not open the gate, loads
-``z_pointer`` whenever it comes. With the combiner and the sequencer, which issue ``comb_start``
+the lane alone it fails at cycle 87. The counterexample was not traced; the RTL gives a cause:
+``comb_start``, which does not open the gate, loads ``z_pointer`` whenever it comes. With the combiner and the sequencer, which issue ``comb_start``
 within the gate's hold of the lane's last activity, the property holds (an invariant of 46
 clauses).
 
