@@ -38,14 +38,20 @@ cases-check:
 MUTANT_PROOF_JOBS ?= 4
 MUTANT_PROOFS     ?=
 
-MUTANT_PROOFS_QUICK := bist_alone bist_sequencer angle_alone angle_window_early sequencer_window
+# The entries that answer each survivor, with their failing contexts, in
+# minutes; the undecided attempts and the slower window entries are left to
+# the full target.
+MUTANT_PROOFS_QUICK := bist_alone bist_sequencer \
+                       lane_gate_alone lane_gate_context \
+                       angle_alone angle_window_early sequencer_window angle_lemma_wrong \
+                       $(foreach s,0 1 2 3 4 5 6 7,angle_lemma_s$(s))
 
 mutant-proofs:
 	$(PYTHON) tests/mutants/prove_survivors.py --config tests/mutants/survivors.toml \
 	    --work $(BUILD)/mutant_proofs --liberty $(MACRO_LIBERTY) --jobs $(MUTANT_PROOF_JOBS) \
 	    $(if $(MUTANT_PROOFS),--only $(MUTANT_PROOFS))
 
-# The entries that end in seconds, for CI
+# For CI
 mutant-proofs-quick:
 	@$(MAKE) --no-print-directory mutant-proofs MUTANT_PROOFS="$(MUTANT_PROOFS_QUICK)"
 

@@ -30,6 +30,11 @@
 # reset to the next named event, the nets it lists stay low and a state net
 # holds one of the values allowed (reset_monitor.py).
 #
+# An entry with a [proof.lemma] table joins a lemma module to the miter
+# (add_lemma.py): lemmas on the state of both designs, proved together with
+# the miter's output, so that the property becomes inductive. They strengthen
+# what is proved and assume nothing.
+#
 # An entry states what it expects: "equivalent", or "differs" for a context
 # too small to hold the mutant's effect, which shows the proof failing on a
 # bad input. A result that is not the one expected, a proof that is not
@@ -99,6 +104,22 @@ def mutate(source, line, find, replace):
     return "\n".join(lines)
 
 
+def name_memory_reads(module):
+    """Name the data of each read port at a constant address MEM@ADDR, so
+    that a lemma can refer to one word of an array that Yosys holds as a
+    memory (the CORDIC stage vectors). The names change no logic."""
+    for cell in module["cells"].values():
+        if cell["type"] not in ("$memrd", "$memrd_v2"):
+            continue
+        address = cell["connections"]["ADDR"]
+        if not all(b in ("0", "1") for b in address):
+            continue
+        word = sum(1 << i for i, b in enumerate(address) if b == "1")
+        memory = cell["parameters"]["MEMID"].lstrip("\\")
+        module["netnames"].setdefault(f"{memory}@{word}", {"hide_name": 0, "bits": cell["connections"]["DATA"],
+                                                           "attributes": {}})
+
+
 def cut_modules(path_in, path_out, keep):
     """Make every unit outside the kept instances a blackbox."""
     with open(path_in) as file:
@@ -115,6 +136,7 @@ def cut_modules(path_in, path_out, keep):
         above = any(k.startswith(path + ".") for k in keep)
         if inside or above:
             kept.append(path)
+            name_memory_reads(module)
             continue
         cut.append(path)
         ports = module["ports"]
@@ -248,6 +270,15 @@ def prove(entry, rtl_files, liberty, work_root):
             if run(command, os.path.join(work, "reset_monitor.log")) != 0:
                 raise StepError("the reset monitor could not be added (see reset_monitor.log)")
             word = monitored
+        lemma = entry.get("lemma")
+        if lemma:
+            strengthened = os.path.join(work, "miter_lemma.json")
+            command = [sys.executable, os.path.join(HERE, "add_lemma.py"), word, strengthened,
+                       "--lemma", os.path.join(ROOT, lemma["ports"]), "--work", work, "--set"] + \
+                      [f"{k}={v}" for k, v in lemma.get("parameters", {}).items()]
+            if top != "miter" or run(command, os.path.join(work, "add_lemma.log")) != 0:
+                raise StepError("the lemmas could not be joined to the miter (see add_lemma.log)")
+            word = strengthened
         script = os.path.join(work, "miter.ys")
         with open(script, "w") as file:
             file.write(f"read_json {word}\nhierarchy -top {top}\ntechmap\nopt -fast\n"
@@ -353,8 +384,11 @@ def main():
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
+    # Longest limits first, so that the slow entries do not start last
+    order = sorted(range(len(entries)), key=lambda i: -entries[i].get("seconds", 600))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda e: prove(e, rtl_files, args.liberty, args.work), entries))
+        done = dict(zip(order, pool.map(lambda i: prove(entries[i], rtl_files, args.liberty, args.work), order)))
+    results = [done[i] for i in range(len(entries))]
 
     misses = 0
     print(f"{'proof':<24} {'mutant':>6} {'expected':<11} {'result':<11} {'kept':>4} {'cut':>4} "
