@@ -37,8 +37,9 @@ module tfoe_correlation_store #(
     output logic [1:0]                 fail
 );
 
-    localparam int GROUPS = 4 / NUM_LANES;
-    localparam int HOLD   = 12;
+    localparam int GROUPS    = 4 / NUM_LANES;
+    localparam int HOLD      = 12;
+    localparam int LANE_BITS = $clog2(NUM_LANES);
 
     // ------------------------------------------------------------------------
     // Root clock gate
@@ -208,23 +209,23 @@ module tfoe_correlation_store #(
 
     // The lanes' words leave one a cycle, before the next words complete
     // four antennas later.
-    logic       queue_active;
-    logic [1:0] queue_lane;
-    logic       write_valid;
-    logic [7:0] write_address;
-    logic [127:0] write_tone;
-    logic [127:0] write_symbol;
+    logic                 queue_active;
+    logic [LANE_BITS-1:0] queue_lane;
+    logic                 write_valid;
+    logic [7:0]           write_address;
+    logic [127:0]         write_tone;
+    logic [127:0]         write_symbol;
 
     always_ff @(posedge unit_clk) begin
         if (reset) begin
             queue_active <= 1'b0;
-            queue_lane   <= 2'd0;
+            queue_lane   <= '0;
         end else if (word_complete) begin
             queue_active <= 1'b1;
-            queue_lane   <= 2'd0;
+            queue_lane   <= '0;
         end else if (queue_active) begin
-            queue_lane <= queue_lane + 2'd1;
-            if (queue_lane == 2'(NUM_LANES - 1)) begin
+            queue_lane <= queue_lane + 1'b1;
+            if (queue_lane == LANE_BITS'(NUM_LANES - 1)) begin
                 queue_active <= 1'b0;
             end
         end

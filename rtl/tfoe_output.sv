@@ -155,9 +155,27 @@ module tfoe_output #(
     // Output register
     // ------------------------------------------------------------------------
 
-    logic [1:0] read_slot;
-    logic [2:0] read_beat;
-    logic       pop;
+    logic [1:0]            read_slot;
+    logic [2:0]            read_beat;
+    logic                  pop;
+    logic [7:0][3:0][31:0] slot_storage;
+    logic [7:0]            slot_tag;
+    logic                  slot_last;
+
+    // The read slot stops short of 3, where a read past the arrays would be
+    // left open to synthesis, so the selection falls back to slot 0.
+    always_comb begin
+        slot_storage = storage[0];
+        slot_tag     = tone_tag[0];
+        slot_last    = tone_last[0];
+        for (int t = 1; t < TONE_SLOTS; t++) begin
+            if (read_slot == 2'(t)) begin
+                slot_storage = storage[t];
+                slot_tag     = tone_tag[t];
+                slot_last    = tone_last[t];
+            end
+        end
+    end
 
     assign fifo_empty = fifo_space == 6'(FIFO_DEPTH);
     assign pop        = !fifo_empty && (corr_tready || !corr_tvalid);
@@ -172,7 +190,7 @@ module tfoe_output #(
         end else begin
             if (pop) begin
                 corr_tvalid <= 1'b1;
-                corr_tlast  <= tone_last[read_slot] && read_beat == 3'd7;
+                corr_tlast  <= slot_last && read_beat == 3'd7;
                 read_beat   <= read_beat + 3'd1;
                 if (read_beat == 3'd7) begin
                     read_slot <= read_slot == 2'(TONE_SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
@@ -186,8 +204,8 @@ module tfoe_output #(
 
     always_ff @(posedge unit_clk) begin
         if (pop) begin
-            corr_tdata <= storage[read_slot][read_beat];
-            corr_tuser <= tone_tag[read_slot];
+            corr_tdata <= slot_storage[read_beat];
+            corr_tuser <= slot_tag;
         end
     end
 
