@@ -37,14 +37,6 @@ EQUIV_UNITS        := tfoe_register_file tfoe_ingest tfoe_snapshot_buffer tfoe_s
 # gates count as the enables of their registers.
 EQUIV_RULES      := golden_x:free registers:paired polarity:either controls:plain clock_gates:as_enables
 
-# These units read past the end of an array (the warning SV-276), where the
-# RTL leaves the value open and synthesis picks one. An open value of the
-# RTL may then take any value, which the checker allows only with registers
-# matched by behaviour, and in one direction: every power-up of the netlist
-# acts as one of the RTL.
-EQUIV_OPEN_UNITS := tfoe_correlation_store tfoe_output
-EQUIV_OPEN_RULES := golden_x:dont_care mode:replace registers:free controls:plain clock_gates:as_enables
-
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -99,10 +91,8 @@ define run_equivalence
 
 	@$(call equiv_keys,$(2)/keys.yaml,$(EQUIV_RULES),false)
 	@$(call equiv_keys,$(2)/unit_keys.yaml,$(EQUIV_RULES),true)
-	@$(call equiv_keys,$(2)/open_keys.yaml,$(EQUIV_OPEN_RULES),true)
 	@python3 tools/equiv_units.py $(2)/flat/in/hier.v $(2)/top/in/ref.v $(TOP) $(2)/units \
-	    --clocks "$(EQUIV_UNIT_CLOCKS)" --held "$(EQUIV_HELD)" --keys $(2)/unit_keys.yaml \
-	    --open-keys $(2)/open_keys.yaml --open "$(EQUIV_OPEN_UNITS)" > $(2)/units.txt
+	    --clocks "$(EQUIV_UNIT_CLOCKS)" --held "$(EQUIV_HELD)" --keys $(2)/unit_keys.yaml > $(2)/units.txt
 	@mv $(2)/units/top.v $(2)/top/in/net.v
 
 	@for unit in $(2)/units/*/; do \

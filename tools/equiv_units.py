@@ -3,15 +3,13 @@
 # Unit equivalence jobs from a hierarchical netlist
 # ----------------------------------------------------------------------------
 # Usage: python3 equiv_units.py NETLIST REFERENCE TOP OUT_DIR
-#            --clocks NAMES --held NAMES --keys FILE --open-keys FILE
-#            [--open MODULES]
+#            --clocks NAMES --held NAMES --keys FILE
 # REFERENCE holds the RTL top with the units as black boxes named by their
 # parameters, and its .boxes file lies beside it. OUT_DIR gets top.v, the top
 # of NETLIST with every unit instance renamed to its box, and a folder for
 # each box: the unit (in/net.v), its RTL module and parameters, and its job.
 # A unit has those of the clocks and held inputs that are its ports. Its
-# job takes the keys of --keys, or of --open-keys where the RTL module is
-# one of --open.
+# job takes the keys of --keys.
 
 import argparse
 import os
@@ -32,8 +30,6 @@ parser.add_argument("out_dir")
 parser.add_argument("--clocks", required=True)
 parser.add_argument("--held", default="")
 parser.add_argument("--keys", required=True)
-parser.add_argument("--open-keys", required=True)
-parser.add_argument("--open", default="")
 arguments = parser.parse_args()
 
 
@@ -129,8 +125,6 @@ with open(os.path.join(arguments.out_dir, "top.v"), "w") as output:
 # ----------------------------------------------------------------------------
 
 keys = open(arguments.keys).read()
-open_keys = open(arguments.open_keys).read()
-open_modules = arguments.open.split()
 clock_names = arguments.clocks.split()
 held_names = arguments.held.split()
 
@@ -162,5 +156,5 @@ for box, variant in sorted(variant_of_box.items()):
             output.write("control_rule: off\n")
         if held:
             output.write("constants: {%s}\n" % ", ".join("%s: 0" % name for name in held))
-        output.write(open_keys if module in open_modules else keys)
-    print("%-42s %-24s %-6s %s" % (box, module, "open" if module in open_modules else "paired", parameters))
+        output.write(keys)
+    print("%-42s %-24s %s" % (box, module, parameters))
