@@ -241,10 +241,9 @@ R17      The mutant check catches 29 of 30 mutants over all modules and 18 of 20
          caught by RTL assertions in the RTL bench only. Two are proved equivalent (record
          mutant_proofs): the BIST root enable with the sequencer in 7 s, and lane 1's
          correlation hold by a gate property proved with the combiner and sequencer in 152 s.
-         The angle unit's stage valid reset is proved for CORDIC stages 3 to 7 (unit alone
-         outside the reset windows, sequencer quiet in them, no user within 9 cycles of a
-         reset); for stages 0 to 2 the unit's proof ended undecided, so it is not proved as
-         drawn.
+         The angle unit's stage valid reset is proved equivalent in each of the eight CORDIC
+         stages (unit alone outside the reset windows with its lemmas, 66 to 132 s a stage;
+         sequencer quiet in them; no user within 9 cycles of a reset).
 R18      2,716 delay cells on the layout of run hold_final, of which 1,747 on scan data and 41
          between the trees, with hold met at FF (record hold).
 =======  ====================================================================================

@@ -156,6 +156,44 @@ invariant for that in the time given (also with induction 12 cycles deep). The c
 statement but not which stage its mutant changes, so mutant 93 as drawn is not proved, and the
 entries ``angle_window_s0`` to ``_s2`` are listed misses of ``make mutant-proofs``.
 
+The window proof of stages 0 to 2 was then given the invariant that its engine had not found.
+``angle_stage_lemma.sv`` states it as lemmas on the state of both units, in terms of the window
+monitor's count of cycles since the last reset and its window flag, and ``add_lemma.py`` ORs
+their failure into the miter's output. The lemmas are therefore proved from a start of zeros
+together with the miter, and they assume nothing. For the mutant of stage ``k``:
+
+=====  ==========================================================================================
+Lemma  Statement
+=====  ==========================================================================================
+L1     The scaled registers, ``stage_valid[0]`` and the root gate's hold count are equal.
+L2     ``stage_valid[j]`` differs only where the mutant holds the false valid: ``j = k + 1 +
+       count``, inside a window, with hold count plus count at least 15, so that the gate stays
+       open until the false valid has left the pipeline.
+L3     Where the written unit holds a valid, the two stage vectors are equal.
+L4     ``tau`` and ``nu`` differ only inside a window, with count at least ``8 - k``.
+L5     ``estimate_done`` differs only inside a window, at count ``8 - k``, with the gate open.
+=====  ==========================================================================================
+
+With them the property is inductive: the written unit's valids are a subset of the mutant's,
+each loaded vector comes from an equal vector, and the clear that closes a window (at a count of
+9 or more) finds the false valid gone and clears ``tau`` and ``nu`` in both. PDR, after signal
+correspondence, proved each stage in 66 to 132 s with an invariant of 1,127 to 1,394 clauses. The
+lemmas of stage 0 joined to the mutant of stage 1 fail in cycle 1, the first cycle after a reset,
+as they must (``angle_lemma_wrong``). ``angle_lemma_s7`` also proves the bound B.
+
+==========================  ==================  ==============================  ==============  ========
+Proof                       Context             Kind                            Result          Wall
+==========================  ==================  ==============================  ==============  ========
+angle_lemma_s0 to _s7       u_angle_unit        window with lemmas, PDR         equivalent      66 to 132 s
+angle_lemma_wrong           u_angle_unit        lemmas of stage 0, mutant of 1  differs, 1      15 to 20 s
+==========================  ==================  ==============================  ==============  ========
+
+The wall times span three runs: the run of every entry at commit 8285f20 (section 5) and two
+earlier runs of the lemma entries on the same scripts, which differed from that commit only in
+comments and in the order in which entries start. **Mutant 93 is equivalent in every stage** (A
+by the lemma entries, B, C and the step above), and so as drawn. The plain window entries of
+stages 0 to 2 stay in the configuration as listed misses.
+
 5. Summary
 ==========
 
@@ -165,8 +203,8 @@ Mutant            Answer                                        Proof
 95 (control)      equivalent                                    bist_sequencer
 2 (all)           equivalent                                    lane_gate_context and the step
                                                                 of section 3
-93 (control)      equivalent in stages 3 to 7; stages 0 to 2    angle_window_s3 to _s7,
-                  not proved                                    sequencer_window, the bound and
+93 (control)      equivalent                                    angle_lemma_s0 to _s7,
+                                                                sequencer_window, the bound and
                                                                 the step of section 4
 ================  ============================================  ==================================
 
@@ -204,5 +242,37 @@ runs, and ended with 12 of 16 as expected; its four misses are the undecided ent
     CHECK mutant_proofs FAIL 12 of 16 proofs as expected
 
 The entries of the other attempts above were run from copies of that file with other contexts
-or engines. The five quick entries run in CI (711 s for the whole CI run from a fresh clone at
+or engines. The five quick entries of that commit ran in CI (711 s for the whole CI run from a fresh clone at
 6b4a67c).
+
+The run of every entry at commit 8285f20 took 21 minutes on six jobs and ended with 21 of 25 as
+expected. Its four misses are the undecided entries that stay listed, and every entry that
+answers a survivor gave its result::
+
+    bist_alone           95 differs     differs     ...    4.5   an output differs in cycle 2
+    bist_sequencer       95 equivalent  equivalent  ...   13.6
+    angle_alone          93 differs     differs     ...   19.4   an output differs in cycle 11
+    angle_window_s0      93 equivalent  undecided   ... 1279.9   MISS
+    angle_window_s1      93 equivalent  undecided   ... 1273.4   MISS
+    angle_window_s2      93 equivalent  undecided   ... 1258.1   MISS
+    angle_window_s3      93 equivalent  equivalent  ...  473.6
+    ...
+    angle_lemma_s0       93 equivalent  equivalent  ...   66.6
+    angle_lemma_s1       93 equivalent  equivalent  ...   78.7
+    angle_lemma_s2       93 equivalent  equivalent  ...   82.1
+    angle_lemma_s3       93 equivalent  equivalent  ...  103.8
+    angle_lemma_s4       93 equivalent  equivalent  ...  118.6
+    angle_lemma_s5       93 equivalent  equivalent  ...  102.0
+    angle_lemma_s6       93 equivalent  equivalent  ...  128.3
+    angle_lemma_s7       93 equivalent  equivalent  ...  102.3
+    angle_lemma_wrong    93 differs     differs     ...   18.1   an output differs in cycle 1
+    angle_window_early   93 differs     differs     ...   17.6   an output differs in cycle 9
+    sequencer_window     93 equivalent  equivalent  ...    3.1
+    angle_after_reset    93 equivalent  undecided   ... 1209.7   MISS
+    lane_gate_alone       2 differs     differs     ...  323.2   an output differs in cycle 87
+    lane_gate_context     2 equivalent  equivalent  ...  139.8
+    CHECK mutant_proofs FAIL 21 of 25 proofs as expected
+
+CI runs the 16 entries that answer the survivors, with their failing contexts
+(``make mutant-proofs-quick``): 16 of 16 as expected in 8.1 minutes on four jobs, before the
+longest entries were made to start first.
