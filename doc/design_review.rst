@@ -169,7 +169,7 @@ specification was written. R14 was found by the reference model. R15 and later c
        proves the routed netlist against the flat one, the flat one against the hierarchical one,
        the top with the units as boxes, and each unit against its RTL module. The correlation
        store and the output unit read past the end of an array, where the RTL leaves the value
-       open, so they are proved with registers matched by behaviour, in one direction.
+       open, so they were proved with registers matched by behaviour, in one direction, until R19.
      - ``make equiv`` in CI (record equivalence, with four planted faults).
    * - R17
      - Six mutants survived the sign-off mutant check on the frozen RTL, and a seventh came with
@@ -197,13 +197,24 @@ specification was written. R14 was found by the reference model. R15 and later c
        up to sign-off. The ``clk_reg`` tree is delayed at its root to the mean arrival of
        ``clk_core``.
      - Delay cells counted by class at the route stage; sign-off hold slack at FF (record hold).
+   * - R19
+     - Synthesis warned of six reads that can pass the end of an array (SV-276): the correlation
+       store's write queue indexed two lanes with a 2-bit count, and the output FIFO's three
+       slots were read by a 2-bit slot number. Simulation gives x there and the netlist any
+       value, so the two could disagree, and the equivalence chain proved both units in one
+       direction only.
+     - minor
+     - The queue index has the width of the lane count, and the read slot selects through a
+       multiplexer that falls back to slot 0. The reads that the design makes are unchanged.
+     - Synthesis log without SV-276; ``make equiv`` with every unit's registers paired (record
+       equivalence, run A6, and a planted fault in the output unit).
 
 2. Results
 ==========
 
 The table gives the result of each covering test or run. R1 to R14 were run on the frozen RTL
 and its layout (runs lanes2_freeze and lanes2_route, and the testbench runs of the sign-off
-command), R15 to R18 on the runs after the freeze that each row names. The whole sign-off run on
+command), R15 to R19 on the runs after the freeze that each row names. The whole sign-off run on
 the release build (run signoff_release) passes every check that covers them.
 
 =======  ====================================================================================
@@ -246,4 +257,8 @@ R17      The mutant check catches 29 of 30 mutants over all modules and 18 of 20
          sequencer quiet in them; no user within 9 cycles of a reset).
 R18      2,716 delay cells on the layout of run hold_final, of which 1,747 on scan data and 41
          between the trees, with hold met at FF (record hold).
+R19      Synthesis of commit 5203577 gives no SV-276 warning. The chain of 15 jobs proves the
+         routed netlist of that RTL equal to it with every unit's registers paired, in 60 s on 4
+         threads, and an AND2 planted for a NAND2 in the output unit fails its job (record
+         equivalence, A6).
 =======  ====================================================================================
