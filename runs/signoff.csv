@@ -7,17 +7,17 @@ tfoe,bench_load_start_ns,65171.8
 tfoe,bench_quarter_end_ns,106588
 tfoe,bench_quarter_start_ns,21003
 tfoe,bench_user_cycles,28813
-tfoe,cell_area_um2,20732.8
+tfoe,cell_area_um2,20758.5
 tfoe,core_area_um2,103028
 tfoe,die_area_um2,105879
 tfoe,excepted_endpoints,194
 tfoe,exceptions,10
-tfoe,hold_slack_ns,0.003362
+tfoe,hold_slack_ns,0.004825
 tfoe,max_delays_ns,0.74
 tfoe,period_ns,0.74
-tfoe,power_mw,51.0551
-tfoe,setup_slack_ns,0.027965
-tfoe,synth_cells,92735
-tfoe,timed_endpoints,163169
+tfoe,power_mw,49.8991
+tfoe,setup_slack_ns,0.031025
+tfoe,synth_cells,94436
+tfoe,timed_endpoints,163164
 tfoe,user_cycles_four_lanes,14406.5
-tfoe,wire_length_um,1.50128e+06
+tfoe,wire_length_um,1.49267e+06
