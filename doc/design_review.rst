@@ -215,7 +215,7 @@ specification was written. R14 was found by the reference model. R15 and later c
 The table gives the result of each covering test or run. R1 to R14 were run on the frozen RTL
 and its layout (runs lanes2_freeze and lanes2_route, and the testbench runs of the sign-off
 command), R15 to R19 on the runs after the freeze that each row names. The whole sign-off run on
-the release build (run signoff_release) passes every check that covers them.
+the release 1.1 build (run signoff_v1_1) passes every check that covers them.
 
 =======  ====================================================================================
 ID       Result
@@ -256,7 +256,9 @@ R17      The mutant check catches 29 of 30 mutants over all modules and 18 of 20
          stages (unit alone outside the reset windows with its lemmas, 66 to 132 s a stage;
          sequencer quiet in them; no user within 9 cycles of a reset).
 R18      2,716 delay cells on the layout of run hold_final, of which 1,747 on scan data and 41
-         between the trees, with hold met at FF (record hold).
+         between the trees, with hold met at FF (record hold). The release 1.1 layout holds
+         2,897, of which 2,089 on scan data and 16 between the trees, with hold at FF +4.8 ps
+         (run signoff_v1_1).
 R19      Synthesis of commit 5203577 gives no SV-276 warning. The chain of 15 jobs proves the
          routed netlist of that RTL equal to it with every unit's registers paired, in 60 s on 4
          threads, and an AND2 planted for a NAND2 in the output unit fails its job (record

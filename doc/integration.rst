@@ -17,8 +17,8 @@ share no signal inside the block. Its function, ports and registers are given in
 specification (Suzhou-TFOE timing and frequency estimator) and the interface specification
 (Suzhou-TFOE interface specification).
 
-Unless a row names another, the figures come from the final layout of run lanes2_release, built
-by ``make signoff`` from a clean checkout of commit 5feaa4e. The table below gives the main figures of one copy.
+Unless a row names another, the figures come from the final layout of run lanes2_v1_1, built
+by ``make signoff`` from a clean checkout of commit 56f4e96. The table below gives the main figures of one copy.
 
 ======================================  =====================================================
 Figure                                  Value
@@ -30,7 +30,7 @@ Supply layers and pins                  M8 and M9, pins ``VDD`` and ``VSS`` on M
 Supply                                  one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
 Core clock                              ``clk_core``, 1.35 GHz (0.740 ns) at SS
 Register port clock                     ``clk_reg``, 100 MHz, asynchronous to ``clk_core``
-Instances without fillers and taps      116,508, with 20,729.7 um2 of cell area
+Instances without fillers and taps      118,047, with 20,755.5 um2 of cell area
 ======================================  =====================================================
 
 2. Pins
@@ -94,16 +94,17 @@ as clock tree paths, so a chip tree can be balanced against them.
 =============  =========  ============================  ============================
 Clock          Period     Insertion delay at SS (ps)    Insertion delay at FF (ps)
 =============  =========  ============================  ============================
-``clk_core``   0.740 ns   419.5, 434.0, 449.5           242.8, 251.5, 273.7
-``clk_reg``    10 ns      440.0, 442.2, 445.3           255.8, 259.3, 264.1
+``clk_core``   0.740 ns   434.3, 453.4, 469.3           249.0, 260.4, 278.9
+``clk_reg``    10 ns      443.4, 444.7, 446.9           256.5, 259.7, 265.2
 ``clk_test``   10 ns      that of each port's tree      that of each port's tree
 =============  =========  ============================  ============================
 
 ``clk_core`` drives every unit but the register-port side of the crossing, which ``clk_reg``
 drives, and the two are asynchronous to each other. In scan shift the tester's clock drives both
 ports. The ``clk_reg`` tree is delayed to the mean arrival of ``clk_core``, so that the two trees
-match in scan shift. The SS timing view gives a minimum period of 721.0 ps for ``clk_core`` and
-minimum pulse widths of about 145 ps for ``clk_core`` and 80 ps for ``clk_reg``.
+match in scan shift. The SS timing view gives a minimum period of 717.1 ps for ``clk_core``, and
+minimum pulse widths of 139 to 157 ps for ``clk_core`` and 69 to 187 ps for ``clk_reg`` (high and
+low, over the clock slews of the table).
 
 3.2 Resets
 ----------
@@ -194,8 +195,8 @@ netlist and parasitics).
 ==========================================  ===================  ===================
 Worst slack at the ports                    SS                   FF
 ==========================================  ===================  ===================
-Inputs, setup and hold                      28.1 and 32.5 ps     198.3 and 11.3 ps
-Outputs, setup and hold                     85.3 and 38.5 ps     214.0 and 18.8 ps
+Inputs, setup and hold                      36.3 and 39.5 ps     214.7 and 14.0 ps
+Outputs, setup and hold                     79.5 and 48.4 ps     226.4 and 22.0 ps
 ==========================================  ===================  ===================
 
 5. Test
@@ -217,11 +218,12 @@ shifted in. The synchronizers, the reset synchronizers and ``reg_ack`` stay out 
 =====================  ==============  ================  ==============
 Chains                 Domain          Flip-flops each   Inverting
 =====================  ==============  ================  ==============
-0 to 14                ``clk_core``    1,857             yes
+0                      ``clk_core``    1,856             no
+1 to 14                ``clk_core``    1,857             yes
 15                     ``clk_reg``     84                no
 =====================  ==============  ================  ==============
 
-The chains hold 27,939 flip-flops, and one load takes 1,857 shift cycles (18.6 us at 100 MHz).
+The chains hold 27,938 flip-flops, and one load takes 1,857 shift cycles (18.6 us at 100 MHz).
 
 5.2 Memory BIST
 ---------------
@@ -269,8 +271,8 @@ Nets                                       alternating in both directions, VDD w
 The south-west bump is therefore VDD. The drop analysis feeds each rail at three points on every
 M9 strap under a pad of its net. The block's drop counts from the bumps, so the drop of the
 chip's supply up to the bumps adds to it. The chip must keep its part within the rest of the 3%
-per rail at 1.25 times full-load power, which is 1.42% beside the block's 1.58% on VSS (run
-lanes2_release).
+per rail at 1.25 times full-load power, which is 1.49% beside the block's 1.51% on VSS (run
+lanes2_v1_1).
 
 6.2 Power and drop
 ------------------
@@ -282,21 +284,21 @@ testbench's workloads.
 =================================================  =============================  ===============
 Figure                                             Value                          Run
 =================================================  =============================  ===============
-Standard cells at full load                        46.99 mW                       lanes2_release
-of which clock network, registers, logic           23.34, 13.02 and 10.63 mW      lanes2_release
-Standard cells at quarter load, of full load       14.11 mW, 30.0% (limit 40%)    lanes2_release
-Standard cells at idle, of full load               1.13 mW, 2.4% (limit 15%)      lanes2_release
-SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_release
-Block at full load (estimate)                      48.65 mW                       lanes2_release
-Macros enabled at idle                             none                           lanes2_release
-Static drop at 1.25 x full load, VDD and VSS       1.38% and 1.58% (limit 3%)     lanes2_release
-Block at full load, sign-off (estimate)            51.06 mW                       signoff_release
-Static drop at full load, sign-off                 1.36% (limit 2.4%)             signoff_release
+Standard cells at full load                        45.85 mW                       lanes2_v1_1
+of which clock network, registers, logic           22.37, 12.94 and 10.54 mW      lanes2_v1_1
+Standard cells at quarter load, of full load       13.78 mW, 30.0% (limit 40%)    lanes2_v1_1
+Standard cells at idle, of full load               1.09 mW, 2.4% (limit 15%)      lanes2_v1_1
+SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_v1_1
+Block at full load (estimate)                      47.51 mW                       lanes2_v1_1
+Macros enabled at idle                             none                           lanes2_v1_1
+Static drop at 1.25 x full load, VDD and VSS       1.26% and 1.51% (limit 3%)     lanes2_v1_1
+Block at full load, sign-off (estimate)            49.90 mW                       signoff_v1_1
+Static drop at full load, sign-off                 1.24% (limit 2.4%)             signoff_v1_1
 =================================================  =============================  ===============
 
-The two copies draw twice these figures. The worst drop of VDD lies at x 297.0, y 39.2 um and
-that of VSS at x 133.2, y 13.0 um, both in the south band. The sign-off figure takes the macros'
-power from their Liberty (4.50 mW at full load, mostly leakage), where the project's checks take
+The two copies draw twice these figures. The worst drop of VDD lies at x 194.6, y 78.6 um and
+that of VSS at x 212.7, y 41.6 um, both in the south band. The sign-off figure takes the macros'
+power from their Liberty (4.49 mW at full load, mostly leakage), where the project's checks take
 the requirement's access figures. The SRAM figures are estimates (section 8).
 
 7. Hand-off views
@@ -307,19 +309,19 @@ brought the layout up to date, and then checks them. Each timing view is written
 that loads its corner alone, from the functional constraints without the driving cell, because
 the driving cell would be counted into every arc. The constraints are written with the slow and
 fast corners loaded, as in the layout stages. The views are not kept in the repository. The
-table gives each view and its size for run lanes2_release.
+table gives each view and its size for run lanes2_v1_1.
 
 ======================  =======================  ========  ==============================================
 View                    File                     Size      Content
 ======================  =======================  ========  ==============================================
-Layout                  ``tfoe.gds``             240 MB    routed layout with the platform's cell layouts;
+Layout                  ``tfoe.gds``             243 MB    routed layout with the platform's cell layouts;
                                                            the SRAM macros are cells without layout
 Abstract                ``tfoe.lef``             96 kB     outline, pins, obstructions on M1 to M9
 Timing views            ``tfoe_SS.lib``,         1.6 MB    one cell in functional mode at SS, TT or FF,
                         ``tfoe_TT.lib``,         each      with the library conditions of its corner
                         ``tfoe_FF.lib``
 Netlist                 ``tfoe.v``               16 MB     final netlist without fillers and taps
-Parasitics              ``tfoe_SS.spef``,        217 MB    extracted wires of the final layout
+Parasitics              ``tfoe_SS.spef``,        218 MB    extracted wires of the final layout
                         ``tfoe_TT.spef``,        each
                         ``tfoe_FF.spef``
 Constraints             ``tfoe_func.sdc``,       0.3 MB    each mode's constraints on the final layout,
@@ -329,7 +331,7 @@ Pin list                ``tfoe_pins.csv``        1 kB      pin order by edge
 
 The written constraints stand alone and name no library of one corner, so they serve every
 corner. The checks at the end of ``make handoff`` are listed below, and all pass for run
-lanes2_release. The checks of size, edge, corner conditions, clock-to-output order and read-back
+lanes2_v1_1. The checks of size, edge, corner conditions, clock-to-output order and read-back
 were seen to fail on bad inputs (an abstract with a wrong height and a pin moved, an FF view
 replaced by the SS one, input budgets changed from 300 to 250 ps). The others were not tried on a
 bad input.
@@ -338,7 +340,7 @@ bad input.
   on its edge and in its order, signal pins on M1 to M7 and supply pins on M8 and M9 only.
 * Each timing view has the pins of the abstract and the conditions of its corner, and the
   clock-to-output at every output falls from SS to TT to FF (at the smallest slew and load, up to
-  738.9, 525.6 and 400.9 ps).
+  729.3, 513.2 and 389.5 ps).
 * The written constraints of each mode, read with the hand-off netlist and parasitics, give the
   same worst setup and hold slack as the project's own, over all paths and at the inputs and
   outputs, at SS and FF, and the same constraint gaps.
@@ -346,7 +348,7 @@ bad input.
 
 ``make handoff-figures`` writes the built figures of these notes and of the specification
 (outline, macro rows, clock tree levels, insertion delay at SS and FF and chain lengths) into
-the same folder. From a final layout, ``make handoff`` took 3.5 minutes on 2 threads.
+the same folder. From a final layout, ``make handoff`` took 1.8 minutes on 4 threads.
 
 8. Estimates and limits
 =======================

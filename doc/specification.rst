@@ -350,7 +350,7 @@ While a domain's reset is asserted, every clock gate enable of that domain is fo
 the synchronous reset reaches every register (design review finding R5). Every gate's test enable
 is ``scan_en``.
 
-The built trees of run lanes2_release are given in the table below. The buffer count comes from
+The built trees of run lanes2_v1_1 are given in the table below. The buffer count comes from
 the clock tree stage. The levels and the insertion delay come from the final layout on extracted
 wires (``make handoff-figures``), from the clock port with the driving cell of the constraints
 and without the on-chip variation derates. A level is one buffer or one clock gate between the
@@ -359,22 +359,22 @@ arrival of ``clk_core``, so that in shift mode, where the test clock drives both
 between the two trees need no hold padding (design review finding R18).
 
 =====================================  ======================================  ======================
-Figure, run lanes2_release             ``clk_core``                            ``clk_reg``
+Figure, run lanes2_v1_1                ``clk_core``                            ``clk_reg``
 =====================================  ======================================  ======================
-Sinks                                  27,866 registers, 19 SRAM clock pins    96 registers
+Sinks                                  27,865 registers, 19 SRAM clock pins    96 registers
 Buffer levels                          9 to 15                                 14 to 18
 Clock gate levels                      0 to 3                                  0 to 2
 Levels in all                          11 to 15                                16 to 18
-Insertion delay at SS                  419.5 to 449.5 ps, mean 434.0 ps        440.0 to 445.3 ps
-Insertion delay at FF                  242.8 to 273.7 ps, mean 251.5 ps        255.8 to 264.1 ps
-Spread of arrival at SS and FF         30.1 and 30.9 ps                        5.2 and 8.3 ps
+Insertion delay at SS                  434.3 to 469.3 ps, mean 453.4 ps        443.4 to 446.9 ps
+Insertion delay at FF                  249.0 to 278.9 ps, mean 260.4 ps        256.5 to 265.2 ps
+Spread of arrival at SS and FF         35.0 and 30.0 ps                        3.5 and 8.7 ps
 =====================================  ======================================  ======================
 
-Of the ``clk_core`` sinks, 16,765 lie behind three clock gates, 10,346 behind two, 736 behind one
-and 38 behind none. The two trees hold 8,797 LVT buffers (5,587 ``BUFx4``, 593 ``BUFx6f``, 72
-``BUFx8``, 681 ``BUFx12f`` and 1,864 ``BUFx16f``), and the design holds 4,633 clock gates. At the
-tree stage, on placement estimates, ``clk_core`` arrived from 440.5 to 468.2 ps with a spread of
-27.6 ps, and the mean of ``clk_reg`` was 457.3 ps against 452.6 ps for ``clk_core`` at SS.
+Of the ``clk_core`` sinks, 16,765 lie behind three clock gates, 10,346 behind two, 735 behind one
+and 38 behind none. The two trees hold 8,621 LVT buffers (5,730 ``BUFx4``, 284 ``BUFx6f``, 66
+``BUFx8``, 656 ``BUFx12f`` and 1,885 ``BUFx16f``), and the design holds 4,633 clock gates. At the
+tree stage, on placement estimates, ``clk_core`` arrived from 458.4 to 490.8 ps with a spread of
+32.4 ps, and the mean of ``clk_reg`` was 466.4 ps against 474.8 ps for ``clk_core`` at SS.
 
 5.2 Resets
 ----------
@@ -452,18 +452,18 @@ resets, register port and test pins. Signals use M1 to M7. M8 and M9 carry only 
 6.1 Built floorplan
 -------------------
 
-The table below gives the outline and macro placement of run lanes2_release. The outline and the
+The table below gives the outline and macro placement of run lanes2_v1_1. The outline and the
 start utilization come from the floorplan stage, and the macro rows and gaps from the final
 layout (``make handoff-figures``). Gaps are measured between the macros' own edges, which lie up
 to 20 nm inside the whole sites that the placement script counts, so a channel of 18.792 um in
 the script is 18.806 um between two snapshot macros.
 
 =============================================  ==================================================
-Figure, run lanes2_release                     Value
+Figure, run lanes2_v1_1                        Value
 =============================================  ==================================================
 Die                                            398.52 x 265.68 um
 Core                                           394.20 x 261.36 um, 2.16 um inside each die edge
-Cells and macros at the start                  15,990.9 and 47,848.1 um2, 61.96% of the core
+Cells and macros at the start                  16,109.9 and 47,848.1 um2, 62.08% of the core
 Upper macro row                                10 macros, y from 179.28 to 263.28 um
 Lower macro row                                9 macros, y from 95.04 to 179.04 um
 Macro columns                                  x from 2.16 to 396.13 um
@@ -520,8 +520,9 @@ launch registers placed in the channels (design review finding R8). No delay cel
 that the clock trees can remove. In shift mode the test clock drives both clock ports, so the
 ``clk_reg`` tree is delayed at its port until its mean register arrival at SS is within half a
 buffer of that of ``clk_core``. Paths between the two trees, the register port and chain 15 then
-see the skew of one balanced tree. The layout of run lanes2_release holds 2,716 delay cells, of
-which 1,747 pad scan data and 269 the SRAM inputs (record hold gives every class).
+see the skew of one balanced tree. The layout of run lanes2_v1_1 holds 2,897 delay cells, of
+which 2,089 pad scan data and 90 the SRAM inputs (record lanes2_v1_1; record hold gives the
+classes of the layouts before it).
 
 Hold repair pads only the endpoints whose slack at FF is below its margin. The constraints hold
 the on-chip variation and the hold uncertainty, so a margin covers only what the repair cannot yet

@@ -151,7 +151,7 @@ the write queue's lane index has the width of the lane count, and the output FIF
 selects through a multiplexer that falls back to slot 0 (design review finding R19). Synthesis
 gives no SV-276 warning on it, and the rules for open values are gone from the chain, so every
 job pairs registers by name and proves in both directions. The chain on the layout of that RTL
-(A6, ``make equiv`` with 4 threads on ``final.odb`` of the worktree build) ended with::
+(A6, ``make equiv`` with 4 threads on the final layout of that RTL) ended with::
 
     equivalence, tfoe_output__318b9bd561ec0e0d: exit 0 after 15 s, EQUIVALENT (exit 0): ...
     equivalence, tfoe_correlation_store__aba82b806692d5f9: exit 0 after 12 s, EQUIVALENT (exit 0): ...
