@@ -440,6 +440,27 @@ command = "make check-four-state NUM_LANES=$lanes"
 says    = "CHECK four_state FAIL"
 needs   = ["build/flow/lanes$lanes/final.v"]
 
+# The scan and BIST faults damage the final netlist only, so that the chains
+# traced from the DEF and the delays stay those of the clean layout and the
+# timed runs find the damage.
+[[fault]]
+name    = "scan_hop_looped"
+build   = "python3 tests/faults/damage_netlist.py build/flow/lanes$lanes/final.v 'u_output.fifo_space?3?*' SI pin:QN"
+command = "make check-scan NUM_LANES=$lanes"
+says    = "CHECK scan_shift FAIL"
+needs   = ["build/flow/lanes$lanes/final.v", "build/flow/lanes$lanes/final.def",
+           "build/flow/lanes$lanes/final_SS.spef", "build/flow/lanes$lanes/final_FF.spef",
+           "build/flow/lanes$lanes/final_TT.spef"]
+
+[[fault]]
+name    = "bist_flag_stuck"
+build   = "python3 tests/faults/damage_netlist.py build/flow/lanes$lanes/final.v 'u_memory_bist.bist_fail?9?*' D low"
+command = "make check-bist NUM_LANES=$lanes BIST_RUNS='pass snapshot'"
+says    = "CHECK memory_bist FAIL"
+needs   = ["build/flow/lanes$lanes/final.v", "build/flow/lanes$lanes/final.def",
+           "build/flow/lanes$lanes/final_SS.spef", "build/flow/lanes$lanes/final_FF.spef",
+           "build/flow/lanes$lanes/final_TT.spef"]
+
 # The power logs of the own checks stand as built (make -o), since the copy
 # lacks the activity dumps. Release runs only, because make signoff runs the
 # own checks beside the whole run, so their logs may not exist yet there.
