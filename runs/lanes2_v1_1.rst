@@ -144,4 +144,20 @@ On the same build, ``make check-faults`` took 7 minutes, and every check missed 
 ==============
 
 The release run (``signoff run signoff/tfoe.toml -j 11 --release``) ran on the same build at
-commit 1a6fbec, which adds the sign-off record to 56f4e96.
+commit 1a6fbec, which adds the sign-off record to 56f4e96, in 92 minutes. CI of a fresh clone
+and a run of the faults check with the scan and BIST faults (``tests/faults/README.rst``) shared
+the machine with it. Its verdict and last lines::
+
+    PASS  gatesim      24 of 24 items passed, 3380 s
+    PASS  power        4 of 4 items passed, 3512 s
+    PASS  drc          3 of 3 items passed, 3581 s
+    PASS  ir           2 of 2 items passed, 4699 s
+    PASS  routing      5 of 5 items passed, 5228 s
+    PASS  faults       13 of 13 items passed, 287 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS tfoe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+It judged the same figures as the recording run (setup +31.0 ps, hold +4.8 ps at FF, 49.90 mW,
+drop 1.24%), the same three survivors of the mutant check, and the power check's fault as well
+(run release_v1_1). Release 1.1 is tagged ``v1.1`` on commit 1a6fbec. The scan and BIST faults
+came into the configuration after that commit, so this run did not plant them.

@@ -30,3 +30,4 @@ release_v1.0,lanes2_release.rst,6dcea44,2,signoff,92735,28.0,0,3.4,0,0,20733
 release_9ed53e4,lanes2_release.rst,9ed53e4,2,signoff,92735,28.0,0,3.4,0,0,20733
 lanes2_v1_1,lanes2_v1_1.rst,56f4e96,2,final,94455,22.9,0,7.2,0,0,20756
 signoff_v1_1,lanes2_v1_1.rst,56f4e96,2,signoff,94436,31.0,0,4.8,0,0,20759
+release_v1_1,lanes2_v1_1.rst,1a6fbec,2,signoff,94436,31.0,0,4.8,0,0,20759
