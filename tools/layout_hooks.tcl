@@ -28,10 +28,11 @@ proc hook_place_settings {} {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Skew is bounded over every sink, SRAM clock pins included, and no clock
-# gate of the RTL is copied.
-proc hook_clock_trees {max_skew buffers root_buffer} {
-    clock_tree_synthesis -max_skew $max_skew -buf_list $buffers -root_buf $root_buffer \
+# Skew is bounded over every sink, SRAM clock pins included, leaves aim at
+# the given slew and cluster size, and no clock gate of the RTL is copied.
+proc hook_clock_trees {max_skew max_slew cluster_size cluster_diameter buffers root_buffer} {
+    clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -sink_clustering_size $cluster_size \
+        -sink_clustering_max_diameter $cluster_diameter -buf_list $buffers -root_buf $root_buffer \
         -no_gate_clones
 }
 

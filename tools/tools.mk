@@ -24,16 +24,23 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 # Cells that synthesis may not use: the platform's small and pin-dense cells,
 # scan flops (swapped in after the floorplan), flops without a scan twin,
-# latches, and every clock gate but the one it infers.
+# latches, and every clock gate but the one it infers and the one that the RTL
+# instantiates.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* \
-                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+                  ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx5* ICGx6* ICGx8* ICGx4DC* \
+                  ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL
 
-SYNTH_CLOCK_GATE          := ICGx1_ASAP7_75t_R
-SYNTH_CLOCK_GATE_MIN_BITS := 4
+# A gate's clock pin (2.06 fF) loads the tree as much as four or five flop
+# clock pins (0.45 fF), so a group of fewer than eight bits keeps its
+# multiplexer. A group of up to 32 bits gets one gate, which the ICGx4 drives
+# without a buffer behind it.
+SYNTH_CLOCK_GATE          := ICGx4_ASAP7_75t_R
+SYNTH_CLOCK_GATE_MIN_BITS := 8
+SYNTH_CLOCK_GATE_MAX_BITS := 32
 SYNTH_EFFORT              := medium
 
 SYNTH_SETTINGS = $(SYNTH_TOOL_VERSION) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) \
-                 $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_EFFORT)
+                 $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_CLOCK_GATE_MAX_BITS) $(SYNTH_EFFORT)
 
 # run_synthesis OUT_DIR: writes OUT_DIR/$(TOP).v and its reports
 define run_synthesis
@@ -50,6 +57,7 @@ define run_synthesis
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
+	SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
