@@ -271,7 +271,7 @@ $(HANDOFF_DIR)/$(TOP)_pins.csv: $(HANDOFF_PINS)
 
 # Built figures of the final layout for the documents: outline, macro rows
 # and channels, clock tree levels and insertion delay at each corner.
-HANDOFF_FIGURE_CORNERS := SS FF
+HANDOFF_FIGURE_CORNERS := SS TT FF
 
 .PHONY: handoff-figures
 handoff-figures: $(foreach c,$(HANDOFF_FIGURE_CORNERS),$(HANDOFF_DIR)/figures_$(c).rpt) $(HANDOFF_DIR)/chains.txt

@@ -25,13 +25,117 @@ if {[llength $enable_buffers] == 0} { error "cts: no scan enable tree" }
 set_dont_touch $enable_buffers
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# A group gate drives only register or SRAM clock pins, up to
+# cts(group_limit) of them within a box of cts(group_span) half perimeter,
+# and stands at their centroid so that it drives them straight. Every other
+# gate (the RTL's unit roots and lane gates, and groups that placement spread
+# out) gets a tree behind it.
+proc clock_load_pins {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+proc pin_span {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc is_clock_sink {inst} {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} { return 0 }
+    expr {[$master isBlock] || [$master isSequential]}
+}
+
+set group_span [expr {round($cts(group_span) * [$block getDbUnitsPerMicron])}]
+set group_gates {}
+set tree_gates {}
+set gate_sizes {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set load_pins [clock_load_pins $inst]
+    set loads [lmap pin $load_pins { $pin getInst }]
+    set sinks [llength [lmap load $loads { if {[is_clock_sink $load]} { set load } else continue }]]
+    if {$sinks == [llength $loads] && $sinks <= $cts(group_limit) && [pin_span $load_pins] <= $group_span} {
+        lappend group_gates $inst
+    } else {
+        lappend tree_gates $inst
+    }
+}
+
+foreach gate $group_gates {
+    set x 0
+    set y 0
+    set load_pins [clock_load_pins $gate]
+    foreach pin $load_pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    $gate setLocation [expr {$x / [llength $load_pins]}] [expr {$y / [llength $load_pins]}]
+}
+
+# The RTL's gates are ICGx1, which drives the first buffer of a tree slowly,
+# so tree gates take the gate that synthesis infers. Repair leaves clock
+# gates alone, so their sizes are freed for this stage only.
+set gate_masters [concat $cts(gate) $cts(group_gate_sizes)]
+unset_dont_use $gate_masters
+foreach gate $tree_gates {
+    replace_cell [get_cells [$gate getName]] $cts(gate)
+}
+set_dont_use $gate_masters
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# One tree for clk_core over every register and SRAM clock pin, behind the
-# RTL's root, lane and SRAM access gates, and one for clk_reg.
-hook_clock_trees $cts(max_skew) $cts(buffers) $cts(root_buffer)
+# One tree for clk_core from the west-edge port to the tree gates, the group
+# gates, the ungated registers and the SRAM access gates, and one for
+# clk_reg. The group gates are leaves, so no buffer goes between a group gate
+# and its flops.
+set_cts_config -leaf_gates [lmap gate $group_gates { get_cells [$gate getName] }]
+proc build_trees {} {
+    global cts
+    hook_clock_trees $cts(max_skew) $cts(max_slew) $cts(cluster_size) $cts(cluster_diameter) \
+        $cts(buffers) $cts(root_buffer)
+}
+build_trees
+
+# Clock nets are estimated on the clock layers, and gate inputs get their
+# real edges, only once a tree stands. Each group gate then takes the
+# smallest size whose slowest edge at its sinks meets cts(group_slew) at SS,
+# and the trees are built again for the new sizes.
+estimate_parasitics -placement
+unset_dont_use $gate_masters
+foreach gate $group_gates {
+    set cell [get_cells [$gate getName]]
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    foreach size $cts(group_gate_sizes) {
+        if {[get_property $cell ref_name] ne $size} { replace_cell $cell $size }
+        set slew [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin slew_max }]]
+        if {$slew <= $cts(group_slew)} break
+    }
+    dict incr gate_sizes $size
+}
+set_dont_use $gate_masters
+detailed_placement
+build_trees
 report_cts -out_file $::env(FLOW_RESULT)_tree.rpt
+puts [format "clock gates  %d group gates (%s), %d tree gates" [llength $group_gates] $gate_sizes \
+    [llength $tree_gates]]
 
 # ----------------------------------------------------------------------------
 # Test clock balance

@@ -95,10 +95,15 @@ proc clock_sinks {port_name} {
                 if {[$master isBlock]} {
                     lappend sinks [list macro $buffers $gates]
                 } elseif {[regexp {^ICG} $name] && $pin eq "CLK"} {
-                    lappend next_front [list [[$inst findITerm GCLK] getNet] $buffers [expr {$gates + 1}]]
+                    set output [[$inst findITerm GCLK] getNet]
+                    dict set ::clock_nets [$output getName] $output
+                    dict set ::gate_sinks [$inst getName] [gate_sinks $output]
+                    lappend next_front [list $output $buffers [expr {$gates + 1}]]
                 } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
-                    dict set ::tree_buffers [$inst getName] 1
-                    lappend next_front [list [[$inst findITerm Y] getNet] [expr {$buffers + 1}] $gates]
+                    set output [[$inst findITerm Y] getNet]
+                    dict set ::clock_nets [$output getName] $output
+                    dict set ::tree_buffers [$inst getName] [list $name [expr {$buffers + $gates + 1}]]
+                    lappend next_front [list $output [expr {$buffers + 1}] $gates]
                 } elseif {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $name] && $pin eq "CLK"} {
                     lappend sinks [list register $buffers $gates]
                 } else {
@@ -109,6 +114,17 @@ proc clock_sinks {port_name} {
         set front $next_front
     }
     return $sinks
+}
+
+# Register and SRAM clock pins that a gate's output net reaches straight.
+proc gate_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} { incr count }
+    }
+    return $count
 }
 
 proc spread {values} {
@@ -124,7 +140,10 @@ proc histogram {values} {
 }
 
 set tree_buffers {}
+set clock_nets {}
+set gate_sinks {}
 foreach clock {clk_core clk_reg} {
+    dict set clock_nets $clock [[$block findBTerm $clock] getNet]
     set sinks [clock_sinks $clock]
     set buffers [lmap sink $sinks { lindex $sink 1 }]
     set gates [lmap sink $sinks { lindex $sink 2 }]
@@ -144,6 +163,35 @@ foreach inst [$block getInsts] {
 figure clock_tree_buffers [dict size $tree_buffers]
 figure clock_gates $clock_gates
 
+# Buffers by cell and by level (buffers and gates from the port, the buffer
+# counted), gates by the register and SRAM clock pins that they drive
+# straight, and the routed length of every clock net.
+set buffer_cells {}
+dict for {name entry} $tree_buffers { dict incr buffer_cells [regsub {_ASAP7_75t_\w+$} [lindex $entry 0] ""] }
+figure clock_tree_buffers_by_cell [lsort -stride 2 -index 0 $buffer_cells]
+figure clock_tree_buffers_by_level [histogram [lmap {name entry} $tree_buffers { lindex $entry 1 }]]
+set bins {0 0 1 8 9 16 17 24 25 32 33 1000000}
+set gate_bins {}
+foreach {low high} $bins { dict set gate_bins $low 0 }
+dict for {name count} $gate_sinks {
+    foreach {low high} $bins {
+        if {$count >= $low && $count <= $high} { dict incr gate_bins $low }
+    }
+}
+set text {}
+foreach {low high} $bins {
+    set label [expr {$low == $high ? $low : ($high > 1000 ? "$low+" : "$low-$high")}]
+    lappend text "$label:[dict get $gate_bins $low]"
+}
+figure clock_gates_by_direct_sinks $text
+set wire 0
+dict for {name net} $clock_nets {
+    set routed [$net getWire]
+    if {$routed eq "NULL"} { error "figures: clock net $name is not routed" }
+    incr wire [$routed getLength]
+}
+figure clock_wire_um [format %.0f [expr {double($wire) / $dbu}]]
+
 # ----------------------------------------------------------------------------
 # Insertion delay
 # ----------------------------------------------------------------------------
@@ -152,12 +200,16 @@ figure clock_gates $clock_gates
 # with the constraints' driving cell, without the on-chip variation derates.
 set_propagated_clock [all_clocks]
 unset_timing_derate
+set slews {}
 foreach pin [get_pins -hierarchical *] {
     if {![get_property $pin is_register_clock]} continue
     foreach clock [get_property $pin clocks] {
         lappend arrivals([get_property $clock name]) [get_property $pin arrival_max_rise]
     }
+    lappend slews [get_property $pin slew_max]
 }
+figure clock_sink_slew_mean_max_ps [format "%.1f %.1f" [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}] \
+    [tcl::mathfunc::max {*}$slews]]
 foreach clock {clk_core clk_reg} {
     if {![info exists arrivals($clock)]} { error "figures: no arrival of $clock" }
     set values $arrivals($clock)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # scan_stitch.tcl
-# Scan chains stitched by location, one clock domain each
+# Scan chains stitched by clock gate group and location
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -49,41 +49,109 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate groups
+# ----------------------------------------------------------------------------
+
+# Flops behind one clock gate share its output net, and the gate drives them
+# without a buffer between, so a hop inside a group sees no skew in shift
+# mode. Each chain therefore takes whole groups, and a group is entered once.
+# A net with more flops than scan(group_limit) gets a tree of its own, so its
+# flops count as groups of one.
+proc clock_groups {flops} {
+    global scan
+    set members {}
+    foreach flop $flops {
+        dict lappend members [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    }
+    set groups {}
+    dict for {net group} $members {
+        if {[llength $group] > $scan(group_limit)} {
+            foreach flop $group { lappend groups [list $flop] }
+            continue
+        }
+        lappend groups $group
+    }
+    return $groups
+}
+
+# A group stands at the mean place of its flops.
+proc group_entry {group} {
+    set x 0.0
+    set y 0.0
+    foreach flop $group {
+        set x [expr {$x + [lindex $flop 1]}]
+        set y [expr {$y + [lindex $flop 2]}]
+    }
+    set count [llength $group]
+    list [expr {round($x / $count)}] [expr {round($y / $count)}] $count $group
+}
+
+# ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
 
 # The scan ports sit on the west edge, so every chain starts and ends there.
-# The core flops are cut into equal stripes from south to north, one a chain.
-# Each chain runs east through the southern half of its stripe and back west
-# through the northern half, in narrow columns that alternate up and down.
-proc columns {flops column ascending} {
+# The core groups are cut into stripes of equal flop count from south to
+# north, one a chain. Each chain runs east through the southern half of its
+# stripe and back west through the northern half, in narrow columns that
+# alternate up and down, and each group's flops follow the column's way.
+proc columns {entries column ascending} {
     set keyed {}
-    foreach flop $flops {
-        lassign $flop inst x y
+    foreach entry $entries {
+        lassign $entry x y count group
         set index [expr {$x / $column}]
-        set along [expr {$index % 2 == 0 ? $y : -$y}]
-        lappend keyed [list [expr {$ascending ? $index : -$index}] $along $inst]
+        set upward [expr {$index % 2 == 0}]
+        set along [expr {$upward ? $y : -$y}]
+        lappend keyed [list [expr {$ascending ? $index : -$index}] $along $upward $group]
     }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lassign $entry index along upward group
+        set sorted [lsort -integer -index 2 $group]
+        if {!$upward} { set sorted [lreverse $sorted] }
+        lappend order {*}[lmap flop $sorted { lindex $flop 0 }]
+    }
+    return $order
 }
 
-proc round_trip {flops column} {
-    set sorted [lsort -integer -index 2 $flops]
-    set half [expr {[llength $sorted] / 2}]
-    concat [columns [lrange $sorted 0 [expr {$half - 1}]] $column 1] \
-        [columns [lrange $sorted $half end] $column 0]
+proc flop_count {entries} {
+    set count 0
+    foreach entry $entries { incr count [lindex $entry 2] }
+    return $count
+}
+
+proc round_trip {entries column} {
+    set sorted [lsort -integer -index 1 $entries]
+    set half [expr {[flop_count $sorted] / 2}]
+    set south {}
+    set north {}
+    set count 0
+    foreach entry $sorted {
+        if {$count < $half} { lappend south $entry } else { lappend north $entry }
+        incr count [lindex $entry 2]
+    }
+    concat [columns $south $column 1] [columns $north $column 0]
 }
 
 set column_width [expr {round($scan(column) * $dbu)}]
-set core_flops [lsort -integer -index 2 $core_flops]
+set core_entries [lsort -integer -index 1 [lmap group [clock_groups $core_flops] { group_entry $group }]]
+set register_entries [lmap group [clock_groups $register_flops] { group_entry $group }]
 set core_chains [expr {$scan(chains) - 1}]
-set total [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $total / $core_chains}]
-    set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    set members($chain) [round_trip [lrange $core_flops $first $last] $column_width]
+set total [flop_count $core_entries]
+set chain 0
+set filled 0
+set stripe {}
+foreach entry $core_entries {
+    lappend stripe $entry
+    incr filled [lindex $entry 2]
+    if {$chain < $core_chains - 1 && $filled >= ($chain + 1) * $total / $core_chains} {
+        set members($chain) [round_trip $stripe $column_width]
+        set stripe {}
+        incr chain
+    }
 }
-set members($scan(register_chain)) [round_trip $register_flops $column_width]
+set members($chain) [round_trip $stripe $column_width]
+set members($scan(register_chain)) [round_trip $register_entries $column_width]
 
 # ----------------------------------------------------------------------------
 # Stitching

@@ -9,10 +9,11 @@
 
 # The die is a 1.5:1 rectangle, long side south. Its size follows from the
 # synthesized cell area and the macros at the target utilization, unless a
-# frozen core size is given here.
+# frozen core size is given here. The outline was frozen with the RTL, and
+# the wider clock gate groups of release 1.2 would otherwise shrink it.
 set floorplan(utilization)   0.62
 set floorplan(aspect)        1.5
-set floorplan(core_size)     {}
+set floorplan(core_size)     {394.20 261.36}
 set floorplan(core_margin)   2.16
 set floorplan(site)          asap7sc7p5t
 
@@ -109,8 +110,10 @@ set scan(exclude)            {{_sync\.} {u_register_file\.reg_ack}}
 set scan(enable_fanout)      24
 set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 
-# Chains are stitched in columns of this width.
+# Chains are stitched in columns of this width. A clock gate group of up to
+# scan(group_limit) flops stays together in one chain.
 set scan(column)             10.8
+set scan(group_limit)        32
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -127,11 +130,26 @@ set place(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The skew limit is 60 ps over every clk_core sink. The tree is built to a
-# tighter bound, since routing and the corners spread it further.
+# The skew limit is 60 ps over every clk_core sink. A tree built to 50 ps
+# reached 57.5 ps at SS on the final layout, 10.5 ps over the tree's own
+# figure, and one built to 45 ps came out no tighter, so the bound is 40 ps.
 set cts(max_skew)            40
+set cts(max_slew)            55
+set cts(cluster_size)        24
+set cts(cluster_diameter)    60
 set cts(buffers)             {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer)         BUFx16f_ASAP7_75t_L
+
+# Clock gates. Gates of up to cts(group_limit) sinks within cts(group_span)
+# drive them straight; others drive a tree. Every gate is cts(gate).
+set cts(group_limit)         32
+set cts(group_span)          50
+set cts(gate)                ICGx4_ASAP7_75t_R
+
+# Group gates are sized for the edge at their sinks: 70 ps at SS, about 50 ps
+# at TT, which leaves 10 ps of the sign-off limit of 60 ps for routing.
+set cts(group_slew)          70
+set cts(group_gate_sizes)    {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 
 # In shift mode the clk_reg tree is brought to the mean insertion delay of
 # clk_core by buffers at its port.
