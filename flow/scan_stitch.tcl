@@ -138,13 +138,24 @@ set core_entries [lsort -integer -index 1 [lmap group [clock_groups $core_flops]
 set register_entries [lmap group [clock_groups $register_flops] { group_entry $group }]
 set core_chains [expr {$scan(chains) - 1}]
 set total [flop_count $core_entries]
+
+# Chains differ in length by one flop at most, so a group that straddles the
+# end of a stripe is cut there, its southern flops closing the stripe.
 set chain 0
 set filled 0
 set stripe {}
 foreach entry $core_entries {
-    lappend stripe $entry
-    incr filled [lindex $entry 2]
-    if {$chain < $core_chains - 1 && $filled >= ($chain + 1) * $total / $core_chains} {
+    set flops [lsort -integer -index 2 [lindex $entry 3]]
+    while {[llength $flops] > 0} {
+        set room [expr {($chain + 1) * $total / $core_chains - $filled}]
+        if {$chain == $core_chains - 1 || [llength $flops] < $room} {
+            lappend stripe [group_entry $flops]
+            incr filled [llength $flops]
+            break
+        }
+        lappend stripe [group_entry [lrange $flops 0 [expr {$room - 1}]]]
+        incr filled $room
+        set flops [lrange $flops $room end]
         set members($chain) [round_trip $stripe $column_width]
         set stripe {}
         incr chain
