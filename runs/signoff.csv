@@ -7,17 +7,17 @@ tfoe,bench_load_start_ns,65171.8
 tfoe,bench_quarter_end_ns,106588
 tfoe,bench_quarter_start_ns,21003
 tfoe,bench_user_cycles,28813
-tfoe,cell_area_um2,20758.5
+tfoe,cell_area_um2,18546.6
 tfoe,core_area_um2,103028
 tfoe,die_area_um2,105879
 tfoe,excepted_endpoints,194
 tfoe,exceptions,10
-tfoe,hold_slack_ns,0.004825
+tfoe,hold_slack_ns,0.005552
 tfoe,max_delays_ns,0.74
 tfoe,period_ns,0.74
-tfoe,power_mw,49.8991
-tfoe,setup_slack_ns,0.031025
-tfoe,synth_cells,94436
-tfoe,timed_endpoints,163164
+tfoe,power_mw,36.1204
+tfoe,setup_slack_ns,0.028697
+tfoe,synth_cells,90486
+tfoe,timed_endpoints,152223
 tfoe,user_cycles_four_lanes,14406.5
-tfoe,wire_length_um,1.49267e+06
+tfoe,wire_length_um,1.47249e+06
