@@ -208,18 +208,43 @@ specification was written. R14 was found by the reference model. R15 and later c
        multiplexer that falls back to slot 0. The reads that the design makes are unchanged.
      - Synthesis log without SV-276; ``make equiv`` with every unit's registers paired (record
        equivalence, run A6, and a planted fault in the output unit).
+   * - R20
+     - The clock tree of release 1.1 was the tree builder's stock result: 8,621 buffers for
+       27,980 sinks, 9 to 15 buffer levels and an insertion delay of 434 to 469 ps at SS. Synthesis
+       put at most six flip-flops behind each of 4,633 ICGx1 gates, whose clock pin (2.06 fF)
+       loads the tree as much as four or five flop clock pins, and the tree builder put a buffer
+       ahead of and behind nearly every gate. The clock network took 22.37 of 45.85 mW of
+       standard-cell power at full load (run lanes2_v1_1).
+     - moderate
+     - Synthesis gates groups of 8 to 32 bits behind an ICGx4 (986 gates). The tree stage
+       classifies every gate by query: one that drives at most 32 register or SRAM clock pins
+       within 50 um stands at their centroid, is a leaf of the tree and is sized for a 70 ps edge
+       at its sinks at SS. The RTL's root and lane gates take the ICGx4 and drive a tree. The
+       tree is bounded at 40 ps of skew.
+     - ``make power`` and the clock figures of ``make handoff-figures`` on the release 1.2 build
+       (record lanes2_v1_2).
+   * - R21
+     - 2,089 of the 2,897 hold delay cells of release 1.1 padded scan data, mostly at chain hops
+       between flip-flops behind different clock gates, whose leaf buffers lay apart in the
+       stock tree. They sit on the flip-flops' functional outputs, so they switch in functional
+       mode too (records hold and lanes2_v1_1).
+     - moderate
+     - Each chain takes whole clock gate groups and enters each group once. With the group
+       gate driving its flops straight, a hop inside a group sees no skew in shift mode.
+     - Delay cells counted by class at the route stage (record lanes2_v1_2).
+
 
 2. Results
 ==========
 
 The table gives the result of each covering test or run. R1 to R14 were run on the frozen RTL
 and its layout (runs lanes2_freeze and lanes2_route, and the testbench runs of the sign-off
-command), R15 to R19 on the runs after the freeze that each row names. The whole sign-off run on
-the release 1.1 build (run signoff_v1_1) passes every check that covers them.
+command), R15 to R21 on the runs after the freeze that each row names. The whole sign-off run on
+the release 1.2 build (run signoff_v1_2) passes every check that covers them.
 
-=======  ====================================================================================
+=======  =========================================================================================
 ID       Result
-=======  ====================================================================================
+=======  =========================================================================================
 R1       Workload run (six users, three per snapshot) passes. BIST passes on the RTL and on the
          netlist of lanes2_route. The SRAM model's unit test passes and fails three checks on
          the platform's model.
@@ -263,4 +288,10 @@ R19      Synthesis of commit 5203577 gives no SV-276 warning. The chain of 15 jo
          routed netlist of that RTL equal to it with every unit's registers paired, in 60 s on 4
          threads, and an AND2 planted for a NAND2 in the output unit fails its job (record
          equivalence, A6).
-=======  ====================================================================================
+R20      On the release 1.2 build (run lanes2_v1_2) the clock network draws 8.32 mW of 32.00
+         mW at full load, against 22.37 of 45.85 mW, with 1,070 clock buffers against 8,621 and
+         986 gates against 4,633. Skew is 36.8 and 32.6 ps at SS and FF, and the largest sink
+         edge at TT 49.5 ps (record lanes2_v1_2).
+R21      The release 1.2 build holds 138 delay cells on scan data, against 2,089, and 1,003 in
+         all. Scan shift passes on the final netlist at SS and FF (run lanes2_v1_2).
+=======  =========================================================================================

@@ -17,8 +17,9 @@ share no signal inside the block. Its function, ports and registers are given in
 specification (Suzhou-TFOE timing and frequency estimator) and the interface specification
 (Suzhou-TFOE interface specification).
 
-Unless a row names another, the figures come from the final layout of run lanes2_v1_1, built
-by ``make signoff`` from a clean checkout of commit 56f4e96. The table below gives the main figures of one copy.
+Unless a row names another, the figures come from the final layout of run lanes2_v1_2, built
+by ``make signoff`` from a clean checkout of commit fb55f43. The table below gives the main
+figures of one copy.
 
 ======================================  =====================================================
 Figure                                  Value
@@ -30,7 +31,7 @@ Supply layers and pins                  M8 and M9, pins ``VDD`` and ``VSS`` on M
 Supply                                  one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
 Core clock                              ``clk_core``, 1.35 GHz (0.740 ns) at SS
 Register port clock                     ``clk_reg``, 100 MHz, asynchronous to ``clk_core``
-Instances without fillers and taps      118,047, with 20,755.5 um2 of cell area
+Instances without fillers and taps      105,118, with 18,543.5 um2 of cell area
 ======================================  =====================================================
 
 2. Pins
@@ -271,8 +272,8 @@ Nets                                       alternating in both directions, VDD w
 The south-west bump is therefore VDD. The drop analysis feeds each rail at three points on every
 M9 strap under a pad of its net. The block's drop counts from the bumps, so the drop of the
 chip's supply up to the bumps adds to it. The chip must keep its part within the rest of the 3%
-per rail at 1.25 times full-load power, which is 1.49% beside the block's 1.51% on VSS (run
-lanes2_v1_1).
+per rail at 1.25 times full-load power, which is 1.73% beside the block's 1.27% on VDD (run
+lanes2_v1_2).
 
 6.2 Power and drop
 ------------------
@@ -284,22 +285,24 @@ testbench's workloads.
 =================================================  =============================  ===============
 Figure                                             Value                          Run
 =================================================  =============================  ===============
-Standard cells at full load                        45.85 mW                       lanes2_v1_1
-of which clock network, registers, logic           22.37, 12.94 and 10.54 mW      lanes2_v1_1
-Standard cells at quarter load, of full load       13.78 mW, 30.0% (limit 40%)    lanes2_v1_1
-Standard cells at idle, of full load               1.09 mW, 2.4% (limit 15%)      lanes2_v1_1
-SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_v1_1
-Block at full load (estimate)                      47.51 mW                       lanes2_v1_1
-Macros enabled at idle                             none                           lanes2_v1_1
-Static drop at 1.25 x full load, VDD and VSS       1.26% and 1.51% (limit 3%)     lanes2_v1_1
-Block at full load, sign-off (estimate)            49.90 mW                       signoff_v1_1
-Static drop at full load, sign-off                 1.24% (limit 2.4%)             signoff_v1_1
+Standard cells at full load                        32.00 mW                       lanes2_v1_2
+of which clock network, registers, logic           8.32, 13.88 and 9.80 mW        lanes2_v1_2
+Standard cells at quarter load, of full load       9.92 mW, 31.0% (limit 40%)     lanes2_v1_2
+Standard cells at idle, of full load               0.73 mW, 2.3% (limit 15%)      lanes2_v1_2
+SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_v1_2
+Block at full load (estimate)                      33.66 mW                       lanes2_v1_2
+Macros enabled at idle                             none                           lanes2_v1_2
+Static drop at 1.25 x full load, VDD and VSS       1.27% and 1.13% (limit 3%)     lanes2_v1_2
+Block at full load, sign-off (estimate)            36.12 mW                       signoff_v1_2
+Static drop at full load, sign-off                 0.90% (limit 2.4%)             signoff_v1_2
 =================================================  =============================  ===============
 
-The two copies draw twice these figures. The worst drop of VDD lies at x 194.6, y 78.6 um and
-that of VSS at x 212.7, y 41.6 um, both in the south band. The sign-off figure takes the macros'
-power from their Liberty (4.49 mW at full load, mostly leakage), where the project's checks take
-the requirement's access figures. The SRAM figures are estimates (section 8).
+The two copies draw twice these figures. The worst drop of VDD lies at x 205.8, y 117.5 um, in the
+central channel between the macro columns, and that of VSS at x 217.4, y 40.0 um, in the south
+band. The sign-off figure takes the macros' power from their Liberty (4.51 mW at full load, mostly
+leakage), where the project's checks take the requirement's access figures. The clock network drew
+22.37 mW of 45.85 mW in release 1.1, before the clock structure of design review finding R20. The
+SRAM figures are estimates (section 8).
 
 7. Hand-off views
 =================

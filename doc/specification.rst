@@ -345,36 +345,51 @@ Clock          Period    Use
 
 The core clock tree is balanced to 60 ps over every sink, register and SRAM clock pins alike. Each
 unit has a root clock gate, each lane has gates per pipeline group, each SRAM has its own access
-gate, and synthesis gates registers with enables. At least 95% of flip-flops are behind a gate.
-While a domain's reset is asserted, every clock gate enable of that domain is forced open, so that
-the synchronous reset reaches every register (design review finding R5). Every gate's test enable
-is ``scan_en``.
+gate, and synthesis gates register groups of 8 to 32 bits with enables. At least 95% of flip-flops
+are behind a gate. While a domain's reset is asserted, every clock gate enable of that domain is
+forced open, so that the synchronous reset reaches every register (design review finding R5).
+Every gate's test enable is ``scan_en``.
 
-The built trees of run lanes2_v1_1 are given in the table below. The buffer count comes from
-the clock tree stage. The levels and the insertion delay come from the final layout on extracted
-wires (``make handoff-figures``), from the clock port with the driving cell of the constraints
-and without the on-chip variation derates. A level is one buffer or one clock gate between the
-clock port and a sink. The ``clk_reg`` tree starts with nine buffers that delay it to the mean
-arrival of ``clk_core``, so that in shift mode, where the test clock drives both ports, paths
-between the two trees need no hold padding (design review finding R18).
+The structure follows the data flow (design review finding R20). A group gate drives up to 32
+register or SRAM clock pins within 50 um straight, without a buffer between, from the centroid of
+its sinks, and is a leaf of the tree. It is the smallest of the ICGx4, ICGx5, ICGx6p67DC and
+ICGx8DC whose edge at its sinks meets 70 ps at SS. A gate's clock pin (2.06 fF) loads the tree
+as much as four or five flop clock pins, so groups under 8 bits keep their multiplexers. The
+RTL's root and lane gates, and groups that placement spread further, drive trees of buffers
+whose leaves aim at 55 ps at SS and drive at most 24 sinks within 60 um. The tree is bounded at
+40 ps. The nets from the port through the root gates to the first buffers of each unit carry the
+tree's rule of double spacing.
+
+The built trees of run lanes2_v1_2 are given in the table below. The figures come from the final
+layout on extracted wires (``make handoff-figures``), from the clock port with the driving cell
+of the constraints and without the on-chip variation derates. A level is one buffer or one clock
+gate between the clock port and a sink. The ``clk_reg`` tree starts with buffers that delay it to
+the mean arrival of ``clk_core``, so that in shift mode, where the test clock drives both ports,
+paths between the two trees need no hold padding (design review finding R18).
 
 =====================================  ======================================  ======================
-Figure, run lanes2_v1_1                ``clk_core``                            ``clk_reg``
+Figure, run lanes2_v1_2                ``clk_core``                            ``clk_reg``
 =====================================  ======================================  ======================
 Sinks                                  27,865 registers, 19 SRAM clock pins    96 registers
-Buffer levels                          9 to 15                                 14 to 18
+Buffer levels                          7 to 11                                 13 to 18
 Clock gate levels                      0 to 3                                  0 to 2
-Levels in all                          11 to 15                                16 to 18
-Insertion delay at SS                  434.3 to 469.3 ps, mean 453.4 ps        443.4 to 446.9 ps
-Insertion delay at FF                  249.0 to 278.9 ps, mean 260.4 ps        256.5 to 265.2 ps
-Spread of arrival at SS and FF         35.0 and 30.0 ps                        3.5 and 8.7 ps
+Levels in all                          10 to 12                                15 to 18
+Insertion delay at SS                  398.9 to 435.7 ps, mean 418.4 ps        430.2 to 437.2 ps
+Insertion delay at TT                  296.2 to 329.1 ps, mean 310.2 ps        313.6 to 320.7 ps
+Insertion delay at FF                  236.6 to 269.2 ps, mean 249.7 ps        243.5 to 253.0 ps
+Spread of arrival at SS, TT and FF     36.8, 32.8 and 32.6 ps                  6.9, 7.1 and 9.5 ps
+Edge at the sinks at SS                mean 55.5 ps, largest 72.1 ps           with ``clk_core``
+Edge at the sinks at TT                mean 37.1 ps, largest 49.5 ps           with ``clk_core``
 =====================================  ======================================  ======================
 
-Of the ``clk_core`` sinks, 16,765 lie behind three clock gates, 10,346 behind two, 735 behind one
-and 38 behind none. The two trees hold 8,621 LVT buffers (5,730 ``BUFx4``, 284 ``BUFx6f``, 66
-``BUFx8``, 656 ``BUFx12f`` and 1,885 ``BUFx16f``), and the design holds 4,633 clock gates. At the
-tree stage, on placement estimates, ``clk_core`` arrived from 458.4 to 490.8 ps with a spread of
-32.4 ps, and the mean of ``clk_reg`` was 466.4 ps against 474.8 ps for ``clk_core`` at SS.
+The two trees hold 1,070 LVT buffers (370 ``BUFx4``, 355 ``BUFx6f``, 36 ``BUFx8``, 223
+``BUFx12f`` and 86 ``BUFx16f``) and 63.3 mm of clock wire. Of the 986 clock gates, 490 drive 25 to
+32 sinks straight, 345 drive 17 to 24, 10 drive 9 to 16 and 23 drive 1 to 8 (the SRAM access gates
+among them), and 118 drive a tree. The insertion delay is set by the 185 um from the west-edge
+clock pin to the unit root gates (three buffers, about 110 ps at SS), the root and lane gates
+(about 30 to 40 ps each), two or three buffer levels in each unit's tree (about 110 ps) and the
+group gate with up to 32 flip-flops (about 65 ps). Of the ``clk_core`` sinks, 16,125 lie behind
+three clock gates, 10,951 behind two, 770 behind one and 38 behind none.
 
 5.2 Resets
 ----------
@@ -397,8 +412,10 @@ each reset alone are given in the interface specification.
 --------
 
 The design has full scan with 16 chains, each within one clock domain, the ``clk_reg`` domain on
-chain 15. Flip-flops are swapped to scan flip-flops after the floorplan and stitched by location
-after a first global placement. The reset synchronizers stay out of the chains. In shift mode
+chain 15. Flip-flops are swapped to scan flip-flops after the floorplan and stitched after a first
+global placement. Each chain takes whole clock gate groups in stripes and columns by location and
+enters each group once, so most hops join two flip-flops on one gate's net, which see no skew in
+shift mode (design review finding R21). The reset synchronizers stay out of the chains. In shift mode
 ``clk_test`` drives both clock ports, ``test_mode`` is 1, both resets are held inactive and
 ``scan_en`` is timed as a signal.
 SRAM chip enables are held low while ``scan_en`` is high.
@@ -452,18 +469,18 @@ resets, register port and test pins. Signals use M1 to M7. M8 and M9 carry only 
 6.1 Built floorplan
 -------------------
 
-The table below gives the outline and macro placement of run lanes2_v1_1. The outline and the
+The table below gives the outline and macro placement of run lanes2_v1_2. The outline and the
 start utilization come from the floorplan stage, and the macro rows and gaps from the final
 layout (``make handoff-figures``). Gaps are measured between the macros' own edges, which lie up
 to 20 nm inside the whole sites that the placement script counts, so a channel of 18.792 um in
 the script is 18.806 um between two snapshot macros.
 
 =============================================  ==================================================
-Figure, run lanes2_v1_1                        Value
+Figure, run lanes2_v1_2                        Value
 =============================================  ==================================================
 Die                                            398.52 x 265.68 um
 Core                                           394.20 x 261.36 um, 2.16 um inside each die edge
-Cells and macros at the start                  16,109.9 and 47,848.1 um2, 62.08% of the core
+Cells and macros at the start                  15,184.2 and 47,848.1 um2, 61.18% of the core
 Upper macro row                                10 macros, y from 179.28 to 263.28 um
 Lower macro row                                9 macros, y from 95.04 to 179.04 um
 Macro columns                                  x from 2.16 to 396.13 um
@@ -488,7 +505,10 @@ full load takes the SRAM power from the requirement's figures, marked as estimat
 binding.
 
 Standard-cell power at idle (clocks running, no users) must be at most 15% of full load, and at
-one-quarter load at most 40%. No macro is enabled at idle.
+one-quarter load at most 40%. No macro is enabled at idle. From release 1.2 on, standard-cell
+power at full load is at most 41.0 mW at TT on the released workloads, with the clock network at
+most 15.0 mW. The build of run lanes2_v1_2 draws 32.00 mW, of which 8.32 mW in the clock
+network, 2.3% at idle and 31.0% at quarter load (integration notes, section 6.2).
 
 8. Timing targets
 =================
@@ -520,9 +540,10 @@ launch registers placed in the channels (design review finding R8). No delay cel
 that the clock trees can remove. In shift mode the test clock drives both clock ports, so the
 ``clk_reg`` tree is delayed at its port until its mean register arrival at SS is within half a
 buffer of that of ``clk_core``. Paths between the two trees, the register port and chain 15 then
-see the skew of one balanced tree. The layout of run lanes2_v1_1 holds 2,897 delay cells, of
-which 2,089 pad scan data and 90 the SRAM inputs (record lanes2_v1_1; record hold gives the
-classes of the layouts before it).
+see the skew of one balanced tree. Each scan chain takes whole clock gate groups, so most hops
+need no padding. The layout of run lanes2_v1_2 holds 1,003 delay cells, of which 138 pad scan
+data and 391 the SRAM inputs (record lanes2_v1_2; records lanes2_v1_1 and hold give the classes of the
+layouts before it).
 
 Hold repair pads only the endpoints whose slack at FF is below its margin. The constraints hold
 the on-chip variation and the hold uncertainty, so a margin covers only what the repair cannot yet
@@ -541,12 +562,20 @@ Flow's extraction to sign-off's, SRAM inputs (hold_eco)        2.9 ps    8.4 ps 
 Flow's extraction to sign-off's, SRAM inputs (hold_margins)    2.4 ps    10.3 ps    12.2 ps
 Flow's extraction to sign-off's, other ends (hold_eco)          0.5 ps    1.6 ps     6.4 ps
 Flow's extraction to sign-off's, other ends (hold_margins)      0.5 ps    1.6 ps     5.8 ps
+Flow's extraction to sign-off's, SRAM inputs (lanes2_v1_2)     2.2 ps    4.4 ps     5.9 ps
+Flow's extraction to sign-off's, other ends (lanes2_v1_2)      0.6 ps    1.5 ps     6.8 ps
 =============================================================  ========  =========  ========
 
-Nothing repairs after the extracted wires, so their margins cover the largest loss to sign-off:
-7 ps, and 13 ps at the SRAM inputs. The loss at an SRAM input comes mostly from the clock path of
-its macro, so all inputs of one macro lose about the same, and it differs from layout to layout
-(6.2 ps at most on the frozen layout). A repair on global routes must leave no more than 5% of its
-endpoints to the repair on extracted wires, so its margin is 7 + 1.1 ps, rounded to 8 ps. The
-clock tree stage takes the same 8 ps, because the cells that it adds stay and the route stage pads
-again what the placement estimates miss.
+Nothing repairs after the extracted wires, so their margins cover the largest loss to sign-off: 7
+ps, and 13 ps at the SRAM inputs. The loss at an SRAM input comes mostly from the clock path of its
+macro, so all inputs of one macro lose about the same, and it differs from layout to layout (6.2 ps
+at most on the frozen layout). With the designed clock structure each access gate drives its
+macro's clock pin straight, and the loss stays, with the data's share larger. Over all 4,593 SRAM
+inputs of the layout of run lanes2_v1_2 it reaches 9.4 ps (snapshot macros 3 and 7), where sign-
+off's extraction puts the macro's clock pin 4.1 ps later and its write data 5.2 ps earlier than the
+flow's. On the layout built before the scan chains were balanced (record lanes2_v1_2) it reached
+12.9 ps, 7.8 ps of clock and 4.8 ps of data, so the 13 ps stay. On the layout of run lanes2_v1_2
+the largest loss at other ends within 30 ps is 6.8 ps, within the margin of 7 ps. A repair on
+global routes must leave no more than 5% of its endpoints to the repair on extracted wires, so its
+margin is 7 + 1.1 ps, rounded to 8 ps. The clock tree stage takes the same 8 ps, because the cells
+that it adds stay and the route stage pads again what the placement estimates miss.

@@ -157,7 +157,17 @@ job pairs registers by name and proves in both directions. The chain on the layo
     equivalence, tfoe_correlation_store__aba82b806692d5f9: exit 0 after 12 s, EQUIVALENT (exit 0): ...
     equivalence: 15 jobs in 48 s, failed: none
 
-8. Limits and open points
+8. Clock gates of 8 to 32 bits
+==============================
+
+Release 1.2 infers clock gates for register groups of 8 to 32 bits behind an ICGx4 (design
+review finding R20), in the flat and in the hierarchical synthesis alike, and the clock tree
+stage sizes the gates. Clock gates count as the enables of their registers, so the chain needs
+no change. It proved all 15 jobs with registers paired on the final layout of commit 998da7f in
+51 s on 4 threads, and CI of a fresh clone of commit fb55f43 proved them on its route stage in
+55 s. The checker's lines of both runs are kept in ``tools/logs/lanes2_998da7f_equivalence.txt``.
+
+9. Limits and open points
 =========================
 
 * Every job holds ``scan_en`` at 0, so the proof covers functional mode. The units' ``scan_en``

@@ -31,3 +31,22 @@ release_9ed53e4,lanes2_release.rst,9ed53e4,2,signoff,92735,28.0,0,3.4,0,0,20733
 lanes2_v1_1,lanes2_v1_1.rst,56f4e96,2,final,94455,22.9,0,7.2,0,0,20756
 signoff_v1_1,lanes2_v1_1.rst,56f4e96,2,signoff,94436,31.0,0,4.8,0,0,20759
 release_v1_1,lanes2_v1_1.rst,1a6fbec,2,signoff,94436,31.0,0,4.8,0,0,20759
+tree_base,lanes2_v1_2.rst,56f4e96,2,cts,94455,5.0,0,8.0,,,
+tree_slew55,lanes2_v1_2.rst,worktree,2,cts,94455,,,,,,
+tree_clus,lanes2_v1_2.rst,worktree,2,cts,94455,,,,,,
+tree_leaf,lanes2_v1_2.rst,worktree,2,cts,94455,,,,,,
+tree_leafclus,lanes2_v1_2.rst,worktree,2,cts,94455,,,,,,
+tree_nets,lanes2_v1_2.rst,worktree,2,cts,94455,,,,,,
+tree_d1,lanes2_v1_2.rst,worktree,2,cts,90505,-497.4,-186451.6,0.0,,,
+tree_d2,lanes2_v1_2.rst,worktree,2,cts,90505,-10.7,-19.7,8.2,,,
+tree_d3,lanes2_v1_2.rst,worktree,2,cts,90505,18.3,0,8.0,,,
+tree_d4,lanes2_v1_2.rst,worktree,2,cts,90505,17.9,0,8.0,,,
+tree_d5,lanes2_v1_2.rst,worktree,2,cts,90505,17.1,0,8.1,,,
+tree_d7,lanes2_v1_2.rst,worktree,2,cts,90505,15.7,0,8.1,,,
+tree_d8,lanes2_v1_2.rst,worktree,2,cts,90505,6.7,0,8.0,,,
+tree_d8_final,lanes2_v1_2.rst,worktree,2,final,90505,17.9,0,7.1,,0,18542
+tree_k45,lanes2_v1_2.rst,worktree,2,cts,90505,18.1,0,8.0,,,
+tree_k40,lanes2_v1_2.rst,worktree,2,cts,90505,16.8,0,8.0,,,
+tree_d11,lanes2_v1_2.rst,worktree,2,cts,90505,5.8,0,8.1,,,
+lanes2_v1_2,lanes2_v1_2.rst,fb55f43,2,final,90505,22.6,0,7.5,0,0,18544
+signoff_v1_2,lanes2_v1_2.rst,fb55f43,2,signoff,90486,28.7,0,5.6,0,0,18547
