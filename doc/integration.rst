@@ -312,19 +312,19 @@ brought the layout up to date, and then checks them. Each timing view is written
 that loads its corner alone, from the functional constraints without the driving cell, because
 the driving cell would be counted into every arc. The constraints are written with the slow and
 fast corners loaded, as in the layout stages. The views are not kept in the repository. The
-table gives each view and its size for run lanes2_v1_1.
+table gives each view and its size for run lanes2_v1_2.
 
 ======================  =======================  ========  ==============================================
 View                    File                     Size      Content
 ======================  =======================  ========  ==============================================
-Layout                  ``tfoe.gds``             243 MB    routed layout with the platform's cell layouts;
+Layout                  ``tfoe.gds``             238 MB    routed layout with the platform's cell layouts;
                                                            the SRAM macros are cells without layout
 Abstract                ``tfoe.lef``             96 kB     outline, pins, obstructions on M1 to M9
 Timing views            ``tfoe_SS.lib``,         1.6 MB    one cell in functional mode at SS, TT or FF,
                         ``tfoe_TT.lib``,         each      with the library conditions of its corner
                         ``tfoe_FF.lib``
-Netlist                 ``tfoe.v``               16 MB     final netlist without fillers and taps
-Parasitics              ``tfoe_SS.spef``,        218 MB    extracted wires of the final layout
+Netlist                 ``tfoe.v``               15 MB     final netlist without fillers and taps
+Parasitics              ``tfoe_SS.spef``,        210 MB    extracted wires of the final layout
                         ``tfoe_TT.spef``,        each
                         ``tfoe_FF.spef``
 Constraints             ``tfoe_func.sdc``,       0.3 MB    each mode's constraints on the final layout,
@@ -334,7 +334,7 @@ Pin list                ``tfoe_pins.csv``        1 kB      pin order by edge
 
 The written constraints stand alone and name no library of one corner, so they serve every
 corner. The checks at the end of ``make handoff`` are listed below, and all pass for run
-lanes2_v1_1. The checks of size, edge, corner conditions, clock-to-output order and read-back
+lanes2_v1_2. The checks of size, edge, corner conditions, clock-to-output order and read-back
 were seen to fail on bad inputs (an abstract with a wrong height and a pin moved, an FF view
 replaced by the SS one, input budgets changed from 300 to 250 ps). The others were not tried on a
 bad input.
@@ -343,15 +343,15 @@ bad input.
   on its edge and in its order, signal pins on M1 to M7 and supply pins on M8 and M9 only.
 * Each timing view has the pins of the abstract and the conditions of its corner, and the
   clock-to-output at every output falls from SS to TT to FF (at the smallest slew and load, up to
-  729.3, 513.2 and 389.5 ps).
+  631.4, 443.9 and 352.8 ps).
 * The written constraints of each mode, read with the hand-off netlist and parasitics, give the
   same worst setup and hold slack as the project's own, over all paths and at the inputs and
   outputs, at SS and FF, and the same constraint gaps.
 * The netlist holds the block alone, the parasitics name it, and the pin list is the project's.
 
-``make handoff-figures`` writes the built figures of these notes and of the specification
-(outline, macro rows, clock tree levels, insertion delay at SS and FF and chain lengths) into
-the same folder. From a final layout, ``make handoff`` took 1.8 minutes on 4 threads.
+``make handoff-figures`` writes the built figures of these notes and of the specification (outline,
+macro rows, clock tree structure, insertion delay at SS, TT and FF and chain lengths) into the same
+folder. From a final layout, ``make handoff`` took 1.8 minutes on 4 threads.
 
 8. Estimates and limits
 =======================

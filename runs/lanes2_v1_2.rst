@@ -17,11 +17,11 @@ reported with the activity of the released full-load workload, on placement esti
 network came to 22.4 mW there too.
 
 Synthesis put at most six flip-flops behind each inferred gate (4,067 gates of six, 513 of five),
-so 4,598 inferred and 35 RTL gates served 27,961 flip-flops. Placement kept each group close, at
-a median of 6.3 um of half perimeter and at most 146 um. An ICGx1 clock pin loads the tree
-with 2.06 fF, as much as four or five flop clock pins (0.45 fF each), so the gates alone put
-9.5 pF on the part of the tree that runs whenever a unit runs. The tree builder put a leaf buffer
-behind every gate and balanced each gate's pin with buffers ahead of it. The table below sorts
+so 4,598 inferred and 35 RTL gates served 27,961 flip-flops. Placement kept each group close, at a
+median of 6.3 um of half perimeter and at most 146 um. An ICGx1 clock pin loads the tree with 2.06
+fF, as much as four or five flop clock pins (0.45 fF each), so the gates alone put 9.5 pF on the
+part of the tree that runs whenever a unit runs. The tree builder put one or two leaf buffers
+behind every gate, and fed the gate pins through 546 buffers of their own. The table below sorts
 the 8,621 buffers of the two trees by what they drive.
 
 =====================================  =======  ======================
@@ -35,11 +35,11 @@ One clock gate pin                     26       0.09 mW
 More than six flip-flops               35       0.10 mW
 =====================================  =======  ======================
 
-The buffers took 18.98 mW and the gates 3.42 mW. Of the 4,598 inferred gates, 2,641 drove two
-leaf buffers and 1,933 drove one, with three to six flip-flops behind each buffer.
-Levels 12 and 13 from the port held 7,583 of the buffers, with a mean fanout of 3.6. The worst
-setup path at the route stage of lanes2_v1_1 shows the pattern (a BUFx12f leaf buffer drives one
-gate pin, and the gate drives a BUFx4 with three flip-flops behind it).
+The buffers took 18.98 mW and the gates 3.42 mW. Of the 4,598 inferred gates, 2,641 drove two leaf
+buffers and 1,933 drove one, with three to six flip-flops behind each buffer. Levels 12 and 13 from
+the port held 7,583 of the buffers, with a mean fanout of 3.6. The worst setup path at the route
+stage of lanes2_v1_1 shows the pattern (a BUFx12f leaf buffer drives one gate pin, and the gate
+drives a BUFx4 with three flip-flops behind it).
 
 The same hops between gates set the scan padding. The chains were stitched by location in columns,
 so most hops joined flip-flops behind different gates, whose leaf buffers lay apart in the tree.
@@ -50,7 +50,7 @@ so most hops joined flip-flops behind different gates, whose leaf buffers lay ap
 
 The structure follows the data flow. Every register group with a common enable of 8 to 32 bits
 gets one gate from synthesis, and that gate drives the group without a buffer between. The RTL's
-unit root gates and lane gates stay where the data flow puts them, and drive trees.
+unit root gates and lane gates stay where placement puts them, and drive trees.
 
 * Synthesis gates groups of 8 bits and more behind an ICGx4 and puts up to 32 bits behind one
   gate. A smaller group keeps its multiplexer, since its gate's clock pin would cost about as
@@ -59,9 +59,9 @@ unit root gates and lane gates stay where the data flow puts them, and drive tre
   root gates still cover those.
 * The clock tree stage classifies each gate by query. A group gate drives only register or SRAM
   clock pins, at most 32 of them within a box of 50 um half perimeter. It moves to the centroid
-  of its sinks' pins and becomes a leaf of the tree. 866 gates are group gates, the SRAM access
-  gates among them. The other 120, the RTL's root and lane gates and the groups that placement
-  spread out, take the ICGx4 and drive a tree.
+  of its sinks' pins and becomes a leaf of the tree. On the release build 868 gates are group
+  gates, the SRAM access gates among them. The other 118, the RTL's root and lane gates and the
+  groups that placement spread out, take the ICGx4 and drive a tree.
 * Clock nets are estimated on the clock layers only once a tree stands, and a gate's input edge
   is known only then. A first tree is built, each group gate takes the smallest of the ICGx4,
   ICGx5, ICGx6p67DC and ICGx8DC whose slowest edge at its sinks meets 70 ps at SS (about 50 ps
@@ -69,9 +69,11 @@ unit root gates and lane gates stay where the data flow puts them, and drive tre
 * Leaf buffers aim at 55 ps at SS and drive clusters of at most 24 sinks within 60 um. The tree
   is bounded at 40 ps of skew (section 3).
 * Each scan chain takes whole gate groups and enters each once, in the same stripes and columns
-  as before. A hop inside a group then sees no skew in shift mode, since one net clocks both ends.
+  as before, but for the 14 groups that are cut where a stripe ends, so that the chains differ
+  by one flop at most. A hop inside a group then sees no skew in shift mode, since one net
+  clocks both ends.
 
-The tree builder gives its own rule of double spacing at default width to the 42 nets of the
+The tree builder gives its own rule of double spacing at default width to the 46 nets of the
 upper levels, from the port through the root gates to the first buffers of each unit. The leaf
 nets keep default rules. The placement stage's trial route reports no crowded region, and the
 sink edges are set by the gate and buffer sizes, so no wider rule was added.
@@ -95,17 +97,19 @@ slew55    leaves aim at 55 ps                             5,801    12 to 16  538
 clus      also clusters of 32 within 40 um                7,451    11 to 14  480 to 515    34.6       57.7       not run
 leaf      inferred gates are leaves                       2,039    8 to 15   424 to 458    34.1       350.7      not run
 leafclus  also clusters of 24 within 60 um                1,360    8 to 13   501 to 542    40.8       350.7      not run
-nets      trees on the RTL gates' nets alone              1,529    4 to 8    159 to 637    478.6        288.9      not run
+nets      trees on the RTL gates' nets alone              1,529    4 to 8    159 to 637    478.6      288.9      not run
 d1        new netlist, group gates as leaves              824      3 to 29   711 to 1,089  377.5      1,376.6    7,382
 d2        gates are no sinks of other gates               994      7 to 18   552 to 615    62.9       697.1      745
 d3        access gates at their SRAM pin                  597      8 to 12   361 to 426    64.9       306.1      744
 d4        groups within 50 um only                        1,103    9 to 12   375 to 417    42.8       110.6      941
 d5        sized by slew before the tree                   1,920    8 to 12   374 to 423    49.5       99.8       1,192
+d6        also aims at 75 ps for gates, 70 for leaves     1,752    8 to 12   367 to 415    48.0       109.6      1,099
 d7        sized by load before the tree                   1,015    8 to 12   363 to 414    51.5       110.7      1,019
 d8        sized by load on a first tree, built again      1,088    8 to 13   367 to 414    47.0       82.4       947
 k45       bound of 45 ps                                  1,011    8 to 13   371 to 420    48.5       82.4       959
 k40       bound of 40 ps                                  1,460    9 to 13   399 to 425    26.4       82.6       796
 d11       sized by the edge at the sinks on a first tree  1,380    9 to 13   397 to 429    31.6       88.4       757
+e1        root and lane gates at their sinks' centroid    1,243    10 to 14  511 to 540    29.3       88.6       887
 ========  ==============================================  =======  ========  ============  =========  =========  ===========
 
 What each showed:
@@ -127,6 +131,11 @@ What each showed:
   figure and 2.5 ps under the limit, and 45 ps (k45) came out no tighter. At 40 ps the tree
   balanced to 26.4 ps with 370 more buffers and 150 fewer delay cells, and the final layout
   ended at 35.8 ps (36.8 ps on the release build). The bound is 40 ps.
+
+* Attempt e1 ran on the placement of the release build (commit fb55f43) and moved the 118 tree
+  gates to the centroids of their loads before the tree. The unit trees then started further from
+  the west-edge port, and the latency grew by about 110 ps, so the root and lane gates stay where
+  placement puts them, between the port and their units.
 
 On the tree-stage layout of d4, ``make power`` gave 30.59 mW of standard cells at full load, of
 which 7.02 mW in the clock network, with idle at 2.0% and quarter load at 30.9% of full load.
@@ -165,8 +174,8 @@ Cell area of the layout               20,756 um2          18,544 um2
 Delay cells                           2,897               1,003
 ====================================  ==================  ==================
 
-Synthesis gives 3,950 fewer cells, most of them gates and the leaf buffers' share of the clock
-enables, so the netlist fills 61.18% of the core at the start, within a point of the frozen 62%.
+Synthesis gives 3,950 fewer cells, 3,647 fewer clock gates among them, so the netlist fills
+61.18% of the core at the start, within a point of the frozen 62%.
 The outline stays as frozen (``floorplan(core_size)``), since the floorplan stage would otherwise
 size the core from the smaller netlist.
 
@@ -319,30 +328,46 @@ Full          8.321          13.876     9.799   31.996           45.848         
 ============  =============  =========  ======  ===============  ===============  ===============
 
 Full-load standard-cell power fell by 30.2%, and the clock network's by 62.8%. The registers draw
-0.93 mW more than before. The 702 flip-flops of groups under 8 bits now keep their multiplexers
-and take every clock edge that their unit's root gate passes, and the split does not separate
-their share. The IR map at 1.25 times full load, VDD on the left and VSS on the right, on the scale of
+0.93 mW more than before. The 702 flip-flops of groups under 8 bits now keep their multiplexers and
+take every clock edge that their unit's root gate passes, and the split does not separate their
+share. The IR map at 1.25 times full load, VDD on the left and VSS on the right, on the scale of
 the limit (0 to 3% of the supply):
 
 .. image:: pictures/lanes2_v1_2_ir.png
    :width: 100%
 
-On the same build, ``make check-faults`` and ``make handoff`` ran beside the release run.
+On the same build, ``make check-faults`` took about 5 minutes, and every check missed on its bad
+input (13 planted runs). ``make handoff`` wrote the hand-off views and passed its checks (``HANDOFF
+CHECK PASS``).
 
 8. Release run
 ==============
 
-The release run (``signoff run signoff/tfoe.toml -j 11 --release``) was started on the same build
-at commit 28f1635, which adds the sign-off record and a tools note to fb55f43. Its verdict is
-added here when it ends.
+The release run (``signoff run signoff/tfoe.toml -j 11 --release``) ran on the same build at
+commit 28f1635, which adds the sign-off record and a tools note to fb55f43, in 79 minutes.
+``make check-faults``, ``make handoff`` and the hand-off figures shared the machine with it. Its
+verdict and last lines::
+
+    PASS  clocks       13 of 13 items passed, 3322 s
+    PASS  sdc          23 of 23 items passed, 3322 s
+    PASS  ir           2 of 2 items passed, 3407 s
+    PASS  routing      5 of 5 items passed, 3934 s
+    PASS  faults       15 of 15 items passed, 756 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS tfoe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+It judged the same figures as the recording run (setup +28.7 ps, hold +5.6 ps at FF, 36.12 mW, drop
+0.90%), the same three survivors of the mutant check, and the scan, BIST and power faults as well
+(run release_v1_2). CI of a fresh clone of commit 924f421, which adds the documents of this
+release, shared the machine with it for 19 minutes and passed.
 
 9. Open
 =======
 
-* The insertion delay at SS (398.9 to 435.7 ps) misses the aim of well under 300 ps. The root and
-  lane gates stay where placement put them, and the groups that placement spread beyond 50 um
-  (102 gates) get a tree of two levels behind their gate, which sets the deepest paths. Neither
-  was changed here.
+* The insertion delay at SS (398.9 to 435.7 ps) misses the aim of well under 300 ps. Moving the
+  root and lane gates to the centroids of their loads made it longer (e1), and the groups that
+  placement spread beyond 50 um (102 gates) get a tree of two levels behind their gate, which
+  sets the deepest paths. The spread groups were not changed here.
 * The tree builder still adds 72 buffers that each drive a single gate pin (0.29 mW).
 * The scan chains are stitched after the first global placement, not after the tree. Since each
   group gate drives its flip-flops straight, a flop's leaf clock is known from the netlist, and the

@@ -14,18 +14,18 @@ signoff/tfoe.toml --release``) then ran on that build at the commit that adds th
 clone holds no tags, so the table names each commit. Release 1.0 wrote its record in a whole run
 of its own on the same build, since the command refuses ``--record`` and ``--release`` in one run.
 
-=======  ====================  ==========================  ==========  =========================  ===============
-Release  Build                 Build run and verdict       Release     Release run and verdict    Record
+=======  ====================  ==========================  ==========  =============================  ===============
+Release  Build                 Build run and verdict       Release     Release run and verdict        Record
          commit                commit
-=======  ====================  ==========================  ==========  =========================  ===============
-1.0      5feaa4e               signoff_release, PASS,      6dcea44     release_v1.0, PASS, 30     lanes2_release
+=======  ====================  ==========================  ==========  =============================  ===============
+1.0      5feaa4e               signoff_release, PASS,      6dcea44     release_v1.0, PASS, 30         lanes2_release
          29 checks             checks; release_9ed53e4
          at 9ed53e4, PASS, 30
-1.1      56f4e96               signoff_v1_1, PASS,         1a6fbec     release_v1_1, PASS, 30     lanes2_v1_1
+1.1      56f4e96               signoff_v1_1, PASS,         1a6fbec     release_v1_1, PASS, 30         lanes2_v1_1
          29 checks             checks
-1.2      fb55f43               signoff_v1_2, PASS,         28f1635     release_v1_2, running      lanes2_v1_2
+1.2      fb55f43               signoff_v1_2, PASS,         28f1635     release_v1_2, PASS, 30 checks  lanes2_v1_2
          29 checks
-=======  ====================  ==========================  ==========  =========================  ===============
+=======  ====================  ==========================  ==========  =============================  ===============
 
 Releases 1.0 and 1.1 are tagged ``v1.0`` and ``v1.1`` on their release commits in the repository
 where they were made. Each release builds again from its build commit with ``make signoff``.

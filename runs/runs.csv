@@ -42,6 +42,7 @@ tree_d2,lanes2_v1_2.rst,worktree,2,cts,90505,-10.7,-19.7,8.2,,,
 tree_d3,lanes2_v1_2.rst,worktree,2,cts,90505,18.3,0,8.0,,,
 tree_d4,lanes2_v1_2.rst,worktree,2,cts,90505,17.9,0,8.0,,,
 tree_d5,lanes2_v1_2.rst,worktree,2,cts,90505,17.1,0,8.1,,,
+tree_d6,lanes2_v1_2.rst,worktree,2,cts,90505,19.1,0,8.1,,,
 tree_d7,lanes2_v1_2.rst,worktree,2,cts,90505,15.7,0,8.1,,,
 tree_d8,lanes2_v1_2.rst,worktree,2,cts,90505,6.7,0,8.0,,,
 tree_d8_final,lanes2_v1_2.rst,worktree,2,final,90505,17.9,0,7.1,,0,18542
@@ -50,3 +51,4 @@ tree_k40,lanes2_v1_2.rst,worktree,2,cts,90505,16.8,0,8.0,,,
 tree_d11,lanes2_v1_2.rst,worktree,2,cts,90505,5.8,0,8.1,,,
 lanes2_v1_2,lanes2_v1_2.rst,fb55f43,2,final,90505,22.6,0,7.5,0,0,18544
 signoff_v1_2,lanes2_v1_2.rst,fb55f43,2,signoff,90486,28.7,0,5.6,0,0,18547
+tree_e1,lanes2_v1_2.rst,worktree,2,cts,90505,13.6,0,8.2,,,
