@@ -27,5 +27,6 @@ Release  Build                 Build run and verdict       Release     Release r
          29 checks
 =======  ====================  ==========================  ==========  =============================  ===============
 
-Releases 1.0 and 1.1 are tagged ``v1.0`` and ``v1.1`` on their release commits in the repository
-where they were made. Each release builds again from its build commit with ``make signoff``.
+Releases 1.0, 1.1 and 1.2 are tagged ``v1.0``, ``v1.1`` and ``v1.2`` on their release commits
+(6dcea44, 1a6fbec and 28f1635) in the repository where they were made. Each release builds again
+from its build commit with ``make signoff``.
