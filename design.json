@@ -18,6 +18,7 @@
     "rtl/tfoe_angle_unit.sv",
     "rtl/tfoe_output.sv",
     "rtl/tfoe_sequencer.sv",
+    "rtl/tfoe_revision.sv",
     "rtl/tfoe_register_file.sv",
     "rtl/tfoe_memory_bist.sv",
     "rtl/tfoe.sv"

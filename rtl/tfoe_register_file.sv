@@ -59,7 +59,19 @@ module tfoe_register_file #(
     localparam logic [15:0] ADDRESS_BIST_FAIL      = 16'h0011;
     localparam logic [7:0]  ADDRESS_PHASOR_PAGE    = 8'h01;
 
-    localparam logic [31:0] ID_VALUE = {16'h7F0E, 8'h01, 8'(NUM_LANES)};
+    // The revision comes from kept tie cells, so that metal alone can change it.
+    localparam logic [7:0] REVISION = 8'h01;
+
+    logic [7:0]  revision;
+    logic [31:0] id_value;
+
+    tfoe_revision #(
+        .REVISION (REVISION)
+    ) u_revision (
+        .revision (revision)
+    );
+
+    assign id_value = {16'h7F0E, revision, 8'(NUM_LANES)};
 
     // ------------------------------------------------------------------------
     // Resets of both domains in both domains
@@ -377,7 +389,7 @@ module tfoe_register_file #(
 
     always_comb begin
         case (access_address)
-            ADDRESS_ID:             read_value = ID_VALUE;
+            ADDRESS_ID:             read_value = id_value;
             ADDRESS_CONTROL:        read_value = {30'd0, three_passes, enable};
             ADDRESS_LAGS:           read_value = {26'd0, lag2, lag1, lag0};
             ADDRESS_ITERATIONS:     read_value = {20'd0, sweeps2, sweeps1, sweeps0};

@@ -28,7 +28,8 @@ ANGLE_SOURCES := $(ROOT)/rtl/tfoe_angle_unit.sv $(ROOT)/rtl/tfoe_clock_gate.sv $
 
 TOP_SOURCES := $(filter-out $(ROOT)/rtl/tfoe_clock_gate.sv,$(wildcard $(ROOT)/rtl/*.sv)) \
                $(ROOT)/rtl/tfoe_clock_gate.sv $(wildcard $(ROOT)/tb/sram_models/*.v) $(CELL_MODEL) \
-               $(CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+               $(CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+               $(CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 TESTS := $(LANE_TESTS) core_angle core_top
 

@@ -10,10 +10,12 @@ FLOW_HOME  ?= /opt/orfs/flow
 CELL_DIR     := $(FLOW_HOME)/platforms/asap7
 CELL_MODEL   := $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                 $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
-                $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+                $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                $(CELL_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 CELL_LIBERTY := $(CELL_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
                 $(CELL_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
-                $(CELL_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+                $(CELL_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+                $(CELL_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
                    --x-assign unique --x-initial unique
@@ -24,7 +26,7 @@ SRAM_MODELS := $(wildcard $(ROOT)/tb/sram_models/*.v)
 SRAM_NAMES  := $(basename $(notdir $(SRAM_MODELS)))
 WRAPPERS    := $(ROOT)/rtl/tfoe_sram.sv $(ROOT)/rtl/tfoe_clock_gate.sv \
                $(ROOT)/rtl/tfoe_synchronizer.sv $(ROOT)/rtl/tfoe_reset_bypass.sv \
-               $(ROOT)/rtl/tfoe_reset_synchronizer.sv
+               $(ROOT)/rtl/tfoe_reset_synchronizer.sv $(ROOT)/rtl/tfoe_revision.sv
 
 PERIPHERY   := $(WRAPPERS) $(addprefix $(ROOT)/rtl/tfoe_,snapshot_buffer.sv ingest.sv output.sv register_file.sv memory_bist.sv)
 
