@@ -12,6 +12,10 @@ EQUIV_REMOVED     := scan_out
 EQUIV_CLOCKS      := clk_core clk_reg
 EQUIV_UNIT_CLOCKS := clk clk_reg
 EQUIV_WALL_S      := 600
+
+# The layout's spare cells are left out of its netlist, but for those that
+# this file maps to what they stand for ('-' for none).
+EQUIV_SPARES      ?= -
 EQUIV_JOB_THREADS := 1
 
 # ----------------------------------------------------------------------------
@@ -84,7 +88,7 @@ define run_equivalence
 	    || { tail -5 $(2)/top/ref.log; exit 1; }
 	@cp $(2)/top/in/ref.v.boxes $(2)/top/in/boxes
 
-	@python3 tools/equiv_netlist.py $(1) $(EQUIV_REMOVED) > $(2)/layout/in/net.v
+	@python3 tools/equiv_netlist.py $(1) --spares $(EQUIV_SPARES) $(EQUIV_REMOVED) > $(2)/layout/in/net.v
 	@python3 tools/equiv_netlist.py $(SYNTH_DIR)/$(TOP).v $(EQUIV_REMOVED) > $(2)/flat/in/net.v
 	@cp $(2)/flat/in/net.v $(2)/layout/in/synth.v
 	@python3 tools/equiv_netlist.py $(2)/hier/$(TOP).v --top $(TOP) $(EQUIV_REMOVED) > $(2)/flat/in/hier.v
