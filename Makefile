@@ -106,13 +106,13 @@ LAYOUT_COMMON = flow/libraries.tcl flow/settings.tcl flow/settings.mk $(LAYOUT_H
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macro_placement.tcl \
                    pins/place_pins.tcl pins/tfoe_pins.csv flow/taps.tcl flow/power_grid.tcl flow/scan_swap.tcl
 
-PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                flow/scan_enable_tree.tcl
 
 CTS_INPUTS   = $(FLOW_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
 ECO_INPUTS   = $(FLOW_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
-FINAL_INPUTS = $(FLOW_DIR)/6_eco.odb $(LAYOUT_COMMON) flow/final.tcl
+FINAL_INPUTS = $(FLOW_DIR)/6_eco.odb $(LAYOUT_COMMON) flow/final.tcl flow/final_report.tcl
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # place.tcl
-# Placement stage: scan stitch, global and detailed placement, repair
+# Placement stage: spare cells, scan stitch, global and detailed placement, repair
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [info script]]
@@ -22,6 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 global_placement -density $place(density)
 
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/scan_enable_tree.tcl
 

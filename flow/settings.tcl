@@ -116,6 +116,27 @@ set scan(column)             10.8
 set scan(group_limit)        32
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The plan of the specification's section on spare cells. Logic modules are
+# shared out over tiles of spare(pitch) in proportion to the standard-cell
+# area that the first placement puts in each tile, so they stand denser where
+# the logic is and none under a macro. Each module has its own tie cell for
+# every input, and a free tie cell of the other value. Delay-cell modules
+# stand in the channel beside the pin edge of each SRAM.
+set spare(pitch)             30.0
+set spare(modules)           120
+set spare(flavour)           R
+set spare(module)            {INVx2 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
+                              XOR2x1 1 AO22x1 1 BUFx2 1 BUFx4f 1 HB1xp67 1 SDFHx1 1}
+set spare(channel_module)    {HB1xp67 2 HB2xp67 1 HB4xp67 1 BUFx2 1 BUFx4f 1}
+set spare(channel_gap)       4.0
+set spare(tie_low)           TIELOx1
+set spare(tie_high)          TIEHIx1
+set spare(clock_port)        clk_core
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -189,6 +210,16 @@ set eco(hold_margin)         7
 set eco(sram_hold_margin)    13
 set eco(sram_hold_cell)      HB1xp67_ASAP7_75t_R
 set eco(rounds)              3
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# A metal-only patch routes its own nets on M2 to M5 among the held wires of
+# every other net, so M6 and up stay as in the base.
+set patch(spare_flop)        SDFHx1
+set patch(bottom_layer)      M2
+set patch(top_layer)         M5
 
 # ----------------------------------------------------------------------------
 # Final

@@ -34,6 +34,8 @@ figure core_area_um2 [format %.1f $core_area]
 
 # Fill and decap cells (class CORE SPACER) only take up what is left.
 set area [dict create cells 0.0 taps 0.0 macros 0.0]
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     switch -- [$master getType] {
@@ -43,7 +45,13 @@ foreach inst [$block getInsts] {
         default      { set kind cells }
     }
     dict set area $kind [expr {[dict get $area $kind] + [master_area $master]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [master_area $master]}]
+        incr spares
+    }
 }
+figure spare_cells $spares
+figure spare_area_um2 [format %.1f $spare_area]
 dict for {kind value} $area {
     figure layout_${kind}_area_um2 [format %.1f $value]
 }
@@ -70,15 +78,18 @@ close $netlist
 if {$instances == 0} {
     cannot_run $check "no library cell found in $::env(CHECK_SYNTH_NETLIST)"
 }
-set start_pct [expr {100.0 * $netlist_area / $core_area}]
+# The spare cells of the layout count into the start, since the outline
+# must hold them beside the netlist.
+set start_pct [expr {100.0 * ($netlist_area + $spare_area) / $core_area}]
 figure start_utilization_pct [format %.2f $start_pct]
 
 puts [format "NOTE layout: %.1f um2 cells, %.1f um2 taps, %.1f um2 macros over a %.1f um2 core" \
     [dict get $area cells] [dict get $area taps] [dict get $area macros] $core_area]
-puts [format "NOTE netlist: %d instances of %.1f um2" $instances $netlist_area]
+puts [format "NOTE netlist: %d instances of %.1f um2, and %d spare cells of %.1f um2 in the layout" \
+    $instances $netlist_area $spares $spare_area]
 
 set target $::env(CHECK_START_PCT)
 set tolerance $::env(CHECK_START_TOLERANCE_PCT)
 verdict $check [expr {abs($start_pct - $target) <= $tolerance}] \
-    [format "the synthesized netlist fills %.2f%% of the core (start %s%% within %s points), the layout %.2f%%" \
+    [format "the synthesized netlist and the spares fill %.2f%% of the core (start %s%% within %s points), the layout %.2f%%" \
         $start_pct $target $tolerance $layout_pct]
