@@ -8,7 +8,8 @@
 # Without --top the first module of NETLIST is the top.
 #
 # With --spares, the layout's spare cells (spare_*) that MAP does not name
-# are left out, since no design of the RTL has them; MAP '-' names none. A
+# are left out, since no design of the RTL has them; MAP '-' names none. An
+# unused spare flop becomes a wire in its scan chain. A
 # line of MAP names what a used spare stands for, then the spare. A spare
 # flop takes the name of the register that it stands for, so that registers
 # pair by name.
@@ -43,6 +44,11 @@ if spare_map is not None:
         indent, master, name, pins = found.groups()
         seen.add(name)
         if name not in spare_map:
+            # An unused spare flop leaves its place in the scan chain to a
+            # wire, since the next flop's scan input must have a source.
+            connections = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins))
+            if master.startswith("SDF") and connections.get("QN") and connections.get("SI"):
+                return "%sassign %s = %s ;\n" % (indent, connections["QN"], connections["SI"])
             return ""
         if master.startswith("SDF"):
             name = "\\" + spare_map[name] + " "
