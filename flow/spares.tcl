@@ -25,6 +25,15 @@ proc spare_output {inst} {
     error "spares: [$inst getName] has no output"
 }
 
+# A free tie cell drives a net of its own with no load, so that a patch
+# which uses it moves loads only and every tie cell keeps its net.
+proc spare_tie_net {tie} {
+    global block spare_nets
+    set net [odb::dbNet_create $block "[$tie getName]_out"]
+    [spare_output $tie] connect $net
+    lappend spare_nets $net
+}
+
 # spare_module PREFIX CONTENT X Y: the cells of CONTENT (name count pairs) at
 # X Y in database units, every input but a flop's scan pins and clock on one
 # new tie-low cell, and a free tie-high cell
@@ -34,7 +43,9 @@ proc spare_module {prefix content x y} {
     set tie_net [odb::dbNet_create $block "${prefix}_tie"]
     [spare_output $tie] connect $tie_net
     lappend spare_nets $tie_net
-    set cells [list $tie [odb::dbInst_create $block [spare_master $spare(tie_high)] "${prefix}_tie_high"]]
+    set high [odb::dbInst_create $block [spare_master $spare(tie_high)] "${prefix}_tie_high"]
+    spare_tie_net $high
+    set cells [list $tie $high]
     set clock_net [[$block findBTerm $spare(clock_port)] getNet]
     set enable_net [[$block findBTerm $scan(enable_port)] getNet]
     foreach {name count} $content {
@@ -162,6 +173,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^u_register_file\.u_revision\.g_bit\\?\[(\d+)\\?\]\.g_value\.u_tie$} [$inst getName] -> bit]} continue
     set other [expr {[string match TIEHI* [[$inst getMaster] getName]] ? $spare(tie_low) : $spare(tie_high)}]
     set tie [odb::dbInst_create $block [spare_master $other] "spare_revision_$bit"]
+    spare_tie_net $tie
     lassign [$inst getLocation] x y
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
