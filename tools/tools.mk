@@ -127,3 +127,14 @@ timing_violations     = $$(( $$(wc -l < $(call timing_violation_file,$(1))) - 1 
 # Kept apart, so that a change of the proof's job does not count as a new
 # input of synthesis.
 include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
+# Patch synthesis
+# ----------------------------------------------------------------------------
+
+# run_patch_synthesis DIR CELLS: maps DIR/patch.v onto the library cells
+# CELLS and writes DIR/patch_mapped.v
+define run_patch_synthesis
+	PATCH_OUT_DIR=$(1) PATCH_RTL=$(1)/patch.v PATCH_CELLS="$(2)" PATCH_LIBERTY="$(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(LIBERTY_SS))" \
+	    $(SYNTH_TOOL) tools/patch_synth.tcl > $(1)/patch_synth.log 2>&1 || { grep -m 10 ERROR $(1)/patch_synth.log; exit 1; }
+endef
