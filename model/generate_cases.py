@@ -40,6 +40,7 @@ class UserCase:
     tone_shape: bool = False
     clip: bool = False
     tone_step: int = 1
+    blanked_symbols: tuple = ()
 
 
 # The path list holds (excess slope in turns per RB-pair, relative power).
@@ -65,6 +66,10 @@ USERS = (
              0x66, 606, -0.37, 0.26, 40000.0, clip=True),
     UserCase("even tones", "noise-free single path on even RB-pairs only, odd RB-pairs zero",
              0x77, 707, 0.09, -0.15, 9000.0, tone_step=2),
+    UserCase("absent", "no energy on any antenna, every estimate zero",
+             0x88, 808, 0.0, 0.0, 0.0),
+    UserCase("symbol blanked", "noise-free single path, second symbol blanked to zero",
+             0x99, 909, -0.11, 0.17, 6000.0, blanked_symbols=(1,)),
 )
 
 
@@ -112,7 +117,7 @@ def channel(case):
                 value = 0j
                 for (slope, _), gain in zip(case.paths, path_gain[antenna]):
                     value += gain * cmath.exp(1j * (rotation + 2.0 * math.pi * slope * (tone - 64)))
-                if tone % case.tone_step:
+                if tone % case.tone_step or symbol in case.blanked_symbols:
                     value = 0j
                 clean[symbol][tone][antenna] = shape * value
 
@@ -269,6 +274,15 @@ def readme_text(cases, truths, errors, saturation, low_level):
     add("User %d has signal on even RB-pairs only, so every tone-lag correlation of a pass" % even)
     add("with a lag field of 0 is zero. Every Z(b) of the sweeps of that pass is then zero,")
     add("sigma keeps its start value, and the next pass, at a longer lag, starts from it.")
+    add("Gt of that pass is zero, so the report of user %d carries ZERO_CORRELATION under" % even)
+    add("every set whose first lag field is 0.")
+    add("")
+    absent = [index for index, case in enumerate(cases) if case.rms == 0.0][0]
+    blanked = [index for index, case in enumerate(cases) if case.blanked_symbols][0]
+    add("User %d carries no energy on any antenna. Gt and Gs of every pass are zero, and" % absent)
+    add("the report gives a zero estimate with ZERO_CORRELATION set. User %d has its" % blanked)
+    add("second symbol blanked, so Gs is zero in every pass while Gt is not: the timing")
+    add("is estimated, the frequency stays 0 and the report carries the flag.")
     add("")
     add("3. Configuration sets")
     add("=====================")
@@ -296,15 +310,19 @@ def readme_text(cases, truths, errors, saturation, low_level):
     add("of 1/1024 turn, as timing / frequency. A first pass at lag 2 (set 3) cannot")
     subject = ("user %s is" if len(aliased) == 1 else "users %s are") % " and ".join(aliased)
     add("resolve a timing slope of more than a quarter turn, so %s off by" % subject)
-    add("half a turn there, which is the expected result.")
+    add("half a turn there, which is the expected result. The frequency error of user")
+    add("%d is its whole offset, because the blanked symbol leaves nothing to estimate it" % blanked)
+    add("from.")
     add("")
-    rule = "====  " + "  ".join("=" * 15 for _ in model.CONFIG_SETS)
+    cells = [["%+7.2f / %+.2f" % errors[index][config] for config in range(len(model.CONFIG_SETS))]
+             for index in range(len(cases))]
+    width = max(15, max(len(cell) for row in cells for cell in row))
+    rule = "====  " + "  ".join("=" * width for _ in model.CONFIG_SETS)
     add(rule)
-    add("User  " + "  ".join("%-15s" % ("Set %d" % index) for index in range(len(model.CONFIG_SETS))).rstrip())
+    add("User  " + "  ".join("%-*s" % (width, "Set %d" % index) for index in range(len(model.CONFIG_SETS))).rstrip())
     add(rule)
-    for index in range(len(cases)):
-        cells = ["%+7.2f / %+.2f" % errors[index][config] for config in range(len(model.CONFIG_SETS))]
-        add("%-4d  " % index + "  ".join("%-15s" % cell for cell in cells).rstrip())
+    for index, row in enumerate(cells):
+        add("%-4d  " % index + "  ".join("%-*s" % (width, cell) for cell in row).rstrip())
     add(rule)
     add("")
     add("5. Model dump")

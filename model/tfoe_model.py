@@ -473,8 +473,9 @@ def corrected_beats(corrected):
     return beats
 
 
-def report_word(tau, nu, tag, passes):
-    return (tau & 0xFFFFFF) | ((nu & 0xFFFFFF) << 24) | ((tag & 0xFF) << 48) | ((passes & 3) << 56)
+def report_word(tau, nu, tag, passes, zero_correlation=False):
+    return ((tau & 0xFFFFFF) | ((nu & 0xFFFFFF) << 24) | ((tag & 0xFF) << 48) | ((passes & 3) << 56)
+            | (int(bool(zero_correlation)) << 58))
 
 
 # ----------------------------------------------------------------------------
@@ -493,6 +494,7 @@ class PassResult:
     nu: int
     largest_tone: int
     largest_symbol: int
+    zero_correlation: bool
 
 
 @dataclass
@@ -547,6 +549,7 @@ def run_pass(samples, table, tau, nu, lag, sweeps, sigma, trace=None, pass_index
         weights, tone_values, symbol_values)
     tone_angle = cordic_angle(tone_product)
     symbol_angle = cordic_angle(symbol_product)
+    zero_correlation = tone_product == (0, 0) or symbol_product == (0, 0)
     new_tau, new_nu = update_estimate(tau, nu, tone_angle, symbol_angle, lag)
     if trace:
         for name, sums, values in (("t", tone_sums, tone_values), ("u", symbol_sums, symbol_values)):
@@ -557,10 +560,11 @@ def run_pass(samples, table, tau, nu, lag, sweeps, sigma, trace=None, pass_index
                             ("gt", tone_product), ("gs", symbol_product)):
             trace(name, pass_index, value[0], value[1])
         trace("angle", pass_index, tone_angle, symbol_angle)
+        trace("zero", pass_index, int(tone_product == (0, 0)), int(symbol_product == (0, 0)))
         trace("estimate", pass_index, new_tau, new_nu)
 
     result = PassResult(lag, sweeps, tau, nu, tone_angle, symbol_angle, new_tau, new_nu,
-                        tone_largest, symbol_largest)
+                        tone_largest, symbol_largest, zero_correlation)
     return result, derotated, sigma
 
 
@@ -580,7 +584,8 @@ def run_user(beats, tag, config, table=None, trace=None):
             stream = corrected_beats(corrected_samples(derotated))
         tau, nu = result.tau, result.nu
         results.append(result)
-    report = report_word(tau, nu, tag, config.passes)
+    zero_correlation = any(result.zero_correlation for result in results)
+    report = report_word(tau, nu, tag, config.passes, zero_correlation)
     if trace:
         for index, beat in enumerate(stream):
             trace("corr", index, "%032x" % beat)
@@ -615,6 +620,7 @@ DUMP_RECORDS = (
     ("gt", "p I Q"),
     ("gs", "p I Q"),
     ("angle", "p phit phis"),
+    ("zero", "p zt zs, 1 where Gt or Gs has both parts zero and its angle is taken as 0"),
     ("estimate", "p tau nu, after the update of pass p"),
     ("corr", "j beat (hex)"),
     ("report", "data (hex)"),

@@ -168,6 +168,8 @@ def test_corrected_packing():
 def test_report_fields():
     word = model.report_word(0xABCDEF, 0x123456, 0x5A, 3)
     assert word == 0x035A123456ABCDEF
+    word = model.report_word(0xABCDEF, 0x123456, 0x5A, 2, True)
+    assert word == 0x065A123456ABCDEF
 
 
 def test_config_words():
@@ -322,6 +324,58 @@ def test_corrected_stream_symbol_sum():
     derotated = model.derotate_pass(samples, TABLE, first.tau, first.nu)
     expected = model.corrected_beats(model.corrected_samples(derotated))
     assert result.beats == expected
+
+
+# ----------------------------------------------------------------------------
+# Zero correlation flag
+# ----------------------------------------------------------------------------
+
+def blanked_user(beats, symbols=(0, 1), tone_step=1):
+    samples = model.unpack_user(beats)
+    for symbol in range(model.NUM_SYMBOLS):
+        for tone in range(model.NUM_TONES):
+            if symbol in symbols or tone % tone_step:
+                samples[symbol][tone] = [(0, 0)] * model.NUM_ANTENNAS
+    return model.pack_user(samples)
+
+
+def test_zero_user_flagged():
+    beats = [0] * model.BEATS_PER_USER
+    for config in model.CONFIG_SETS:
+        result = model.run_user(beats, 0x88, config, TABLE)
+        assert all(step.zero_correlation for step in result.passes)
+        assert result.report == model.report_word(0, 0, 0x88, config.passes, True)
+        assert result.beats == [0] * model.BEATS_PER_USER
+
+
+def test_blanked_symbol_flags_frequency_only():
+    tau = round(-0.11 * TURN) % TURN
+    beats = blanked_user(single_path_user(tau, round(0.17 * TURN), seed=5), symbols=(1,))
+    for config in model.CONFIG_SETS[:3]:
+        result = model.run_user(beats, 0x99, config, TABLE)
+        for step in result.passes:
+            assert step.zero_correlation and step.symbol_angle == 0 and step.nu == 0
+        assert phase_error(result.passes[-1].tau, tau) <= LSB_1024 // 2
+        assert result.report >> 58 == 1
+
+
+def test_flag_kept_from_first_pass():
+    tau = round(0.09 * TURN)
+    beats = blanked_user(single_path_user(tau, round(-0.15 * TURN), seed=6), symbols=(), tone_step=2)
+    result = model.run_user(beats, 0x77, model.CONFIG_SETS[0], TABLE)
+    assert [step.zero_correlation for step in result.passes] == [True, False, False]
+    assert result.passes[0].tone_angle == 0
+    assert (result.report >> 58) & 1 == 1
+    result = model.run_user(beats, 0x77, model.CONFIG_SETS[3], TABLE)
+    assert not any(step.zero_correlation for step in result.passes)
+    assert result.report >> 58 == 0
+
+
+def test_signal_not_flagged():
+    beats = single_path_user(round(0.2 * TURN), round(0.05 * TURN), seed=7)
+    for config in model.CONFIG_SETS:
+        result = model.run_user(beats, 0x11, config, TABLE)
+        assert result.report >> 58 == 0
 
 
 # ----------------------------------------------------------------------------
