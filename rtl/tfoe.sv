@@ -179,6 +179,7 @@ module tfoe #(
     logic         estimate_done;
     logic [23:0]  tau;
     logic [23:0]  nu;
+    logic         zero_correlation;
 
     // output
     logic [5:0]  fifo_space;
@@ -358,6 +359,7 @@ module tfoe #(
         .estimate_done           (estimate_done),
         .tau                     (tau),
         .nu                      (nu),
+        .zero_correlation        (zero_correlation),
         .fifo_space              (fifo_space),
         .report_full             (report_full),
         .stream_start            (stream_start),
@@ -574,18 +576,19 @@ module tfoe #(
     );
 
     tfoe_angle_unit u_angle_unit (
-        .clk            (clk_core),
-        .reset          (reset),
-        .scan_en        (scan_en),
-        .estimate_clear (estimate_clear),
-        .lag            (lag),
-        .angle_valid    (angle_valid),
-        .angle_symbol   (angle_symbol),
-        .angle_i        (angle_i),
-        .angle_q        (angle_q),
-        .tau            (tau),
-        .nu             (nu),
-        .estimate_done  (estimate_done)
+        .clk              (clk_core),
+        .reset            (reset),
+        .scan_en          (scan_en),
+        .estimate_clear   (estimate_clear),
+        .lag              (lag),
+        .angle_valid      (angle_valid),
+        .angle_symbol     (angle_symbol),
+        .angle_i          (angle_i),
+        .angle_q          (angle_q),
+        .tau              (tau),
+        .nu               (nu),
+        .estimate_done    (estimate_done),
+        .zero_correlation (zero_correlation)
     );
 
     // ------------------------------------------------------------------------

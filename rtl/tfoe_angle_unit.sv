@@ -19,7 +19,8 @@ module tfoe_angle_unit (
 
     output logic [23:0]        tau,
     output logic [23:0]        nu,
-    output logic               estimate_done
+    output logic               estimate_done,
+    output logic               zero_correlation
 );
 
     localparam int STAGES = 8;
@@ -220,6 +221,15 @@ module tfoe_angle_unit (
         end
     end
 
+    // Set by a zero Gt or Gs in any pass, and kept until the next user's clear
+    always_ff @(posedge unit_clk) begin
+        if (reset || estimate_clear) begin
+            zero_correlation <= 1'b0;
+        end else if (final_valid && stage_vector[STAGES].zero) begin
+            zero_correlation <= 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
@@ -233,5 +243,13 @@ module tfoe_angle_unit (
 
     a_nu_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         nu != $past(nu) |-> $past(estimate_clear) || $past(angle_valid && angle_symbol, 11));
+
+    // Zero flag only from a zero input, cleared only with the estimate
+    a_zero_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        zero_correlation && !$past(zero_correlation)
+        |-> $past(angle_valid && angle_i == 34'sd0 && angle_q == 34'sd0, 11));
+
+    a_zero_until_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        !zero_correlation && $past(zero_correlation) |-> $past(estimate_clear || reset));
 
 endmodule

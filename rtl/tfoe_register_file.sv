@@ -60,7 +60,7 @@ module tfoe_register_file #(
     localparam logic [7:0]  ADDRESS_PHASOR_PAGE    = 8'h01;
 
     // The revision comes from kept tie cells, so that metal alone can change it.
-    localparam logic [7:0] REVISION = 8'h01;
+    localparam logic [7:0] REVISION = 8'h02;
 
     logic [7:0]  revision;
     logic [31:0] id_value;

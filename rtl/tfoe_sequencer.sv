@@ -68,6 +68,7 @@ module tfoe_sequencer #(
     input  logic                      estimate_done,
     input  logic [23:0]               tau,
     input  logic [23:0]               nu,
+    input  logic                      zero_correlation,
 
     // output
     input  logic [5:0]                fifo_space,
@@ -578,6 +579,6 @@ module tfoe_sequencer #(
     end
 
     assign sweeps      = pass_sweeps;
-    assign report_data = {6'd0, user_three_passes ? 2'd3 : 2'd2, stream_tag, nu, tau};
+    assign report_data = {5'd0, zero_correlation, user_three_passes ? 2'd3 : 2'd2, stream_tag, nu, tau};
 
 endmodule
