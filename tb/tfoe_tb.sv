@@ -12,7 +12,7 @@ module tfoe_tb;
     // Sizes, register map and limits
     // ------------------------------------------------------------------------
 
-    localparam int USERS   = 7;
+    localparam int USERS   = 9;
     localparam int BEATS   = 2048;
     localparam int SETS    = 4;
     localparam int ENTRIES = 256;
@@ -699,8 +699,12 @@ module tfoe_tb;
                          stream_name(entry), rpt_data, rpt_data[23:0], rpt_data[47:24], rpt_data[55:48], rpt_data[57:56],
                          expected, expected[23:0], expected[47:24], expected[55:48], expected[57:56]));
                 end
-                if (rpt_data[63:58] != 6'b0) begin
-                    fail("report", $sformatf("%s: reserved bits 0x%02h", stream_name(entry), rpt_data[63:58]));
+                if (rpt_data[58] !== expected[58]) begin
+                    fail("zero_correlation", $sformatf("%s: ZERO_CORRELATION %0b, expected %0b (timing %h, frequency %h)",
+                         stream_name(entry), rpt_data[58], expected[58], rpt_data[23:0], rpt_data[47:24]));
+                end
+                if (rpt_data[63:59] != 5'b0) begin
+                    fail("report", $sformatf("%s: reserved bits 0x%02h", stream_name(entry), rpt_data[63:59]));
                 end
                 check_schedule(entry, ready_cycle);
                 reports_done++;
@@ -969,8 +973,8 @@ module tfoe_tb;
         logic [31:0] id;
         reg_read(ADDR_ID, id);
         lanes = int'(id[7:0]);
-        if (id[31:8] != 24'h7F0E01 || !(lanes == 2 || lanes == 4)) begin
-            fail("registers", $sformatf("ID reads 0x%08h, expected 0x7F0E0102 or 0x7F0E0104", id));
+        if (id[31:8] != 24'h7F0E02 || !(lanes == 2 || lanes == 4)) begin
+            fail("registers", $sformatf("ID reads 0x%08h, expected 0x7F0E0202 or 0x7F0E0204", id));
             lanes = 4;
         end
         lane_factor = 4 / lanes;
@@ -1206,6 +1210,58 @@ module tfoe_tb;
     // Run: backpressure
     // ------------------------------------------------------------------------
 
+    // The report after the first TAKEN is held for 12,000 cycles a lane
+    // pair, longer than the passes before the next user's last, and then
+    // taken. The next report must follow within that last pass, which shows
+    // that the passes before it ran while the report waited.
+    task automatic hold_report_over_passes(input int taken);
+        longint      start;
+        longint      released;
+        longint      interval;
+        int          held;
+        int          entry;
+        int          passes;
+        int          last_pass;
+        logic [31:0] sweeps;
+        start = core_cycle;
+        while (!(rpt_valid && reports_done == longint'(taken))) begin
+            @(negedge clk_core);
+            if (core_cycle - start > 2 * user_limit) begin
+                fail("timeout", $sformatf("report %0d not valid after %0d core cycles", taken + 1, 2 * user_limit));
+                finish_run();
+            end
+        end
+        wait_core(12000 * lane_factor);
+        if (exp_report.size() < 2) begin
+            fail("held_report", $sformatf("the user after report %0d was not received while it was held", taken + 1));
+            return;
+        end
+        held = exp_report[0];
+        entry = exp_report[1];
+        sweeps = config_iterations(entry / USERS);
+        passes = config_word[entry / USERS][0] ? 3 : 2;
+        last_pass = WORD_CYCLES * 512 * lane_factor + PASS_FIXED + USER_FIXED
+                  + int'(sweeps[4 * (passes - 1) +: 4]) * (lanes == 4 ? SWEEP_CYCLES4 : SWEEP_CYCLES2);
+        rpt_hold = 1'b0;
+        wait_count("held report taken", 100, reports_done, longint'(taken + 1));
+        rpt_hold = 1'b1;
+        released = core_cycle;
+        do begin
+            @(negedge clk_core);
+            if (core_cycle - released > 2 * user_limit) begin
+                fail("timeout", $sformatf("no report after report %0d was taken", taken + 1));
+                finish_run();
+            end
+        end while (!rpt_valid);
+        interval = core_cycle - released;
+        note($sformatf("report of %s held, and the next valid %0d core cycles after it was taken (last pass %0d)",
+             stream_name(held), interval, last_pass));
+        if (interval > longint'(last_pass + QUEUE_MARGIN)) begin
+            fail("held_report", $sformatf("%s reported %0d core cycles after the held report was taken, beyond its last pass of %0d",
+                 stream_name(entry), interval, last_pass));
+        end
+    endtask
+
     task automatic run_backpressure();
         int order [3];
         int set;
@@ -1243,6 +1299,23 @@ module tfoe_tb;
         rpt_ready_percent = 50;
         wait_drained("backpressure", 3 * user_limit);
         reg_expect(ADDR_USERS_DONE, 3, "USERS_DONE");
+
+        // reports held while the next user's passes clear or set the zero flag
+        if (seed % 2 == 1) begin
+            order = '{7, 2, 8};
+        end else begin
+            order = '{8, 4, 7};
+        end
+        rpt_ready_percent = 100;
+        rpt_hold = 1'b1;
+        for (int index = 0; index < 3; index++) begin
+            push_good(order[index], set, 0);
+        end
+        hold_report_over_passes(3);
+        hold_report_over_passes(4);
+        rpt_hold = 1'b0;
+        wait_drained("backpressure, held zero flags", 3 * user_limit);
+        reg_expect(ADDR_USERS_DONE, 6, "USERS_DONE after the held zero flags");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1269,6 +1342,12 @@ module tfoe_tb;
         reg_write(ADDR_FRAMING_ERRORS, 32'h0000_1234);
         reg_expect(ADDR_FRAMING_ERRORS, 0, "FRAMING_ERRORS after a write");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS after a FRAMING_ERRORS write");
+
+        // no energy, then the second symbol blanked
+        push_good(7, 2, 0);
+        push_good(8, 2, 0);
+        wait_drained("malformed, zero correlations", 2 * user_limit);
+        reg_expect(ADDR_USERS_DONE, 6, "USERS_DONE after the zero-correlation users");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1316,6 +1395,7 @@ module tfoe_tb;
         read_lanes();
 
         // reset values
+        reg_expect(ADDR_ID, 32'h7F0E_0200 | lanes, "ID with revision 2");
         reg_expect(ADDR_CONTROL, RESET_CONTROL, "CONTROL");
         reg_expect(ADDR_LAGS, RESET_LAGS, "LAGS");
         reg_expect(ADDR_ITERATIONS, RESET_ITERATIONS, "ITERATIONS");
@@ -1354,7 +1434,7 @@ module tfoe_tb;
         reg_write(ADDR_ITERATIONS, 32'h0000_0F50);
         reg_expect(ADDR_ITERATIONS, 32'hF51, "ITERATIONS");
         reg_write(ADDR_ID, 32'h0);
-        reg_expect(ADDR_ID, 32'h7F0E_0100 | lanes, "ID after a write");
+        reg_expect(ADDR_ID, 32'h7F0E_0200 | lanes, "ID after a write");
         reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
         reg_expect(ADDR_STATUS, 32'h0, "STATUS after a write");
         reg_write(ADDR_USERS_DONE, 32'hFFFF_FFFF);
@@ -1585,7 +1665,7 @@ module tfoe_tb;
                     pulse_core_reset();
                 end
             join
-            if (acknowledged && value !== (32'h7F0E_0100 | lanes)) begin
+            if (acknowledged && value !== (32'h7F0E_0200 | lanes)) begin
                 fail("registers", $sformatf("ID reads 0x%08h before a core reset", value));
             end
             wait_usable();
@@ -1730,6 +1810,12 @@ module tfoe_tb;
         reg_expect(ADDR_PHASOR + 16'h7, phasor_entry[7], "PHASOR[7]");
         reg_expect(ADDR_USERS_DONE, 3, "USERS_DONE");
         reg_expect(ADDR_STATUS, 32'h0, "STATUS");
+
+        // second symbol blanked, then no energy
+        push_good(8, 3, 0);
+        push_good(7, 3, 0);
+        wait_drained("reset_reg, zero correlations", 2 * user_limit);
+        reg_expect(ADDR_USERS_DONE, 5, "USERS_DONE after the zero-correlation users");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1782,7 +1868,7 @@ module tfoe_tb;
                 rst_reg_n = 1'b1;
             end
         join
-        if (!acknowledged || value !== (32'h7F0E_0100 | lanes)) begin
+        if (!acknowledged || value !== (32'h7F0E_0200 | lanes)) begin
             fail("test_mode", $sformatf("ID read before %s reads 0x%08h, acknowledged %0b", name, value, acknowledged));
         end
     endtask
