@@ -10,7 +10,7 @@ module core_angle_tb;
     localparam int MAXIMUM = 1024;
 
     string        folder;
-    logic [185:0] vector_table [MAXIMUM];
+    logic [187:0] vector_table [MAXIMUM];
     logic [15:0]  count_table  [1];
 
     logic         clk = 1'b0;
@@ -24,22 +24,24 @@ module core_angle_tb;
     logic [23:0]  tau;
     logic [23:0]  nu;
     logic         estimate_done;
+    logic         zero_correlation;
 
     always #0.37 clk = !clk;
 
     tfoe_angle_unit dut (
-        .clk            (clk),
-        .reset          (reset),
-        .scan_en        (1'b0),
-        .estimate_clear (estimate_clear),
-        .lag            (lag),
-        .angle_valid    (angle_valid),
-        .angle_symbol   (angle_symbol),
-        .angle_i        (angle_i),
-        .angle_q        (angle_q),
-        .tau            (tau),
-        .nu             (nu),
-        .estimate_done  (estimate_done)
+        .clk              (clk),
+        .reset            (reset),
+        .scan_en          (1'b0),
+        .estimate_clear   (estimate_clear),
+        .lag              (lag),
+        .angle_valid      (angle_valid),
+        .angle_symbol     (angle_symbol),
+        .angle_i          (angle_i),
+        .angle_q          (angle_q),
+        .tau              (tau),
+        .nu               (nu),
+        .estimate_done    (estimate_done),
+        .zero_correlation (zero_correlation)
     );
 
     int passed = 0;
@@ -61,6 +63,11 @@ module core_angle_tb;
 
         // each pair as the combiner sends it: Gt, then Gs in the next cycle
         for (int index = 0; index < int'(count_table[0]); index++) begin
+            if (vector_table[index][186]) begin
+                estimate_clear = 1'b1;
+                @(negedge clk);
+                estimate_clear = 1'b0;
+            end
             lag          = vector_table[index][137:136];
             angle_valid  = 1'b1;
             angle_symbol = 1'b0;
@@ -77,13 +84,15 @@ module core_angle_tb;
             while (!estimate_done) begin
                 @(negedge clk);
             end
-            if (tau === vector_table[index][161:138] && nu === vector_table[index][185:162]) begin
+            if (tau === vector_table[index][161:138] && nu === vector_table[index][185:162]
+                && zero_correlation === vector_table[index][187]) begin
                 passed++;
             end else begin
                 failed++;
                 if (failed <= 20) begin
-                    $display("MISMATCH pair %0d: tau %h nu %h, wanted %h %h", index, tau, nu,
-                             vector_table[index][161:138], vector_table[index][185:162]);
+                    $display("MISMATCH pair %0d: tau %h nu %h zero %b, wanted %h %h %b", index, tau, nu,
+                             zero_correlation, vector_table[index][161:138], vector_table[index][185:162],
+                             vector_table[index][187]);
                 end
             end
         end

@@ -345,7 +345,7 @@ module periphery_register_tb;
         repeat (8) @(posedge clk_reg);
 
         // Reset values and field rules
-        expect_read("ID", 16'h0000, 32'h7F0E_0104);
+        expect_read("ID", 16'h0000, 32'h7F0E_0204);
         expect_read("CONTROL", 16'h0001, 32'h0000_0002);
         expect_read("LAGS", 16'h0002, 32'h0000_0024);
         expect_read("ITERATIONS", 16'h0003, 32'h0000_0223);
@@ -371,7 +371,7 @@ module periphery_register_tb;
             miss("configuration outputs");
         end
         write_register(16'h0000, 32'h0000_0000);
-        expect_read("ID is read only", 16'h0000, 32'h7F0E_0104);
+        expect_read("ID is read only", 16'h0000, 32'h7F0E_0204);
         write_register(16'h0040, 32'h1234_5678);
         expect_read("unmapped", 16'h0040, 32'h0000_0000);
         expect_read("unmapped high", 16'hFF01, 32'h0000_0000);
