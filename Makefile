@@ -166,11 +166,90 @@ $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.key
 	$(call layout_stage,eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb)
 
-$(FLOW_DIR)/finish.key: $(FLOW_DIR)/6_eco.odb FORCE
-	$(call stage_key,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
+# ----------------------------------------------------------------------------
+# Base layout and metal-only patch
+# ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.key
-	$(call layout_stage,final,flow/final.tcl,$(FLOW_DIR)/6_eco.odb)
+# Release 1.3 is the signed-off base layout of commit BASE_COMMIT (release
+# 1.2 with spare cells), changed by metal alone to the RTL of this commit.
+# The base is built again from that commit's files, in a tree of its own,
+# and the build stops unless its placement and routing have the digests of
+# the signed-off base (flow/base_digest.txt). The stage targets above lay out
+# the RTL of this commit from scratch, as a new base would need.
+BASE_COMMIT := $(shell sed -n 's/^commit *//p' flow/base_digest.txt)
+BASE_TREE   := $(BUILD)/base
+BASE_FLOW   := $(BASE_TREE)/build/flow/lanes$(NUM_LANES)
+base_make    = MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_TREE) THREADS=$(THREADS)
+
+.PHONY: base base-equiv base-early base-floorplan patch
+
+$(BUILD)/base.key: FORCE
+	$(call stage_key,flow/base_digest.txt,$(BASE_COMMIT))
+
+# git archive needs the commit in the clone's history.
+$(BASE_FLOW)/final.gds: $(BUILD)/base.key
+	@rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE)
+	@echo "base: commit $(BASE_COMMIT) in $(BASE_TREE)"
+	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	@$(base_make) gds
+
+base: $(BASE_FLOW)/final.gds
+	@python3 flow/base_digest.py $(BASE_FLOW)/final.def --expect flow/base_digest.txt
+
+base-equiv: base
+	@$(base_make) equiv
+
+base-early: base
+	@$(base_make) early
+
+base-floorplan: base
+	@$(base_make) check-floorplan
+
+# The patch: the cones of PATCH_REGISTERS in the synthesized netlist, mapped
+# onto the spare types, placed on free spares, rewired and routed among the
+# held wires of every other net.
+PATCH_DIR    := $(FLOW_DIR)/patch
+PATCH_CELLS  := $(foreach c,INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 BUFx2 BUFx4f,$(c)_ASAP7_75t_R)
+PATCH_INPUTS  = $(SYNTH_DIR)/$(TOP).v $(BASE_FLOW)/final.def $(LAYOUT_COMMON) flow/patch_derive.py tools/patch_synth.tcl \
+                flow/patch_common.tcl flow/patch.tcl flow/patch_hold.tcl flow/patch_route.tcl flow/patch_splice.py \
+                flow/patch_final.tcl flow/final_report.tcl
+
+patch: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/patch.key: $(SYNTH_DIR)/$(TOP).v base FORCE
+	$(call stage_key,$(PATCH_INPUTS),$(LAYOUT_SETTINGS) $(SYNTH_SETTINGS) $(PATCH_REGISTERS) $(PATCH_CELLS) $(FLOW_PATCH_HOLD_EXTRA))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/patch.key
+	@rm -rf $(PATCH_DIR) $(FLOW_DIR)/7_patch* $(FLOW_DIR)/final*
+	@mkdir -p $(PATCH_DIR)
+	@echo "patch: cones of $(PATCH_REGISTERS), log in $(PATCH_DIR)"
+	@python3 flow/patch_derive.py --base $(BASE_FLOW)/final.v --new $(SYNTH_DIR)/$(TOP).v \
+	    --liberty $(LIBERTY_SS) $(MACRO_LIBERTY) --registers $(PATCH_REGISTERS) --out $(PATCH_DIR) \
+	    | tee $(PATCH_DIR)/derive.log
+	@$(call run_patch_synthesis,$(PATCH_DIR),$(PATCH_CELLS))
+	@start=$$(date +%s); \
+	FLOW_START=$(BASE_FLOW)/final.odb FLOW_PATCH_DIR=$(PATCH_DIR) FLOW_RESULT=$(FLOW_DIR)/7_patch \
+	    $(call run_layout,flow/patch.tcl,$(FLOW_DIR)/7_patch.log); \
+	FLOW_PATCH_OPEN_DEF=$(FLOW_DIR)/7_patch_open.def FLOW_PATCH_NETS=$(FLOW_DIR)/7_patch.nets \
+	FLOW_RESULT=$(FLOW_DIR)/7_patch_route $(call run_layout,flow/patch_route.tcl,$(FLOW_DIR)/7_patch_route.log); \
+	python3 flow/patch_splice.py $(FLOW_DIR)/7_patch_open.def $(FLOW_DIR)/7_patch_route.def $(FLOW_DIR)/7_patch.nets \
+	    > $(FLOW_DIR)/7_patch.def || exit 1; \
+	FLOW_PATCH_DEF=$(FLOW_DIR)/7_patch.def FLOW_RESULT=$(FLOW_DIR)/final \
+	    $(call run_layout,flow/patch_final.tcl,$(FLOW_DIR)/final.log); \
+	FLOW_START=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final_FF.spef FLOW_PATCH_MAP=$(FLOW_DIR)/7_patch.map \
+	FLOW_RESULT=$(FLOW_DIR)/7_hold $(call run_layout,flow/patch_hold.tcl,$(FLOW_DIR)/7_hold.log); \
+	if [ -s $(FLOW_DIR)/7_hold.nets ]; then \
+	    FLOW_PATCH_OPEN_DEF=$(FLOW_DIR)/7_hold_open.def FLOW_PATCH_NETS=$(FLOW_DIR)/7_hold.nets \
+	    FLOW_RESULT=$(FLOW_DIR)/7_hold_route $(call run_layout,flow/patch_route.tcl,$(FLOW_DIR)/7_hold_route.log); \
+	    python3 flow/patch_splice.py $(FLOW_DIR)/7_hold_open.def $(FLOW_DIR)/7_hold_route.def $(FLOW_DIR)/7_hold.nets \
+	        > $(FLOW_DIR)/7_hold.def || exit 1; \
+	    FLOW_PATCH_DEF=$(FLOW_DIR)/7_hold.def FLOW_RESULT=$(FLOW_DIR)/final \
+	        $(call run_layout,flow/patch_final.tcl,$(FLOW_DIR)/final.log); \
+	fi; \
+	echo "patch: $$(( $$(date +%s) - start )) s"
+	@head -2 $(FLOW_DIR)/7_patch.rpt
+	@head -3 $(FLOW_DIR)/7_hold.rpt
+	@cat $(FLOW_DIR)/final.rpt
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -296,6 +375,7 @@ $(HANDOFF_DIR)/chains.txt: $(FLOW_DIR)/final.odb scripts/scan_chains.tcl
 # The last netlist of the flow against the RTL; CI names the routed one.
 EQUIV_STAGE   ?= $(FLOW_DIR)/final.odb
 EQUIV_NETLIST ?= $(basename $(EQUIV_STAGE)).v
+EQUIV_SPARES  ?= $(FLOW_DIR)/7_patch.map
 EQUIV_DIR      = $(FLOW_DIR)/equiv_$(notdir $(basename $(EQUIV_NETLIST)))
 
 equiv: $(EQUIV_STAGE)
@@ -337,13 +417,13 @@ early: $(FLOW_DIR)/3_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The routed layout in each mode: macros, supplies, routing, router markers,
+# The patched layout in each mode: macros, supplies, routing, router markers,
 # unconstrained endpoints, and slack that the pending file does not list.
 # CHECK_FAULT=unrouted or supply breaks the layout on purpose.
 PENDING_FILE    := signoff/pending
 ROUTE_CHECK_DIR  = $(FLOW_DIR)/route_checks
 
-route-checks: $(FLOW_DIR)/5_route.odb
+route-checks: $(FLOW_DIR)/final.odb
 	@mkdir -p $(ROUTE_CHECK_DIR); status=0; \
 	for mode in func shift; do \
 	    FLOW_START=$< FLOW_MODES=$$mode:constraints/$(TOP)_$$mode.sdc CHECK_MODE=$$mode CHECK_PENDING=$(PENDING_FILE) \
@@ -353,11 +433,13 @@ route-checks: $(FLOW_DIR)/5_route.odb
 	        || { echo "route-checks: no verdict in $(ROUTE_CHECK_DIR)/$$mode.log"; status=1; }; \
 	done; exit $$status
 
-# The flow's part of CI: the layout at full size through detailed routing,
-# the equivalence of its netlist, early sign-off on the placement, and the
-# floorplan and routing checks. Every part runs even after a failure. The
+# The flow's part of CI: the base rebuilt from its commit and checked
+# against the signed-off digests, its equivalence to its own RTL, early
+# sign-off and the floorplan check on its placement, the patch, the
+# equivalence of the patched netlist to this RTL, and the routing checks on
+# the patched layout. Every part runs even after a failure. The
 # bench and model parts join through CI_PARTS.
-CI_FLOW_PARTS := route equiv early check-floorplan route-checks
+CI_FLOW_PARTS := base base-equiv base-early base-floorplan patch equiv route-checks
 CI_PARTS      ?=
 
 # A part that fails counts as a listed miss, and not as a failure, only while
@@ -366,7 +448,7 @@ ci-flow:
 	@failed=""; listed=""; start=$$(date +%s); \
 	for part in $(CI_FLOW_PARTS); do \
 	    part_start=$$(date +%s); \
-	    if ! $(MAKE) --no-print-directory $$part EQUIV_STAGE=$(FLOW_DIR)/5_route.odb; then \
+	    if ! $(MAKE) --no-print-directory $$part; then \
 	        if grep -q "^ci-$$part[[:space:]]" $(PENDING_FILE) 2>/dev/null; then \
 	            listed="$$listed $$part"; \
 	        else \

@@ -68,7 +68,7 @@ function-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # The whole sign-off run on the final layout, and the project's own checks
-# beside it on the same layout. Both run to the end even when the other
+# and equivalence jobs beside it on the same layout. Both run to the end even when the other
 # fails, and either failing fails the target. SIGNOFF_FLAGS adds --record or
 # --release to the whole run; the command takes only one of the two in a run,
 # since a release compares its figures with the record.
@@ -78,10 +78,20 @@ OWN_CHECKS_LOG     := $(BUILD)/own_checks.log
 
 signoff: flow
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory layout-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	echo "==== own checks"; cat $(OWN_CHECKS_LOG); \
+	exit $$status
+
+# The own checks, then the equivalence of the patched netlist to the RTL and
+# of the base to the RTL of its commit; all run even after a failure.
+.PHONY: layout-checks
+layout-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "==== equivalence of the patched layout"; $(MAKE) --no-print-directory equiv || status=1; \
+	echo "==== equivalence of the base layout"; $(MAKE) --no-print-directory base-equiv || status=1; \
 	exit $$status
 
 ci-function: model-test cases-check bench-signoff function-signoff mutant-proofs-quick

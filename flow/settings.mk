@@ -29,3 +29,11 @@ FLAVOURS     := R L SL
 # ----------------------------------------------------------------------------
 
 THREADS    ?= 8
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# Registers whose next state the RTL change after the base layers alters:
+# the compare points of the base layout that fail against this RTL.
+PATCH_REGISTERS := u_angle_unit.zero_correlation u_output.rpt_data[58]

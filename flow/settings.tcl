@@ -218,6 +218,12 @@ set eco(rounds)              3
 # A metal-only patch routes its own nets on M2 to M5 among the held wires of
 # every other net, so M6 and up stay as in the base.
 set patch(spare_flop)        SDFHx1
+set patch(isolation_buffer)  BUFx2
+set patch(isolation_distance) 10.0
+
+# Hold misses after the patch take spare delay cells, the smallest first,
+# at the margins of the ECO stage.
+set patch(hold_cells)        {HB1xp67 HB2xp67 HB4xp67}
 set patch(bottom_layer)      M2
 set patch(top_layer)         M5
 
