@@ -71,6 +71,12 @@ endmodule
 module AOI22x1_ASAP7_75t_R (input logic A1, input logic A2, input logic B1, input logic B2,
                             output logic Y);
 endmodule
+(* blackbox *)
+module TIEHIx1_ASAP7_75t_R (output logic H);
+endmodule
+(* blackbox *)
+module TIELOx1_ASAP7_75t_R (output logic L);
+endmodule
 """
 
 STATEFUL = re.compile(r"^\$(_(DFF|DFFE|SDFF|SDFFE|SDFFCE|DFFSR|DFFSRE|ALDFF|ALDFFE|DLATCH|DLATCHSR|SR|FF)_"
