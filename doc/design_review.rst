@@ -12,9 +12,11 @@ Design review findings
 
 The plan was reviewed by working concrete cases through it. Each finding below gives the failing
 case, its severity, the fix taken (or the reason for none) and the test or run that covers it.
-Findings R1 to R9 came from the first review of the plan. R10 to R13 came from a second reading
-of the plan against the requirements, in which nothing was run, and were settled while the
-specification was written. R14 was found by the reference model. R15 and later came from the sign-off runs after the freeze.
+Findings R1 to R9 came from the first review of the plan. R10 to R13 came from a second reading of
+the plan against the requirements, in which nothing was run, and were settled while the
+specification was written. R14 was found by the reference model. R15 to R21 came from the sign-off
+runs after the freeze. R22 and R23 came with the functional change of revision 2, which adds the
+report's zero-correlation flag after release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +234,34 @@ specification was written. R14 was found by the reference model. R15 and later c
      - Each chain takes whole clock gate groups and enters each group once. With the group
        gate driving its flops straight, a hop inside a group sees no skew in shift mode.
      - Delay cells counted by class at the route stage (record lanes2_v1_2).
+   * - R22
+     - A user whose estimates carry no energy on any antenna gives Gt and Gs of zero in every
+       pass, whose angle the angle unit takes as 0, so its report carries a zero estimate that
+       the weight computer cannot tell from a true zero offset. One correlation alone does the
+       same: with the second symbol blanked (case user 8) the frequency stays 0 against an
+       offset of 0.17 turn, and case user 6 has a zero Gt in its first pass under sets 0, 1 and
+       2. Release 1.2 reports none of this.
+     - moderate
+     - Report bit 58, ``ZERO_CORRELATION``, is set when Gt or Gs of any pass of the user had both
+       parts zero (revision 2, with ``ID`` reading revision 2 from its kept tie cells). The angle
+       unit keeps it in one register, cleared with tau and nu and set by a final CORDIC result
+       with the zero mark. The report register takes it with tau and nu at the report load, at
+       least one cycle before the next user's clear, so a held report keeps it.
+     - Case users 7 (no energy) and 8 (second symbol blanked) under every set, and user 6, in
+       the ``backpressure``, ``malformed``, ``passes``, ``reset_reg`` and ``reset_both`` runs;
+       the held reports of both backpressure runs (testbench README, section 4.4); the ``ID``
+       read of every run; the assertions ``a_zero_from_input`` and ``a_zero_until_clear``; the
+       angle unit's unit test (record zero_correlation_tests).
+   * - R23
+     - The testbench of release 1.2 holds report bits [63:58] at 0 and the revision of ``ID`` at
+       1, so it fails revision 2 of the RTL at every ``ID`` read and at each report with the
+       flag (``reserved bits 0x01`` for user 6 under set 0 in the ``passes`` run).
+     - minor
+     - The reserved check covers bits [63:59], and bit 58 is compared with the model in every
+       report. Every ``ID`` read expects revision 2. These are the only checks of release 1.2
+       that the testbench changes (record zero_correlation_tests).
+     - The reserved check fails the ``passes`` run on a copy of the RTL that drives bit 59 with
+       the flag. The revision check fails every run on release 1.2's RTL.
 
 
 2. Results
@@ -240,7 +270,9 @@ specification was written. R14 was found by the reference model. R15 and later c
 The table gives the result of each covering test or run. R1 to R14 were run on the frozen RTL
 and its layout (runs lanes2_freeze and lanes2_route, and the testbench runs of the sign-off
 command), R15 to R21 on the runs after the freeze that each row names. The whole sign-off run on
-the release 1.2 build (run signoff_v1_2) passes every check that covers them.
+the release 1.2 build (run signoff_v1_2) passes every check that covers them. R22 and R23 were
+run on the RTL of revision 2 with the sign-off bench, coverage and mutant checks only. The metal
+change of the layout is checked in runs of its own.
 
 =======  =========================================================================================
 ID       Result
@@ -294,4 +326,14 @@ R20      On the release 1.2 build (run lanes2_v1_2) the clock network draws 8.32
          edge at TT 49.5 ps (record lanes2_v1_2).
 R21      The release 1.2 build holds 138 delay cells on scan data, against 2,089, and 1,003 in
          all. Scan shift passes on the final netlist at SS and FF (run lanes2_v1_2).
+R22      On the RTL of revision 2 the twelve runs pass in the sign-off bench check (run bench_rev2)
+         and in the simulator. On release 1.2's RTL the reports of users 6, 7 and 8 fail
+         ``ZERO_CORRELATION`` 11 times over six runs, and so they do with only its revision set to
+         2. A copy whose report bit follows the flag in every cycle fails both backpressure runs
+         at ``rpt_data`` stability. The mutant check catches 29 of 30 and 18 of 20 with the three
+         survivors of release 1.2, proved again (run mutants_rev2, record zero_correlation_tests).
+R23      The testbench of release 1.2, with its cases, fails the new RTL in the ``passes`` run with
+         ``reserved bits 0x01`` for user 6 and at the ``ID`` read. The new testbench fails
+         ``reserved bits 0x01`` on a copy that drives bit 59 with the flag, and fails every run at
+         the ``ID`` read on release 1.2's RTL.
 =======  =========================================================================================

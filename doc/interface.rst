@@ -95,17 +95,30 @@ last pass of a user while the previous user's report has not been taken, so a he
 stalls processing and, in time, ``snap_tready``. Reports and corrected streams leave in the order
 in which the users were accepted.
 
+Every field of a report belongs to the report's own user. The passes of the next user that run
+while a report is held change none of its bits, ``ZERO_CORRELATION`` included.
+
 The report fields are given in the table below.
 
-===========  ==========  ==========================================================
-Bits         Field       Content
-===========  ==========  ==========================================================
-[23:0]       TIMING      final timing slope tau, phase per RB-pair (2^24 is a turn)
-[47:24]      FREQUENCY   final frequency offset nu, phase per symbol interval
-[55:48]      TAG         user tag
-[57:56]      PASSES      number of passes made (2 or 3)
-[63:58]      reserved    0
-===========  ==========  ==========================================================
+===========  ==================  ==========================================================
+Bits         Field               Content
+===========  ==================  ==========================================================
+[23:0]       TIMING              final timing slope tau, phase per RB-pair (2^24 is a turn)
+[47:24]      FREQUENCY           final frequency offset nu, phase per symbol interval
+[55:48]      TAG                 user tag
+[57:56]      PASSES              number of passes made (2 or 3)
+[58]         ZERO_CORRELATION    1 when, in any pass of the user, the combined tone-lag or
+                                 symbol-lag correlation had both parts zero, so that its
+                                 angle was taken as 0
+[63:59]      reserved            0
+===========  ==================  ==========================================================
+
+A user whose estimates carry no energy on any antenna, absent or blanked, reports a zero
+estimate with ``ZERO_CORRELATION`` set, which tells it from a true zero offset. The flag is also
+set when only one of the two correlations is zero, for example with the second symbol blanked,
+where the timing is estimated and the frequency stays 0. The rule is the specification's
+(Suzhou-TFOE timing and frequency estimator specification, section 2.8). Revision 1 of the block
+reads 0 in bit 58.
 
 3. Register port
 ================
@@ -134,7 +147,7 @@ them with their reset values.
 ===========  ===================  ======  ============  ====================================================
 Address      Name                 Access  Reset         Fields
 ===========  ===================  ======  ============  ====================================================
-0x0000       ``ID``               RO      0x7F0E010L    [7:0] NUM_LANES (L), [15:8] revision 1, [31:16] 0x7F0E
+0x0000       ``ID``               RO      0x7F0E020L    [7:0] NUM_LANES (L), [15:8] revision 2, [31:16] 0x7F0E
 0x0001       ``CONTROL``          RW      0x00000002    [0] ENABLE, [1] THREE_PASSES
 0x0002       ``LAGS``             RW      0x00000024    [1:0] LAG0, [3:2] LAG1, [5:4] LAG2 (log2 of the lag)
 0x0003       ``ITERATIONS``       RW      0x00000223    [3:0] SWEEPS0, [7:4] SWEEPS1, [11:8] SWEEPS2
@@ -168,7 +181,8 @@ Bit   Name            Meaning
 symbol-lag macro and bit 18 the phasor table. A BIST start clears it.
 
 ``ID.NUM_LANES`` is the capability register from which software and the testbench read the number
-of lanes.
+of lanes. The revision field reads 2 in the block described here, which reports
+``ZERO_CORRELATION``, and 1 in release 1.2.
 
 3.3 Configuration timing
 ------------------------

@@ -25,6 +25,10 @@ the core. The baseband chip carries two copies, one per 100 MHz carrier. The por
 map and the behaviour at the ports are given in the interface specification (Suzhou-TFOE
 interface specification).
 
+This specification describes revision 2 of the block, which ``ID`` reads in its revision field.
+Revision 2 adds the report's zero-correlation flag (section 2.8) to revision 1, which was signed
+off as release 1.2, with one register in the angle unit.
+
 The number of antenna lanes is the parameter ``NUM_LANES``. It is 2 or 4, and any other value
 stops elaboration. Two lanes are built. The trial synthesis gave 140,800 cells at four lanes and
 109,800 at two, both well above the 80,000 instances that the requirement plans, so the count
@@ -169,7 +173,8 @@ precision on a small input.
 
 The angle of a complex value G (Gt or Gs) is found by a vectoring CORDIC:
 
-1. If both parts of G are zero, the angle is 0.
+1. If both parts of G are zero, the angle is 0, and the zero-correlation flag of the user is set
+   (section 2.8).
 2. Normalise: ``(x, y) = G >>> e`` for the least e of 0 or more for which both parts lie in
    [-2^17, 2^17).
 3. Pre-rotate: if x < 0, then ``(x, y) = (-x, -y)`` and z = 2^23; else z = 0.
@@ -207,6 +212,18 @@ This is exact, so no rounding is needed. Beat j of the corrected stream (0 to 20
 j = 1024 h + 8 k + q for half h (0, 1), tone k and quad q (0 to 7), and holds antennas
 32 h + 4 q to 32 h + 4 q + 3, antenna 32 h + 4 q + i in bits [32 i + 15 : 32 i] (I) and
 [32 i + 31 : 32 i + 16] (Q). The report carries the estimate after the last pass.
+
+The report also carries the zero-correlation flag. It is 1 when Gt or Gs had both parts zero in
+any pass of the user, so that step 1 of section 2.6 took its angle as 0, and 0 otherwise. A user
+whose estimates carry no energy on any antenna reports a zero estimate, which without the flag
+could not be told from a true zero offset. One correlation alone can be zero too. With the second
+symbol blanked, Gs is zero in every pass and the frequency stays 0, and on even RB-pairs only, Gt
+of a pass at lag 1 is zero. The bit position is given in the interface specification.
+
+The angle unit keeps the flag in one register beside tau and nu. It is cleared with them when a
+user's first pass starts, and set by a CORDIC result that carries the zero mark of step 1. The
+report register takes it together with tau and nu, one cycle or more before the next user's
+clear, so a report held at the port keeps its flag while the next user's passes run.
 
 3. Schedule and throughput
 ==========================

@@ -276,3 +276,49 @@ answers a survivor gave its result::
 CI runs the 16 entries that answer the survivors, with their failing contexts
 (``make mutant-proofs-quick``): 16 of 16 as expected in 8.1 minutes on four jobs, before the
 longest entries were made to start first.
+
+6. Revision 2
+=============
+
+Revision 2 adds one register to the angle unit, ``zero_correlation``, and one output that the
+sequencer places in the report word. The mutant check on that RTL (run mutants_rev2, record
+``runs/zero_correlation_tests.rst``) leaves the same three survivors, mutant 93 on line 180 of the
+angle unit, which grew by one port line.
+
+The first run of ``make mutant-proofs-quick`` on it failed every entry at elaboration::
+
+    bist_alone    95 differs  error  ...  0.2  MISS  Yosys could not read the gold RTL (see gold.read.log)
+    rtl/tfoe_revision.sv:21:13: error: unknown module 'TIEHIx1_ASAP7_75t_R'
+
+The cell stubs of ``prove_survivors.py`` lacked the tie cells that carry the ``ID`` revision,
+which the RTL has held since commit 7fbd1fd. With the two stubs added, the 16 quick entries give
+16 of 16 as expected in 7.2 minutes on four jobs, with the lemmas of section 4 unchanged::
+
+    bist_alone           95 differs     differs     ...    7.4   an output differs in cycle 2
+    bist_sequencer       95 equivalent  equivalent  ...   10.7
+    angle_alone          93 differs     differs     ...   15.3   an output differs in cycle 11
+    angle_lemma_s0       93 equivalent  equivalent  ...   82.9
+    angle_lemma_s1       93 equivalent  equivalent  ...   87.8
+    angle_lemma_s2       93 equivalent  equivalent  ...   97.4
+    angle_lemma_s3       93 equivalent  equivalent  ...  142.6
+    angle_lemma_s4       93 equivalent  equivalent  ...  131.0
+    angle_lemma_s5       93 equivalent  equivalent  ...  107.9
+    angle_lemma_s6       93 equivalent  equivalent  ...  101.9
+    angle_lemma_s7       93 equivalent  equivalent  ...  137.6
+    angle_lemma_wrong    93 differs     differs     ...   22.8   an output differs in cycle 1
+    angle_window_early   93 differs     differs     ...   21.4   an output differs in cycle 9
+    sequencer_window     93 equivalent  equivalent  ...    4.7
+    lane_gate_alone       2 differs     differs     ...  328.4   an output differs in cycle 67
+    lane_gate_context     2 equivalent  equivalent  ...  184.0
+    CHECK mutant_proofs PASS 16 of 16 proofs as expected
+
+The lemma entries compare the new output with the others outside the windows. The false valid of
+the mutant can carry a stale zero mark to the last stage, so inside a window the flag may differ
+as ``tau`` and ``nu`` do, and the clear that closes the window clears it in both. A first run
+with a sixth lemma stating this (as L4 does for ``tau`` and ``nu``) also gave 16 of 16. PDR found
+that invariant without it, so the lemma module was left as it was.
+
+The step of section 4 extends to the flag: ``zero_correlation`` is read only by the sequencer, as
+bit 58 of the report word that the output unit takes on ``report_load``, which the quiet entry C
+holds low from a reset to the next clear. Mutant 93 is therefore equivalent in every stage on
+revision 2 as well. The plain window entries and ``angle_after_reset`` were not run again.
