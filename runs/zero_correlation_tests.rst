@@ -71,23 +71,23 @@ RTL of revision 2, both with the testbench of revision 2. The runs below were ma
 Verilator builds outside sign-off used the same RTL, SRAM models and kit cell models as the
 testbench README gives.
 
-=======================  ==============================================  ==========================
-Run                      RTL and testbench                               Result
-=======================  ==============================================  ==========================
-bench_rev2               ``make bench-signoff`` at 5fb8236                12 of 12 runs pass
-rev2_verilator           revision 2, own Verilator build                  12 of 12 pass
-rev2_sim                 revision 2, the simulator                        12 of 12 pass
-lanes4_verilator         revision 2 with ``NUM_LANES`` 4                  12 of 12 pass, 14,621 cycles
-v1_2_verilator           RTL of 7fbd1fd                                   0 of 12 pass
-v1_2_sim                 RTL of 7fbd1fd, backpressure and registers       both fail
-v1_2_rev2_verilator      RTL of 7fbd1fd with only ``REVISION`` 2          6 of 12 pass
-live_flag_verilator      revision 2, ``rpt_data[58]`` loaded every cycle  10 of 12 pass
-old_bench_rev2_sim       testbench and cases of 7fbd1fd on revision 2     passes, registers fail
-reserved59_sim           revision 2, bit 59 driven with the flag          passes fails
-bad_set_sim, bad_clear   revision 2, flag set by every result, or also    backpressure fails, with
-_sim                     cleared at ``estimate_done``                     the assertion
-mutants_rev2             ``make function-signoff`` at 3e7b2ac             29 of 30, 18 of 20
-=======================  ==============================================  ==========================
+====================  ===================================================  ==============================
+Run                   RTL and testbench                                    Result
+====================  ===================================================  ==============================
+bench_rev2            ``make bench-signoff`` at 5fb8236                    12 of 12 runs pass
+rev2_verilator        revision 2, own Verilator build                      12 of 12 pass
+rev2_sim              revision 2, the simulator                            12 of 12 pass
+lanes4_verilator      revision 2 with ``NUM_LANES`` 4                      12 of 12 pass, 14,621 cycles
+v1_2_verilator        RTL of 7fbd1fd                                       0 of 12 pass
+v1_2_sim              RTL of 7fbd1fd, backpressure and registers runs      both fail
+v1_2_rev2_verilator   RTL of 7fbd1fd with only ``REVISION`` 2              6 of 12 pass
+live_flag_verilator   revision 2, ``rpt_data[58]`` loaded every cycle      10 of 12 pass
+old_bench_rev2_sim    testbench and cases of 7fbd1fd on revision 2         passes and registers runs fail
+reserved59_sim        revision 2, bit 59 driven with the flag              passes run fails
+bad_set_sim           revision 2, flag set by every final result           backpressure run fails
+bad_clear_sim         revision 2, flag also cleared at ``estimate_done``   backpressure run fails
+mutants_rev2          ``make function-signoff`` at 3e7b2ac                 29 of 30, 18 of 20
+====================  ===================================================  ==============================
 
 The fallback of the testbench matters for reading v1_2_verilator. A wrong ``ID`` makes it take
 four lanes, so on release 1.2's RTL the schedule checks and the timing of the held reports fail
