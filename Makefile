@@ -375,7 +375,7 @@ $(HANDOFF_DIR)/chains.txt: $(FLOW_DIR)/final.odb scripts/scan_chains.tcl
 # The last netlist of the flow against the RTL; CI names the routed one.
 EQUIV_STAGE   ?= $(FLOW_DIR)/final.odb
 EQUIV_NETLIST ?= $(basename $(EQUIV_STAGE)).v
-EQUIV_SPARES  ?= $(FLOW_DIR)/7_patch.map
+EQUIV_SPARES   = $(FLOW_DIR)/7_patch.map
 EQUIV_DIR      = $(FLOW_DIR)/equiv_$(notdir $(basename $(EQUIV_NETLIST)))
 
 equiv: $(EQUIV_STAGE)

@@ -153,30 +153,35 @@ proc target_inst {name} {
 # Spare gates
 # ----------------------------------------------------------------------------
 
-# Each mapped cell takes the nearest free spare of its type to the mean
-# place of what it connects to: base cells on its anchors, the register that
-# it feeds, and the spares already taken for its neighbours.
+# Each mapped cell takes the nearest free spare of its type to the register
+# that its cone feeds, so that a cone stays in one or two modules and only
+# its reads of the base run long. Spread over the modules nearest to each
+# input, a cone of four gates missed setup by 124 ps on its inner wires.
+proc fed_register {name} {
+    global cells net_cells outputs
+    set queue [list $name]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        foreach cell $cells {
+            if {[lindex $cell 0] ne $current} continue
+            foreach {pin net} [lindex $cell 2] {
+                if {$pin ne "Y"} continue
+                set net [resolve $net]
+                if {[dict exists $outputs $net]} { return [dict get $outputs $net] }
+                lappend queue {*}[dict get $net_cells $net]
+            }
+        }
+    }
+    error "patch: $name feeds no register"
+}
+
 set spare_of [dict create]
 foreach cell $cells {
     lassign $cell name master connections
-    set places {}
-    foreach {pin net} $connections {
-        set net [resolve $net]
-        if {[dict exists $anchors $net]} {
-            set spot [anchor_place $net]
-            if {$spot ne ""} { lappend places $spot }
-        }
-        if {[dict exists $outputs $net]} {
-            lappend places [centre [target_inst [dict get $outputs $net]]]
-        }
-        foreach other [dict get $net_cells $net] {
-            if {[dict exists $spare_of $other]} { lappend places [centre [dict get $spare_of $other]] }
-        }
-    }
-    if {[llength $places] == 0} {
-        foreach {pin net} $connections { lappend places {*}[cone_places $net] }
-    }
-    set chosen [take_spare $master [mean_place $places]]
+    set chosen [take_spare $master [centre [target_inst [fed_register $name]]]]
     dict set spare_of $name $chosen
     lappend name_map [list "patch/$name" [$chosen getName]]
 }

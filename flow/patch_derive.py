@@ -267,6 +267,8 @@ def main():
     swaps = []
     for name, (master, _) in sorted(patch.new["instances"].items()):
         base = patch.base["instances"].get(name)
+        if kept(name) and base is None and kind(master).startswith("TIE"):
+            sys.exit("patch_derive: the kept tie cell %s has no counterpart in the base" % name)
         if not kept(name) or base is None or kind(base[0]) == kind(master):
             continue
         if not (kind(master).startswith("TIE") and kind(base[0]).startswith("TIE")):
