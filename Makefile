@@ -183,8 +183,10 @@ base_make    = MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_TREE) THREADS=$
 
 .PHONY: base base-equiv base-early base-floorplan patch
 
+# The base's own files come from its commit, so the commit and the tools'
+# versions are the key.
 $(BUILD)/base.key: FORCE
-	$(call stage_key,flow/base_digest.txt,$(BASE_COMMIT))
+	$(call stage_key,flow/base_digest.py,$(BASE_COMMIT) $(SYNTH_TOOL_VERSION) $(LAYOUT_TOOL_VERSION))
 
 # git archive needs the commit in the clone's history.
 $(BASE_FLOW)/final.gds: $(BUILD)/base.key
