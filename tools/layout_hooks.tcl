@@ -87,3 +87,10 @@ proc hook_drc_count {report} {
     close $file
     return $count
 }
+
+# hook_net_tree NET ...: a tree for one clock net alone, after the others
+proc hook_net_tree {net max_skew max_slew cluster_size cluster_diameter buffers root_buffer} {
+    clock_tree_synthesis -clk_nets $net -max_skew $max_skew -max_slew $max_slew \
+        -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+        -buf_list $buffers -root_buf $root_buffer
+}
