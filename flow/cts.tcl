@@ -106,6 +106,17 @@ detailed_placement
 # clk_reg. The group gates are leaves, so no buffer goes between a group gate
 # and its flops.
 set_cts_config -leaf_gates [lmap gate $group_gates { get_cells [$gate getName] }]
+
+# The spare flops stand apart over the whole core and run free. As sinks of
+# the root tree they made it two levels deeper, 70 ps later, and spread the
+# arrivals to 70.5 ps at SS (record lanes2_v1_3), so they join the tree only
+# once it stands, beside the nearest clock gate.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    lappend spare_flops $inst
+    [$inst findITerm CLK] disconnect
+}
 proc build_trees {} {
     global cts
     hook_clock_trees $cts(max_skew) $cts(max_slew) $cts(cluster_size) $cts(cluster_diameter) \
@@ -134,6 +145,63 @@ set_dont_use $gate_masters
 detailed_placement
 build_trees
 report_cts -out_file $::env(FLOW_RESULT)_tree.rpt
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# The spare flops get a tree of their own from the clock port, which is
+# then delayed at its root, one buffer at a time, until their mean arrival
+# at SS is within half a buffer of that of the other clk_core sinks. Hung
+# beside the free-running gates they came about 300 ps early.
+set spare_root [odb::dbNet_create $block spare_clock_root]
+$spare_root setSigType CLOCK
+set port_net [[$block findBTerm clk_core] getNet]
+set spare_root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(spare_buffer)] spare_clock_root_buffer]
+[$spare_root_buffer findITerm A] connect $port_net
+[$spare_root_buffer findITerm Y] connect $spare_root
+foreach flop $spare_flops { [$flop findITerm CLK] connect $spare_root }
+set box [lindex [[$block findBTerm clk_core] getBPins] 0]
+set pin_box [$box getBBox]
+$spare_root_buffer setLocation [expr {[$pin_box xMax] + 2000}] [$pin_box yMin]
+$spare_root_buffer setPlacementStatus PLACED
+detailed_placement
+hook_net_tree spare_clock_root $cts(max_skew) $cts(max_slew) $cts(cluster_size) $cts(cluster_diameter) \
+    $cts(buffers) $cts(root_buffer)
+set spare_clock_buffers [list spare_clock_root_buffer]
+
+proc sink_arrivals {} {
+    global spare_flops
+    set spare_pins [lmap flop $spare_flops { get_pins [$flop getName]/CLK }]
+    set spares [lmap pin $spare_pins { get_property $pin arrival_max_rise }]
+    set others {}
+    foreach pin [all_registers -clock_pins] {
+        if {"clk_core" ni [lmap item [get_property $pin clocks] { get_property $item name }]} continue
+        if {[string match spare_* [get_full_name $pin]]} continue
+        lappend others [get_property $pin arrival_max_rise]
+    }
+    list [expr {[tcl::mathop::+ {*}$spares] / [llength $spares]}] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+}
+
+estimate_parasitics -placement
+lassign [sink_arrivals] spare_arrival core_mean
+set step 0.0
+set stages 1
+while {$core_mean - $spare_arrival > $step / 2} {
+    if {$stages == $cts(spare_stage_limit)} { error "cts: spare flops still [expr {$core_mean - $spare_arrival}] ps early after $stages buffers" }
+    puts [format "spare flops  mean %.1f ps against %.1f ps" $spare_arrival $core_mean]
+    lappend spare_clock_buffers [insert_buffer -buffer_cell $cts(spare_buffer) -net [get_nets spare_clock_root] \
+        -buffer_name spare_clock_delay -net_name spare_clock_delay]
+    incr stages
+    estimate_parasitics -placement
+    lassign [sink_arrivals] arrival core_mean
+    set step [expr {$arrival - $spare_arrival}]
+    set spare_arrival $arrival
+}
+set_dont_touch [get_cells $spare_clock_buffers]
+detailed_placement
+puts [format "spare flops  %d on a tree of their own, %d buffers at its root, mean %.1f ps against %.1f ps at SS" \
+    [llength $spare_flops] $stages $spare_arrival $core_mean]
 puts [format "clock gates  %d group gates (%s), %d tree gates" [llength $group_gates] $gate_sizes \
     [llength $tree_gates]]
 

@@ -172,6 +172,12 @@ set cts(gate)                ICGx4_ASAP7_75t_R
 set cts(group_slew)          70
 set cts(group_gate_sizes)    {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 
+# Spare flops get a tree of their own after the others, delayed at its root
+# by as many of these buffers as bring them to the mean arrival of the other
+# sinks.
+set cts(spare_buffer)        BUFx4_ASAP7_75t_L
+set cts(spare_stage_limit)   16
+
 # In shift mode the clk_reg tree is brought to the mean insertion delay of
 # clk_core by buffers at its port.
 set cts(balance_buffer)      BUFx4_ASAP7_75t_L
@@ -218,6 +224,12 @@ set eco(rounds)              3
 # A metal-only patch routes its own nets on M2 to M5 among the held wires of
 # every other net, so M6 and up stay as in the base.
 set patch(spare_flop)        SDFHx1
+set patch(isolation_buffer)  BUFx4f
+set patch(isolation_distance) 10.0
+
+# Hold misses after the patch take spare delay cells, the smallest first,
+# at the margins of the ECO stage.
+set patch(hold_cells)        {HB1xp67 HB2xp67 HB4xp67}
 set patch(bottom_layer)      M2
 set patch(top_layer)         M5
 
