@@ -511,6 +511,52 @@ Gap between the macro rows                     0.24 um
 The central column holds the two correlation macros in the upper row and the phasor table alone
 in the lower row, on the east side of its channel.
 
+6.2 Spare cells
+---------------
+
+From release 1.3 on, the base layers carry spare cells, so that a late functional change can be
+made in metal alone. The plan follows from the block: the logic of a typical fix (a few gates
+of fan-in logic, an inverter pair, a register and its hold), placed where the logic is, and hold
+delay cells where the SRAM inputs need them. The kit has no multiplexer cell, so an AO22 with a
+spare inverter on its select serves as one. The modules are listed below.
+
+===================================  ===================================================  =======
+Module                               Cells                                                Count
+===================================  ===================================================  =======
+Logic module                         2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1,      120
+                                     AOI22x1, OAI22x1, XOR2x1, AO22x1, BUFx2, BUFx4f,
+                                     HB1xp67, SDFHx1, TIELOx1 (inputs), TIEHIx1 (free)
+SRAM channel module                  2 HB1xp67, HB2xp67, HB4xp67, BUFx2, BUFx4f,          19
+                                     TIELOx1 (inputs), TIEHIx1 (free)
+Revision tie                         one tie cell of the other value beside each bit of   8
+                                     the ``ID`` revision field
+===================================  ===================================================  =======
+
+The logic modules are shared out over tiles of 30 x 30 um in proportion to the standard-cell area
+that the first global placement puts in each tile, so they stand denser where the logic is and
+none under a macro. A tile with k modules cuts its cells into k groups of equal count from west to
+east, and a module stands at the mean place of each group. Each SRAM channel module stands 4 um
+outside the pin edge of its macro, at the middle of its pins. Every spare is legalized after the
+first global placement and then held in place, so later placement and repair keep this spread.
+
+Every input of a spare gate is tied low by its module's tie cell and every output is open. Gates
+and tie cells are kept from repair. A free tie cell drives a net of its own with no load, so that
+a change moves loads only. The spare flip-flops are plain ``SDFHx1`` cells, clocked from
+``clk_core`` without a gate. They get a clock tree of their own once the other trees stand, and
+buffers at its root bring their mean arrival at SS to that of the other ``clk_core`` sinks, so
+they stay within the skew limit. They join the ``clk_core`` scan chains like any other
+flip-flop, so a change that uses one keeps the chain lengths and the shift tests. A register that the RTL gates and a change places on a spare flip-flop takes its gate's
+enable into its next-state logic, so that it holds where the RTL holds.
+
+6.3 Revision field
+------------------
+
+Each bit of the ``ID`` revision field comes from a tie cell of its own (``tfoe_revision``), which
+synthesis and the layout keep, so the read multiplexer of ``ID`` keeps one input per bit. The
+spare tie cell of the other value beside each bit lets a metal change move the bit's loads from
+one tie cell to the other. Release 1.3 moves bits 0 and 1 (revision 1 to 2), and every later
+revision can be set in the same way.
+
 7. Power and IR drop
 ====================
 

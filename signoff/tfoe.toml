@@ -20,13 +20,14 @@ gds   = "build/flow/lanes$lanes/final.gds"
 # ----------------------------------------------------------------------------
 
 # The final layout is the signed-off base (built again from its commit and
-# checked against its digests) changed by metal alone. The patch reroutes
-# its own nets on M2 to M5 and removes the old wires of the nets whose pins
-# change, which reach M6, so V6 and up stay as in the base.
+# checked against its digests) changed by metal alone. The patch routes its
+# own nets on M2 to M5, and a net whose pins change loses its old wires: the
+# angle unit's root gate enable, which the patch reads, reached M7 in the
+# base. V7 and up stay as in the base.
 [frozen]
 start  = "build/base/build/flow/lanes$lanes/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # ----------------------------------------------------------------------------
 # Modes
