@@ -404,6 +404,18 @@ $(FLOW_DIR)/%.jpg: $(FLOW_DIR)/%.odb
 	@QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/$*.def FLOW_PICTURE=$@ \
 	    openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/$*_picture.log 2>&1
 
+# The patched layout with the used spares and the rerouted nets marked, whole
+# and around the patch.
+.PHONY: patch-pictures
+patch-pictures: $(FLOW_DIR)/patch.jpg
+
+$(FLOW_DIR)/patch.jpg: $(FLOW_DIR)/final.odb flow/patch_picture.tcl
+	@cat $(FLOW_DIR)/7_patch.nets $(FLOW_DIR)/7_hold.nets > $(FLOW_DIR)/patch_nets.txt
+	@QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ \
+	    FLOW_PICTURE_ZOOM=$(FLOW_DIR)/patch_zoom.jpg FLOW_PICTURE_MAP=$(FLOW_DIR)/7_patch.map \
+	    FLOW_PICTURE_NETS=$(FLOW_DIR)/patch_nets.txt \
+	    openroad -exit -no_splash -gui flow/patch_picture.tcl > $(FLOW_DIR)/patch_picture.log 2>&1
+
 # Any script in the environment of the layout stages, as for a report on a
 # checkpoint: make layout-script SCRIPT=file.tcl
 layout-script:
