@@ -167,6 +167,20 @@ class Patch:
             return (instance, pin)
         return None
 
+    def inverted_copy(self, base_pin):
+        """A base register output is read after the inverter that the base
+        put behind it, if any: a flip-flop's own output drives weakly, and an
+        added load there cost a CORDIC path 6 ps."""
+        instance, pin = base_pin
+        if instance.startswith("spare:") or instance == "" or pin != "QN":
+            return None
+        output = self.base["instances"][instance][1].get(pin)
+        for load, load_pin in self.base["loads"].get(output, []):
+            master, connections = self.base["instances"][load]
+            if kind(master).startswith("INV") and "Y" in connections:
+                return (load, "Y")
+        return None
+
     def net(self, net):
         """The Verilog name of a net of the new netlist inside the patch."""
         if net in ("1'b0", "1'b1"):
@@ -179,7 +193,11 @@ class Patch:
         instance, pin = driver
         base_pin = self.base_anchor(instance, pin)
         if base_pin is not None:
-            name = self.anchor((instance, pin), base_pin)
+            inverted = self.inverted_copy(base_pin)
+            if inverted:
+                name = "(~%s)" % self.anchor((instance, pin, "inverted"), inverted)
+            else:
+                name = self.anchor((instance, pin), base_pin)
             self.wires[net] = name
             return name
         master, connections = self.new["instances"][instance]
@@ -286,6 +304,8 @@ def main():
         for output in outputs:
             handle.write("    output %s;\n" % output[0])
         for name in sorted(set(patch.wires.values()) - set(p for p, _ in patch.anchors)):
+            if name.startswith("("):
+                continue
             handle.write("    wire %s;\n" % name)
         for line in patch.lines:
             if line.split()[1].startswith("next_") and not line.split()[1].startswith("next_state"):

@@ -224,7 +224,7 @@ set eco(rounds)              3
 # A metal-only patch routes its own nets on M2 to M5 among the held wires of
 # every other net, so M6 and up stay as in the base.
 set patch(spare_flop)        SDFHx1
-set patch(isolation_buffer)  BUFx4f
+set patch(isolation_buffer)  BUFx2
 set patch(isolation_distance) 10.0
 
 # Hold misses after the patch take spare delay cells, the smallest first,
