@@ -7,7 +7,9 @@
 # scan outputs, which the RTL ties low, become plain wires of the top module.
 # Without --top the first module of NETLIST is the top.
 #
-# With --spares, the layout's spare cells (spare_*) that MAP does not name
+# With --spares, the layout's spare cells (spare_m*, spare_c* and
+# spare_revision_*, not the buffers of the spare flops' clock tree) that MAP
+# does not name
 # are left out, since no design of the RTL has them; MAP '-' names none. An
 # unused spare flop becomes a wire in its scan chain. A
 # line of MAP names what a used spare stands for, then the spare. A spare
@@ -36,7 +38,7 @@ ports = arguments
 text = open(netlist).read()
 
 if spare_map is not None:
-    statement = re.compile(r"^(\s*)(\w+)\s+(spare_\w+)\s*\((.*?)\);\n", re.S | re.M)
+    statement = re.compile(r"^(\s*)(\w+)\s+(spare_(?:m\d+|c\d+|revision)_\w+)\s*\((.*?)\);\n", re.S | re.M)
 
     seen = set()
 
