@@ -337,6 +337,9 @@ close $file
 set file [open $result.rpt w]
 puts $file "spares_used     [llength $name_map]"
 puts $file "nets_changed    [dict size $changed]"
+foreach type [lsort [dict keys $free_spares]] {
+    puts $file [format "spares_left     %-10s %d" $type [llength [dict get $free_spares $type]]]
+}
 foreach entry $name_map { puts $file "map  [join $entry { -> }]" }
 foreach edit $edits { puts $file "edit $edit" }
 close $file
