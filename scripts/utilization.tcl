@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
         default      { set kind cells }
     }
     dict set area $kind [expr {[dict get $area $kind] + [master_area $master]}]
-    if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^spare_(m\d+|c\d+|revision)_} [$inst getName]]} {
         set spare_area [expr {$spare_area + [master_area $master]}]
         incr spares
     }
