@@ -51,7 +51,7 @@ proc spare_free {inst} {
 
 set free_spares [dict create]
 foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || ![spare_free $inst]} continue
+    if {![regexp {^spare_(m\d+|c\d+|revision)_} [$inst getName]] || ![spare_free $inst]} continue
     dict lappend free_spares [kind [[$inst getMaster] getName]] $inst
 }
 
