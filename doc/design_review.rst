@@ -16,7 +16,8 @@ Findings R1 to R9 came from the first review of the plan. R10 to R13 came from a
 the plan against the requirements, in which nothing was run, and were settled while the
 specification was written. R14 was found by the reference model. R15 to R21 came from the sign-off
 runs after the freeze. R22 and R23 came with the functional change of revision 2, which adds the
-report's zero-correlation flag after release 1.2.
+report's zero-correlation flag after release 1.2. R24 to R29 came with the spare cells of the base
+layers and the metal-only patch that makes revision 2 of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +263,67 @@ report's zero-correlation flag after release 1.2.
        that the testbench changes (record zero_correlation_tests).
      - The reserved check fails the ``passes`` run on a copy of the RTL that drives bit 59 with
        the flag. The revision check fails every run on release 1.2's RTL.
-
+   * - R24
+     - A change with no spare to use. The patch stage run on the layout of release 1.2, which
+       has no spare cells, stops at the first cell of the flag's cone (``patch: no free spare
+       SDFHx1``), and its derivation stops at the revision bits, which release 1.2 folded into
+       the read logic (``the kept tie cell ... has no counterpart in the base``).
+     - major
+     - The base layers carry 2,320 spare cells in 120 logic modules, 19 SRAM channel modules and
+       8 revision ties (specification, sections 6.2 and 6.3), and the revision comes from one
+       kept tie cell per bit.
+     - Run nospares (record lanes2_v1_3, section 6); the patch of revision 2 on the base.
+   * - R25
+     - A rebuilt base that differs from the signed-off one. The metal-only check compares the
+       patched layout with the base that the build makes, so a base that came out otherwise,
+       from another tool version or thread count, would be judged against a layout that was
+       never signed off.
+     - major
+     - The build takes the base's files from its commit and stops unless the digests of its
+       placement and routing equal those recorded for the signed-off base
+       (``flow/base_digest.txt``). The base's key is its commit and the tools' versions.
+     - ``make base`` with a changed placement digest stops (run base_digest_fault). Three
+       rebuilds of the base from its commit matched the recorded digests.
+   * - R26
+     - A hold miss after the patch. Rerouted nets and new loads change delays on the base's
+       paths, and a miss at an SRAM input has only the delay cells of the base to use.
+     - moderate
+     - The patch stage repairs hold at FF in both modes with the ECO's margins (7 ps, 13 ps at
+       SRAM inputs): each missing endpoint takes the nearest free spare delay cell, those of the
+       SRAM channel modules included, and its nets are routed again among the held wires.
+     - Run hold_plant: margins raised by 0.5 ps planted 11 misses, which took 11 spare delay
+       cells and were cleared (hold at FF +7.7 ps), at a setup cost of 2.6 ps on one path.
+   * - R27
+     - A gated register placed on a free-running spare flop. The new flag sits behind the angle
+       unit's root gate in the RTL. On a spare flop clocked in every cycle it would take its
+       next state also where the gate is closed.
+     - moderate
+     - The derivation takes the enable of every gate that the new netlist puts before the
+       register and the base register lacks into its next state (a multiplexer that holds the
+       flop's own value), reading the root gate's enable pin of the base.
+     - The patched netlist is proved equal to the RTL with the angle unit's registers paired
+       (``make equiv``), and the sign-off equiv and rtl checks pass on it.
+   * - R28
+     - Used and unused spares in the register-paired equivalence jobs. Unused spares have no
+       counterpart in the RTL; a used spare flop has another name than the register that it
+       stands for; unused spare flops sit in the scan chains.
+     - minor
+     - The patch stage writes a map from what each used spare stands for to the spare. The
+       netlist copy for the jobs keeps the mapped spares, gives a used spare flop the register's
+       name and leaves every other spare out, an unused spare flop as a wire in its chain.
+     - ``make equiv`` passes 15 of 15 jobs on the patched netlist. With no map (all spares left
+       out) the layout job fails at the patched register's undriven input (run equiv_nomap).
+   * - R29
+     - The spare flops stand apart over the whole core and run free. As sinks of the root tree
+       they made it about 70 ps later, and the core skew of the final layout was 70.5 ps at SS
+       (limit 60). With a tree of their own the tree stage gave 37.4 ps, but the final layout
+       of that base came out at 70.3 ps, set by about 60 channel registers of the snapshot
+       buffer whose branch is routed longer than the tree stage estimated.
+     - major
+     - The spare flops get a tree of their own after the others, delayed at its root to the
+       mean arrival of the other sinks. The late branch of the snapshot buffer is not mended.
+     - ``make signoff`` (own skew check) on the bases of 7d819a3 and 3dcfdb2 (record
+       lanes2_v1_3, section 3). Open: listed in ``signoff/pending``.
 
 2. Results
 ==========
