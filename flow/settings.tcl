@@ -155,7 +155,10 @@ set place(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
 # reached 57.5 ps at SS on the final layout, 10.5 ps over the tree's own
 # figure, and one built to 45 ps came out no tighter, so the bound is 40 ps.
 set cts(max_skew)            40
-set cts(max_slew)            55
+# The tree is built to 45 ps of slew: on the base of 3dcfdb2, built to 55 ps,
+# the snapshot buffer's long branch over the macro rows reached 67 ps on its
+# routed wires and arrived 45 ps later than estimated, which set the skew.
+set cts(max_slew)            45
 set cts(cluster_size)        24
 set cts(cluster_diameter)    60
 set cts(buffers)             {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
