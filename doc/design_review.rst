@@ -317,13 +317,14 @@ layers and the metal-only patch that makes revision 2 of release 1.3.
      - The spare flops stand apart over the whole core and run free. As sinks of the root tree
        they made it about 70 ps later, and the core skew of the final layout was 70.5 ps at SS
        (limit 60). With a tree of their own the tree stage gave 37.4 ps, but the final layout
-       of that base came out at 70.3 ps, set by about 60 channel registers of the snapshot
-       buffer whose branch is routed longer than the tree stage estimated.
+       came out at 70.3 ps, set by about 120 channel registers of the snapshot buffer whose long
+       branch over the macro rows reached a 67 ps edge on its routed wires against the 55 ps
+       that the tree was built to, and arrived 45 ps later than estimated.
      - major
      - The spare flops get a tree of their own after the others, delayed at its root to the
-       mean arrival of the other sinks. The late branch of the snapshot buffer is not mended.
-     - ``make signoff`` (own skew check) on the bases of 7d819a3 and 3dcfdb2 (record
-       lanes2_v1_3, section 3). Open: listed in ``signoff/pending``.
+       mean arrival of the other sinks, and the trees are built to 45 ps of slew.
+     - The own skew check of ``make signoff`` on the bases of 7d819a3, 3dcfdb2 and 065c29a:
+       70.5, 70.3 and 41.8 ps at SS (record lanes2_v1_3, section 3).
 
 2. Results
 ==========
