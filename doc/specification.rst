@@ -373,9 +373,13 @@ its sinks, and is a leaf of the tree. It is the smallest of the ICGx4, ICGx5, IC
 ICGx8DC whose edge at its sinks meets 70 ps at SS. A gate's clock pin (2.06 fF) loads the tree
 as much as four or five flop clock pins, so groups under 8 bits keep their multiplexers. The
 RTL's root and lane gates, and groups that placement spread further, drive trees of buffers
-whose leaves aim at 55 ps at SS and drive at most 24 sinks within 60 um. The tree is bounded at
-40 ps. The nets from the port through the root gates to the first buffers of each unit carry the
-tree's rule of double spacing.
+whose leaves aim at 55 ps at SS (45 ps from release 1.3 on) and drive at most 24 sinks within
+60 um. The tree is bounded at 40 ps. The nets from the port through the root gates to the first
+buffers of each unit carry the tree's rule of double spacing. From release 1.3 on, the 120 spare
+flip-flops (section 6.2) get a tree of their own after the others, delayed at its root to the
+mean arrival of the other sinks. With leaves at 55 ps, a long branch of the snapshot buffer over
+the macro rows reached a 67 ps edge on its routed wires and 45 ps more delay than the tree stage
+estimated, which put the skew at 70 ps (record lanes2_v1_3).
 
 The built trees of run lanes2_v1_2 are given in the table below. The figures come from the final
 layout on extracted wires (``make handoff-figures``), from the clock port with the driving cell
