@@ -52,3 +52,8 @@ tree_d11,lanes2_v1_2.rst,worktree,2,cts,90505,5.8,0,8.1,,,
 lanes2_v1_2,lanes2_v1_2.rst,fb55f43,2,final,90505,22.6,0,7.5,0,0,18544
 signoff_v1_2,lanes2_v1_2.rst,fb55f43,2,signoff,90486,28.7,0,5.6,0,0,18547
 tree_e1,lanes2_v1_2.rst,worktree,2,cts,90505,13.6,0,8.2,,,
+base_7d819a3,lanes2_v1_3.rst,7d819a3,2,final,107855,9.1,0,7.1,,0,18835
+base_3dcfdb2,lanes2_v1_3.rst,3dcfdb2,2,final,108661,17.6,0,7.2,,0,18957
+base_v1_3,lanes2_v1_3.rst,065c29a,2,final,108027,16.3,0,7.6,,0,18916
+patch_v1_3,lanes2_v1_3.rst,7a1769e,2,final,108027,16.3,0,7.6,,0,18916
+hold_plant,lanes2_v1_3.rst,worktree,2,final,107855,-2.6,-2.6,7.7,,0,18835
