@@ -3,9 +3,9 @@
 .. Spare cells, base layout and metal-only revision 2
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+======================================================================
 Release 1.3 spare cells, base layout and metal-only patch, lanes2_v1_3
-=====================================================================
+======================================================================
 
 1. Cause
 ========
