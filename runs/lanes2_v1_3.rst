@@ -262,7 +262,8 @@ The sign-off RTL check of the patched layout rests on 20,000 random cycles for 8
 compare points, partial products of the lanes' derotation multipliers, as in release 1.2. The
 spare flops, their tree and the slew of 45 ps cost 1.78 mW of clock power against release 1.2
 (8.32 mW) and 0.86 mW at idle (1.588 against 0.73 mW). A CI run from a fresh clone at commit
-1092150 passed in 1,371 s beside the whole sign-off run of the base (base 929 s, patch 97 s).
+1092150 passed in 1,371 s beside the whole sign-off run of the base (base 929 s, patch 97 s), and
+one at 03488de on an idle machine in 899 s.
 
 9. Open
 =======
