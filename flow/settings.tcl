@@ -233,6 +233,10 @@ set patch(isolation_distance) 10.0
 # Hold misses after the patch take spare delay cells, the smallest first,
 # at the margins of the ECO stage.
 set patch(hold_cells)        {HB1xp67 HB2xp67 HB4xp67}
+# A delay cell further from the pin than this adds more wire than the
+# estimates see: in run hold_guard_plant a cell 18.5 um from an SRAM input
+# added 51 ps of hold, one 48.6 um away 242 ps and a setup miss of 109 ps.
+set patch(hold_distance)     20.0
 set patch(bottom_layer)      M2
 set patch(top_layer)         M5
 
