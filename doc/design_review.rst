@@ -290,9 +290,16 @@ layers and the metal-only patch that makes revision 2 of release 1.3.
      - moderate
      - The patch stage repairs hold at FF in both modes with the ECO's margins (7 ps, 13 ps at
        SRAM inputs): each missing endpoint takes the nearest free spare delay cell, those of the
-       SRAM channel modules included, and its nets are routed again among the held wires.
+       SRAM channel modules included, and its nets are routed again among the held wires. A
+       cell is taken only within 20 um of the pin, and only if the setup slack through the padded
+       net at SS stays at the ECO's margin; a miss that none can take is listed, and one under
+       0 ps stops the stage.
      - Run hold_plant: margins raised by 0.5 ps planted 11 misses, which took 11 spare delay
-       cells and were cleared (hold at FF +7.7 ps), at a setup cost of 2.6 ps on one path.
+       cells and were cleared (hold at FF +7.7 ps), at a setup cost of 2.6 ps on one path,
+       before the guard. Run hold_guard: margins raised by 1.0 ps, 11 cells, setup +16.3 ps and
+       hold +8.2 ps; 16 SRAM-input misses had no delay cell within 20 um and were listed. Runs
+       hold_guard_setup and hold_guard_stop show the guard refusing cells and stopping the
+       stage (record lanes2_v1_3, section 6).
    * - R27
      - A gated register placed on a free-running spare flop. The new flag sits behind the angle
        unit's root gate in the RTL. On a spare flop clocked in every cycle it would take its

@@ -363,14 +363,17 @@ synthesized netlist, maps them onto the spare types, places each cone on the fre
 to the register that it feeds, rewires, and routes only the nets whose pins change among the held
 wires of every other net. A base output that the patch reads far from its driver gets a spare
 buffer beside the driver, and a register output is read after the inverter that the base put
-behind it. Hold misses afterwards take spare delay cells. The ``ID`` revision moves by tie cells
+behind it. Hold misses afterwards take spare delay cells within 20 um of the pin, where the setup
+slack through the padded net allows; a miss that none can take is listed, and one under 0 ps
+stops the stage. The ``ID`` revision moves by tie cells
 only. The base itself is rebuilt from its commit and must match the digests of the signed-off
 base, so the sign-off metal-only check always compares with that layout.
 
 Release 1.3 used 18 of the 2,320 spares (record lanes2_v1_3). Every logic module that the patch
 left alone still holds its two inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
 AO22, two buffers, a delay cell and a flip-flop, and each SRAM channel module its four delay cells
-and two buffers. A change that needs a cell type the modules lack, more flip-flops in one place
+and two buffers; those four reach few of the macro's inputs within 20 um (run hold_guard). A
+change that needs a cell type the modules lack, more flip-flops in one place
 than the modules nearby hold, or a register with an asynchronous reset needs the base layers
 again. The views of ``make handoff`` come from the patched layout.
 

@@ -190,7 +190,29 @@ hold_plant           On the base of 7d819a3, margins raised by 0.5 ps (7.5 ps, 1
                      inputs) planted 11 hold misses, 6 of them at SRAM inputs. Each took the
                      nearest free spare delay cell (two of them in SRAM channel modules); after
                      the second route hold at FF was +7.7 ps, and setup at SS -2.6 ps at one BIST
-                     compare register through the longer wire of a padded net.
+                     compare register through the longer wire of a padded net. The repair
+                     then had no setup guard.
+hold_guard_plant     On the base of 065c29a, with the guard on placement estimates and no
+                     distance limit, margins raised by 1.0 ps planted 27 misses (20 at SRAM
+                     inputs), and each took a cell. Routed, setup at SS fell to -109.0 ps
+                     through the write data net of two SRAM inputs whose cells stood 48.6 and
+                     65.4 um away; the estimates had given +129 ps. Cells 18.5 to 66.3 um from
+                     an SRAM input added 51 to 242 ps of hold there.
+hold_guard_setup     The same with the setup margin raised by 100 ps: the guard refused 3 of
+                     the 27 cells and listed the three misses as left.
+hold_guard_stop      Hold margins raised by 8 ps and the setup margin by 100 ps: 760 misses, 171
+                     cells, and the stage stopped: ``patch hold: 1 hold misses under 0 ps left,
+                     since a delay cell would break setup``.
+hold_guard           The stage as committed, margins raised by 1.0 ps: 11 of the 27 misses took
+                     a cell within 20 um (3 at SRAM inputs); 16 SRAM inputs, at 13.1 to 13.9 ps
+                     of hold, had no free delay cell within 20 um and were listed as left.
+                     Routed: setup +16.3 ps at SS, hold +8.2 ps at FF, and the routing checks
+                     pass. The predicted setup slack through each padded net was within 13.1
+                     ps of the extracted one.
+spef_corners         The flow reads one extracted file for every scene. Read once per scene
+                     (``read_spef -corner``) on the patched layout, the worst setup and hold of
+                     all four scenes and the 20 worst hold endpoints at FF in each mode came
+                     out the same to 0.01 ps.
 equiv_nomap          With no spare map, the equivalence chain's layout job fails: the patched
                      ``rpt_data[58]`` input has no source.
 equiv                With the map, 15 of 15 jobs prove the patched netlist equal to the new RTL
@@ -198,8 +220,16 @@ equiv                With the map, 15 of 15 jobs prove the patched netlist equal
                      RTL in 15 of 15 (57 s).
 ===================  ==========================================================================
 
-The repair of hold_plant has no guard for the setup slack of the padded net's other loads, which
-the run shows. It is listed open.
+Run hold_plant showed a setup cost on a padded net's other loads, so the repair now has a setup
+guard (``flow/patch_hold.tcl``). A delay cell is taken only within 20 um of the pin
+(``patch(hold_distance)``), and it stays only if the setup slack at SS through the padded net,
+the extracted slack plus the change that placement estimates give, stays at the ECO's setup margin
+(0 ps). A miss that no cell can take is listed; one under 0 ps stops the stage. The distance limit
+came from hold_guard_plant: among the held wires the patch's routes at the SRAM edges detour far
+more than the estimates show. Its cost is that the SRAM channel modules, one a macro, reach few of
+a macro's inputs: in hold_guard, 16 of 20 planted SRAM-input misses found no free delay cell
+within 20 um. A real miss there would stop the stage and need delay cells that the spare plan
+does not hold (section 9).
 
 7. Functional change
 ====================
@@ -272,8 +302,8 @@ one at 03488de on an idle machine in 899 s.
   release 1.2's record (section 8).
 * The whole sign-off run of the patched layout from a clean checkout (``make signoff
   SIGNOFF_FLAGS=--record``) and the release run.
-* The hold repair of the patch has no setup guard for the other loads of a padded net (run
-  hold_plant).
+* The SRAM channel modules' delay cells reach few SRAM inputs within the hold repair's 20 um
+  (run hold_guard: 16 of 20 planted SRAM-input misses left).
 * The patch reroutes whole nets, so the angle unit's root gate enable, which it reads, loses its
   M4 to M7 wiring; a repair that kept the old wires and added a branch would hold M4 and up too.
 * Revision bit 0 took the only free tie-low spare of the revision field; a later change back to 1

@@ -57,3 +57,5 @@ base_3dcfdb2,lanes2_v1_3.rst,3dcfdb2,2,final,108661,17.6,0,7.2,,0,18957
 base_v1_3,lanes2_v1_3.rst,065c29a,2,final,108027,16.3,0,7.6,,0,18916
 patch_v1_3,lanes2_v1_3.rst,7a1769e,2,final,108027,16.3,0,7.6,,0,18916
 hold_plant,lanes2_v1_3.rst,worktree,2,final,107855,-2.6,-2.6,7.7,,0,18835
+hold_guard_plant,lanes2_v1_3.rst,worktree,2,final,108027,-109.0,-109.0,8.2,,0,18916
+hold_guard,lanes2_v1_3.rst,worktree,2,final,108027,16.3,0,8.2,,0,18916
