@@ -17,9 +17,10 @@ share no signal inside the block. Its function, ports and registers are given in
 specification (Suzhou-TFOE timing and frequency estimator) and the interface specification
 (Suzhou-TFOE interface specification).
 
-Unless a row names another, the figures come from the final layout of run lanes2_v1_2, built
-by ``make signoff`` from a clean checkout of commit fb55f43. The table below gives the main
-figures of one copy.
+Unless a row names another, the figures come from the patched layout of release 1.3 (run
+lanes2_v1_3), built by ``make flow`` and ``make signoff`` from a clean checkout of commit 6aec842:
+the base layers of commit 065c29a with the metal-only patch of revision 2. The table below gives
+the main figures of one copy.
 
 ======================================  =====================================================
 Figure                                  Value
@@ -31,7 +32,8 @@ Supply layers and pins                  M8 and M9, pins ``VDD`` and ``VSS`` on M
 Supply                                  one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
 Core clock                              ``clk_core``, 1.35 GHz (0.740 ns) at SS
 Register port clock                     ``clk_reg``, 100 MHz, asynchronous to ``clk_core``
-Instances without fillers and taps      105,118, with 18,543.5 um2 of cell area
+Instances without fillers and taps      108,027, with 18,915.8 um2 of cell area, of which
+                                        2,320 spare cells (250.8 um2)
 ======================================  =====================================================
 
 2. Pins
@@ -95,17 +97,17 @@ as clock tree paths, so a chip tree can be balanced against them.
 =============  =========  ============================  ============================
 Clock          Period     Insertion delay at SS (ps)    Insertion delay at FF (ps)
 =============  =========  ============================  ============================
-``clk_core``   0.740 ns   434.3, 453.4, 469.3           249.0, 260.4, 278.9
-``clk_reg``    10 ns      443.4, 444.7, 446.9           256.5, 259.7, 265.2
+``clk_core``   0.740 ns   470.0, 486.3, 511.7           264.2, 279.8, 304.1
+``clk_reg``    10 ns      475.9, 479.8, 483.1           266.6, 269.7, 279.5
 ``clk_test``   10 ns      that of each port's tree      that of each port's tree
 =============  =========  ============================  ============================
 
 ``clk_core`` drives every unit but the register-port side of the crossing, which ``clk_reg``
 drives, and the two are asynchronous to each other. In scan shift the tester's clock drives both
 ports. The ``clk_reg`` tree is delayed to the mean arrival of ``clk_core``, so that the two trees
-match in scan shift. The SS timing view gives a minimum period of 717.1 ps for ``clk_core``, and
-minimum pulse widths of 139 to 157 ps for ``clk_core`` and 69 to 187 ps for ``clk_reg`` (high and
-low, over the clock slews of the table).
+match in scan shift. The SS timing view gives a minimum period of 723.7 ps for ``clk_core``, and
+minimum pulse widths of 128 to 138 ps high and 194 to 212 ps low for ``clk_core``, and 69 to 78 ps
+high and 186 to 204 ps low for ``clk_reg``, over the clock slews of the table.
 
 3.2 Resets
 ----------
@@ -196,8 +198,8 @@ netlist and parasitics).
 ==========================================  ===================  ===================
 Worst slack at the ports                    SS                   FF
 ==========================================  ===================  ===================
-Inputs, setup and hold                      36.3 and 39.5 ps     214.7 and 14.0 ps
-Outputs, setup and hold                     79.5 and 48.4 ps     226.4 and 22.0 ps
+Inputs, setup and hold                      45.8 and 31.5 ps     197.0 and 9.7 ps
+Outputs, setup and hold                     78.7 and 58.5 ps     222.8 and 21.2 ps
 ==========================================  ===================  ===================
 
 5. Test
@@ -219,12 +221,14 @@ shifted in. The synchronizers, the reset synchronizers and ``reg_ack`` stay out 
 =====================  ==============  ================  ==============
 Chains                 Domain          Flip-flops each   Inverting
 =====================  ==============  ================  ==============
-0                      ``clk_core``    1,856             no
-1 to 14                ``clk_core``    1,857             yes
+0                      ``clk_core``    1,864             no
+1 to 14                ``clk_core``    1,865             yes
 15                     ``clk_reg``     84                no
 =====================  ==============  ================  ==============
 
-The chains hold 27,938 flip-flops, and one load takes 1,857 shift cycles (18.6 us at 100 MHz).
+The chains hold 28,058 flip-flops, the 120 spare flip-flops among them, and one load takes 1,865
+shift cycles (18.7 us at 100 MHz). A spare flip-flop that a metal change uses keeps its place in
+its chain.
 
 5.2 Memory BIST
 ---------------
@@ -312,19 +316,19 @@ brought the layout up to date, and then checks them. Each timing view is written
 that loads its corner alone, from the functional constraints without the driving cell, because
 the driving cell would be counted into every arc. The constraints are written with the slow and
 fast corners loaded, as in the layout stages. The views are not kept in the repository. The
-table gives each view and its size for run lanes2_v1_2.
+table gives each view and its size for the layout of release 1.3.
 
 ======================  =======================  ========  ==============================================
 View                    File                     Size      Content
 ======================  =======================  ========  ==============================================
-Layout                  ``tfoe.gds``             238 MB    routed layout with the platform's cell layouts;
+Layout                  ``tfoe.gds``             239 MB    routed layout with the platform's cell layouts;
                                                            the SRAM macros are cells without layout
 Abstract                ``tfoe.lef``             96 kB     outline, pins, obstructions on M1 to M9
 Timing views            ``tfoe_SS.lib``,         1.6 MB    one cell in functional mode at SS, TT or FF,
                         ``tfoe_TT.lib``,         each      with the library conditions of its corner
                         ``tfoe_FF.lib``
 Netlist                 ``tfoe.v``               15 MB     final netlist without fillers and taps
-Parasitics              ``tfoe_SS.spef``,        210 MB    extracted wires of the final layout
+Parasitics              ``tfoe_SS.spef``,        215 MB    extracted wires of the final layout
                         ``tfoe_TT.spef``,        each
                         ``tfoe_FF.spef``
 Constraints             ``tfoe_func.sdc``,       0.3 MB    each mode's constraints on the final layout,
@@ -333,8 +337,8 @@ Pin list                ``tfoe_pins.csv``        1 kB      pin order by edge
 ======================  =======================  ========  ==============================================
 
 The written constraints stand alone and name no library of one corner, so they serve every
-corner. The checks at the end of ``make handoff`` are listed below, and all pass for run
-lanes2_v1_2. The checks of size, edge, corner conditions, clock-to-output order and read-back
+corner. The checks at the end of ``make handoff`` are listed below, and all pass for the layout
+of release 1.3 (and passed for run lanes2_v1_2). The checks of size, edge, corner conditions, clock-to-output order and read-back
 were seen to fail on bad inputs (an abstract with a wrong height and a pin moved, an FF view
 replaced by the SS one, input budgets changed from 300 to 250 ps). The others were not tried on a
 bad input.
@@ -343,7 +347,7 @@ bad input.
   on its edge and in its order, signal pins on M1 to M7 and supply pins on M8 and M9 only.
 * Each timing view has the pins of the abstract and the conditions of its corner, and the
   clock-to-output at every output falls from SS to TT to FF (at the smallest slew and load, up to
-  631.4, 443.9 and 352.8 ps).
+  750.6, 522.5 and 393.0 ps).
 * The written constraints of each mode, read with the hand-off netlist and parasitics, give the
   same worst setup and hold slack as the project's own, over all paths and at the inputs and
   outputs, at SS and FF, and the same constraint gaps.
@@ -351,7 +355,8 @@ bad input.
 
 ``make handoff-figures`` writes the built figures of these notes and of the specification (outline,
 macro rows, clock tree structure, insertion delay at SS, TT and FF and chain lengths) into the same
-folder. From a final layout, ``make handoff`` took 1.8 minutes on 4 threads.
+folder. From the patched layout of release 1.3, ``make handoff`` and ``make handoff-figures``
+took 2.5 minutes on 4 threads, beside a CI run.
 
 7.1 Metal changes
 -----------------

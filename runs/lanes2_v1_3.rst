@@ -79,8 +79,9 @@ ps at the tree stage against 430.5 to 467.9 ps).
 4. Base sign-off and digests
 ============================
 
-The whole sign-off run on the base of 065c29a (run base_v1_3, ``make gds`` and ``make check-skew``,
-then ``make signoff`` without ``--record``, in a clean clone) is recorded in section 8. The build writes the digests of the placement
+The whole sign-off runs on the base of 065c29a (run base_v1_3, ``make gds`` and ``make check-skew``,
+then ``make signoff`` without ``--record``, in a clean clone; then run signoff_base_v1_3 with
+``--record`` on the same build, SIGNOFF PASS) are recorded in section 8. The build writes the digests of the placement
 (COMPONENTS) and routing (NETS and SPECIALNETS) of the base's DEF into ``flow/base_digest.txt``
 with the base's commit. A build of a later commit takes the base's files from that commit with
 ``git archive``, builds it in ``build/base`` and stops unless both digests match. The base of
@@ -284,9 +285,26 @@ allowed 0.72) outside it. The lines of the run::
     SIGNOFF FAIL tfoe (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
 
 Its sign-off figures are setup +21.9 ps at SS and hold +4.1 ps at FF, clock skew 46.5 ps by the
-command's own measure, drop 0.98% at the workload power, and clock power 9.97 mW. The base is
-therefore not yet signed off: a whole run with ``--record`` (the record of the base or, in the
-release build, of the patched layout) is still to be made.
+command's own measure, drop 0.98% at the workload power, and clock power 9.97 mW.
+
+A second whole run on the same build, ``signoff run signoff/tfoe.toml -j 7 --record`` in the clean
+clone of 065c29a (run signoff_base_v1_3, 81 minutes), signed the base off. The command wrote the
+base's figures into that clone's ``runs/signoff.csv``; the file is kept here as
+``runs/signoff_base_v1_3.csv``, copied unchanged from the command's output. The verdict lines::
+
+    PASS  slack        39 of 39 items passed, 1720 s
+    PASS  gatesim      24 of 24 items passed, 2785 s
+    PASS  drc          3 of 3 items passed, 3570 s
+    PASS  ir           2 of 2 items passed, 3584 s
+    PASS  routing      5 of 5 items passed, 4039 s
+    PASS  faults       14 of 14 items passed, 792 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tfoe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures equal those of base_v1_3: setup +21.9 ps at SS, hold +4.1 ps at FF, cell area
+18,931.7 um2, power 38.29 mW at the workload, drop 0.98%, 90,845 synthesized cells. This base, of
+commit 065c29a with the digests of section 4, is the one that the frozen check of the patched
+layout compares against.
 
 The sign-off RTL check of the patched layout rests on 20,000 random cycles for 819 of 88,822
 compare points, partial products of the lanes' derotation multipliers, as in release 1.2. The
