@@ -438,14 +438,15 @@ command = "make check-utilization NUM_LANES=$lanes"
 says    = "CHECK utilization FAIL"
 needs   = ["build/flow/lanes$lanes/final.def", "build/synth/lanes$lanes/tfoe.v"]
 
-# The placed layout is taken as built (make -o), because the copy lacks the
-# checkpoints from which make would otherwise place it again.
+# The placed layout is that of the base, which the patch leaves as it is; it
+# is taken as built (make -o), because the copy lacks the checkpoints from
+# which make would otherwise place it again.
 [[fault]]
 name    = "macro_rotated"
-build   = "make layout-script SCRIPT=tests/faults/damage_layout.tcl THREADS=2 FAULT_DEF=build/flow/lanes$lanes/3_place.def FAULT_SCRIPT=tests/faults/macro_rotated.tcl"
-command = "make -o build/flow/lanes$lanes/3_place.odb check-floorplan NUM_LANES=$lanes"
+build   = "make layout-script SCRIPT=tests/faults/damage_layout.tcl THREADS=2 FAULT_DEF=build/base/build/flow/lanes$lanes/3_place.def FAULT_SCRIPT=tests/faults/macro_rotated.tcl"
+command = "make -o build/flow/lanes$lanes/3_place.odb check-floorplan NUM_LANES=$lanes CHECK_DEF=build/base/build/flow/lanes$lanes/3_place.def CHECK_SUMMARY=build/base/build/flow/lanes$lanes/2_floorplan.rpt"
 says    = "placed R90, neither R0 nor MY"
-needs   = ["build/flow/lanes$lanes/3_place.def", "build/flow/lanes$lanes/2_floorplan.rpt"]
+needs   = ["build/base/build/flow/lanes$lanes/3_place.def", "build/base/build/flow/lanes$lanes/2_floorplan.rpt"]
 
 [[fault]]
 name    = "valid_without_reset"
