@@ -17,7 +17,8 @@ the plan against the requirements, in which nothing was run, and were settled wh
 specification was written. R14 was found by the reference model. R15 to R21 came from the sign-off
 runs after the freeze. R22 and R23 came with the functional change of revision 2, which adds the
 report's zero-correlation flag after release 1.2. R24 to R29 came with the spare cells of the base
-layers and the metal-only patch that makes revision 2 of release 1.3.
+layers and the metal-only patch that makes revision 2 of release 1.3, and R30 from the whole
+sign-off run of its release build.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +333,16 @@ layers and the metal-only patch that makes revision 2 of release 1.3.
        mean arrival of the other sinks, and the trees are built to 45 ps of slew.
      - The own skew check of ``make signoff`` on the bases of 7d819a3, 3dcfdb2 and 065c29a:
        70.5, 70.3 and 41.8 ps at SS (record lanes2_v1_3, section 3).
+   * - R30
+     - The sign-off fault ``macro_rotated`` damaged and checked the placement in the patch's
+       folder, which the flow of release 1.3 does not write, since the placement is the base's.
+       Its clean run failed, and with it the faults check of the whole run on the release build.
+       It had passed where an older placement still stood in that folder.
+     - moderate
+     - The fault damages the base's placement (``build/base``) and runs the floorplan check on
+       it.
+     - Run signoff_v1_3 failed the faults check on that entry alone; the faults check on the
+       same build after the fix passed 14 of 14 (run faults_v1_3).
 
 2. Results
 ==========

@@ -32,8 +32,8 @@ Supply layers and pins                  M8 and M9, pins ``VDD`` and ``VSS`` on M
 Supply                                  one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
 Core clock                              ``clk_core``, 1.35 GHz (0.740 ns) at SS
 Register port clock                     ``clk_reg``, 100 MHz, asynchronous to ``clk_core``
-Instances without fillers and taps      108,027, with 18,915.8 um2 of cell area, of which
-                                        2,320 spare cells (250.8 um2)
+Instances without fillers and taps      108,391 with 18,931.7 um2 of cell area (tie cells
+                                        included), of which 2,320 spare cells (250.8 um2)
 ======================================  =====================================================
 
 2. Pins
@@ -276,8 +276,8 @@ Nets                                       alternating in both directions, VDD w
 The south-west bump is therefore VDD. The drop analysis feeds each rail at three points on every
 M9 strap under a pad of its net. The block's drop counts from the bumps, so the drop of the
 chip's supply up to the bumps adds to it. The chip must keep its part within the rest of the 3%
-per rail at 1.25 times full-load power, which is 1.73% beside the block's 1.27% on VDD (run
-lanes2_v1_2).
+per rail at 1.25 times full-load power, which is 1.61% beside the block's 1.39% on VDD (run
+lanes2_v1_3).
 
 6.2 Power and drop
 ------------------
@@ -289,21 +289,22 @@ testbench's workloads.
 =================================================  =============================  ===============
 Figure                                             Value                          Run
 =================================================  =============================  ===============
-Standard cells at full load                        32.00 mW                       lanes2_v1_2
-of which clock network, registers, logic           8.32, 13.88 and 9.80 mW        lanes2_v1_2
-Standard cells at quarter load, of full load       9.92 mW, 31.0% (limit 40%)     lanes2_v1_2
-Standard cells at idle, of full load               0.73 mW, 2.3% (limit 15%)      lanes2_v1_2
-SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_v1_2
-Block at full load (estimate)                      33.66 mW                       lanes2_v1_2
-Macros enabled at idle                             none                           lanes2_v1_2
-Static drop at 1.25 x full load, VDD and VSS       1.27% and 1.13% (limit 3%)     lanes2_v1_2
+Standard cells at full load                        34.16 mW                       lanes2_v1_3
+of which clock network, registers, logic           10.10, 14.12 and 9.94 mW       lanes2_v1_3
+Standard cells at quarter load, of full load       11.12 mW, 32.5% (limit 40%)    lanes2_v1_3
+Standard cells at idle, of full load               1.59 mW, 4.65% (limit 15%)     lanes2_v1_3
+SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_v1_3
+Block at full load (estimate)                      35.82 mW                       lanes2_v1_3
+Macros enabled at idle                             none                           lanes2_v1_3
+Static drop at 1.25 x full load, VDD and VSS       1.39% and 1.19% (limit 3%)     lanes2_v1_3
 Block at full load, sign-off (estimate)            36.12 mW                       signoff_v1_2
 Static drop at full load, sign-off                 0.90% (limit 2.4%)             signoff_v1_2
 =================================================  =============================  ===============
 
-The two copies draw twice these figures. The worst drop of VDD lies at x 205.8, y 117.5 um, in the
-central channel between the macro columns, and that of VSS at x 217.4, y 40.0 um, in the south
-band. The sign-off figure takes the macros' power from their Liberty (4.51 mW at full load, mostly
+The two copies draw twice these figures. The worst drop of VDD lies at x 136.9, y 115.8 um, in the
+channel of the lower macro row, and that of VSS at x 224.9, y 15.1 um, in the south band. The
+spare flip-flops, their tree and the clock trees' slew of 45 ps add 1.78 mW of clock network power
+and 0.86 mW at idle against release 1.2 (32.00 mW full load, 0.73 mW idle, run lanes2_v1_2). The sign-off figure takes the macros' power from their Liberty (4.51 mW at full load, mostly
 leakage), where the project's checks take the requirement's access figures. The clock network drew
 22.37 mW of 45.85 mW in release 1.1, before the clock structure of design review finding R20. The
 SRAM figures are estimates (section 8).

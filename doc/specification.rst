@@ -574,8 +574,9 @@ binding.
 Standard-cell power at idle (clocks running, no users) must be at most 15% of full load, and at
 one-quarter load at most 40%. No macro is enabled at idle. From release 1.2 on, standard-cell
 power at full load is at most 41.0 mW at TT on the released workloads, with the clock network at
-most 15.0 mW. The build of run lanes2_v1_2 draws 32.00 mW, of which 8.32 mW in the clock
-network, 2.3% at idle and 31.0% at quarter load (integration notes, section 6.2).
+most 15.0 mW. The patched layout of release 1.3 (run lanes2_v1_3) draws 34.16 mW, of which
+10.10 mW in the clock network, 4.65% at idle and 32.5% at quarter load (integration notes, section
+6.2); that of release 1.2 (run lanes2_v1_2) drew 32.00 mW, 8.32 mW in the clock network.
 
 8. Timing targets
 =================

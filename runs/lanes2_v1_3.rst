@@ -15,8 +15,7 @@ Release 1.2 held no spare cells, so any late change of function needed every lay
 real change by metal alone: report bit 58, ``ZERO_CORRELATION``, and revision 2 of ``ID``
 (design review findings R22 to R29, record zero_correlation_tests for the function). This record
 covers the base, the patch stage and the sign-off runs. The base of commit 065c29a is the third
-built; the first two missed the core skew limit (section 3). The whole sign-off run of the patched
-layout and the release run are still to be made.
+built; the first two missed the core skew limit (section 3).
 
 2. Spare cells
 ==============
@@ -244,10 +243,9 @@ and 18 of 20 with the three survivors of release 1.2 (run mutants_rev2).
 The base of 065c29a was built in a clean clone with ``make gds`` and ``make check-skew``, and
 ``make signoff`` then ran the project's own checks and the whole sign-off run on that build (run
 base_v1_3). The patched layout of commit 7a1769e (run patch_v1_3, built in the working checkout
-with the base copied from that clone's build and checked against its digests) has had the
-project's own checks, the equivalence chain and a sign-off run of the checks that the metal
-change touches; its whole sign-off run from a clean checkout and the release run are not yet
-made.
+with the base copied from that clone's build and checked against its digests) had the project's
+own checks, the equivalence chain and a sign-off run of the checks that the metal change touches.
+The release build (run lanes2_v1_3, section 8.2) came from a clean checkout of commit 6aec842.
 
 =============================================  =========================  =========================
 Figure                                         Base, base_v1_3            Patched, patch_v1_3
@@ -313,13 +311,73 @@ spare flops, their tree and the slew of 45 ps cost 1.78 mW of clock power agains
 1092150 passed in 1,371 s beside the whole sign-off run of the base (base 929 s, patch 97 s), and
 one at 03488de on an idle machine in 899 s.
 
+8.2 Release build
+-----------------
+
+A fresh clone of commit 6aec842 with an empty build folder ran ``make flow`` (12.5 minutes on 8
+threads: synthesis of revision 2, the base rebuilt from 065c29a with ``git archive`` and its
+digests matched, the patch, GDS), and then ``make signoff SIGNOFF_FLAGS=--record``, which ran the
+project's own checks and the whole sign-off run on that build (run lanes2_v1_3 for the build and
+own checks, signoff_v1_3 for the whole run, 83 minutes). The patched layout of that build is the
+same file as that of patch_v1_3 (the DEF and netlist have equal SHA-256). ``make handoff`` and
+``make handoff-figures`` wrote and checked the views from it.
+
+The whole run (signoff_v1_3) passed 29 checks, the frozen check among them, and failed the
+faults check on one entry::
+
+    PASS  frozen       8 of 8 items passed, 588 s
+    PASS  slack        39 of 39 items passed, 2116 s
+    PASS  drc          3 of 3 items passed, 3708 s
+    PASS  routing      5 of 5 items passed, 4220 s
+    ERROR faults       13 of 14 items passed, 736 s
+            error macro_rotated: the command fails without the fault: make[1]: *** [Makefile:397: check-floorplan] Error 1
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tfoe (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+
+The fault ``macro_rotated`` damaged and checked the placement in the patch's folder
+(``build/flow/lanes2/3_place.def``), which the flow of release 1.3 no longer writes: the placement
+is the base's, in ``build/base``. It had passed on the base and in the working checkout, which
+still held a placement of an earlier build there. Commit 5a26798 points the fault at the base's
+placement (design review finding R30). The faults check alone on the same build (``signoff run
+signoff/tfoe.toml --only faults``, run faults_v1_3) then passed 14 of 14 in 794 s. The run wrote
+the record ``runs/signoff.csv`` before its verdict; its figures are those of the layout, which the
+fault entry does not touch.
+
+=============================================  ==================================================
+Figure, release build                          Result (run)
+=============================================  ==================================================
+Frozen check against the base of 065c29a       8 of 8 items, base layers, pins, pin order,
+                                               outline, V7, M8, V8, M9 unchanged (signoff_v1_3)
+Cells added, removed, resized, moved           0, 0, 0, 0 (signoff_v1_3)
+Nets rerouted                                  37, the patch's own (signoff_v1_3)
+Setup at SS, hold at FF, sign-off              +21.9 ps, +4.3 ps; hold +15.1 ps at SS
+                                               (signoff_v1_3)
+Setup at SS, hold at FF, flow                  +16.3 ps, +7.6 ps (lanes2_v1_3)
+Core clock skew SS / FF / TT                   41.8 / 40.0 / 39.6 ps (lanes2_v1_3); 46.5 ps by
+                                               the sign-off command's measure
+SLVT share / flip-flops behind gates           13.19% / 99.40% (lanes2_v1_3)
+Start utilization with the spares              61.47% (lanes2_v1_3)
+Cell power at full load, TT                    34.159 mW: clock 10.100, registers 14.119, logic
+                                               9.940 mW (lanes2_v1_3)
+Idle / quarter load, of full load              1.588 mW, 4.65% / 11.115 mW, 32.54% (lanes2_v1_3)
+IR drop at 1.25 x full load, VDD / VSS         1.390% / 1.188% (lanes2_v1_3)
+Sign-off power and drop at the workload        38.30 mW (clock 9.97, macros 4.50), 0.98%
+                                               (signoff_v1_3)
+Delay cells on scan data / in all              292 / 1,048, none added by the patch
+Scan shift, BIST, SS and FF                    pass (lanes2_v1_3)
+Macros enabled at idle, four-state             none, pass (lanes2_v1_3)
+Equivalence chain                              15 of 15 against revision 2, base 15 of 15
+                                               against its RTL (lanes2_v1_3)
+Mutants                                        29 of 30, 18 of 20 (signoff_v1_3)
+Hand-off views and their checks                pass (lanes2_v1_3)
+=============================================  ==================================================
+
 9. Open
 =======
 
-* SIGNOFF PASS on the base: its whole run failed the record check only, as it compared with
-  release 1.2's record (section 8).
-* The whole sign-off run of the patched layout from a clean checkout (``make signoff
-  SIGNOFF_FLAGS=--record``) and the release run.
+* The whole run of ``make signoff`` on the release build failed on the fault entry of finding R30
+  alone; the faults check passed alone after the fix (runs signoff_v1_3, faults_v1_3), and the
+  release run is the first whole run with the fix.
 * The SRAM channel modules' delay cells reach few SRAM inputs within the hold repair's 20 um
   (run hold_guard: 16 of 20 planted SRAM-input misses left).
 * The patch reroutes whole nets, so the angle unit's root gate enable, which it reads, loses its

@@ -59,3 +59,7 @@ patch_v1_3,lanes2_v1_3.rst,7a1769e,2,final,108027,16.3,0,7.6,,0,18916
 hold_plant,lanes2_v1_3.rst,worktree,2,final,107855,-2.6,-2.6,7.7,,0,18835
 hold_guard_plant,lanes2_v1_3.rst,worktree,2,final,108027,-109.0,-109.0,8.2,,0,18916
 hold_guard,lanes2_v1_3.rst,worktree,2,final,108027,16.3,0,8.2,,0,18916
+signoff_base_v1_3,lanes2_v1_3.rst,065c29a,2,signoff,90845,21.9,0,4.1,0,0,18932
+lanes2_v1_3,lanes2_v1_3.rst,6aec842,2,final,108027,16.3,0,7.6,,0,18916
+signoff_v1_3,lanes2_v1_3.rst,6aec842,2,signoff,91022,21.9,0,4.3,0,0,18932
+faults_v1_3,lanes2_v1_3.rst,5a26798,2,signoff,,,,,,,
