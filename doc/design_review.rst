@@ -342,7 +342,8 @@ sign-off run of its release build.
      - The fault damages the base's placement (``build/base``) and runs the floorplan check on
        it.
      - Run signoff_v1_3 failed the faults check on that entry alone; the faults check on the
-       same build after the fix passed 14 of 14 (run faults_v1_3).
+       same build after the fix passed 14 of 14 (run faults_v1_3), and the release run passed
+       15 of 15 (run release_v1_3).
 
 2. Results
 ==========

@@ -372,12 +372,37 @@ Mutants                                        29 of 30, 18 of 20 (signoff_v1_3)
 Hand-off views and their checks                pass (lanes2_v1_3)
 =============================================  ==================================================
 
+8.3 Release run
+---------------
+
+The release run (``signoff run signoff/tfoe.toml -j 8 --release``, run release_v1_3) ran on the
+same build at commit 03272f5, which adds the record of signoff_v1_3 and the fix of finding R30 to
+6aec842; the flow's inputs are unchanged. It took 85 minutes, beside a CI run of a fresh clone of
+03272f5, which passed in 1,410 s. The verdict and the slowest checks::
+
+    PASS  frozen       8 of 8 items passed, 585 s
+    PASS  slack        39 of 39 items passed, 2717 s
+    PASS  drc          3 of 3 items passed, 3328 s
+    PASS  ir           2 of 2 items passed, 3816 s
+    PASS  routing      5 of 5 items passed, 4357 s
+    PASS  faults       15 of 15 items passed, 704 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS tfoe: 31 passed; not applicable: antenna, rebuilt, levels
+
+It judged the same figures as signoff_v1_3: setup +21.9 ps at SS, hold +4.3 ps at FF and +15.1
+ps at SS, clock skew 46.5 ps by the command's measure, 38.30 mW at the workload with 9.97 mW in the
+clock network, drop 0.98%, cell area 18,931.7 um2, and the frozen check's 0 cells added, removed,
+resized or moved with 37 nets rerouted. The faults check passed all 15, the macro_rotated entry of
+R30 and the power fault of a release among them. Release 1.3 is tagged ``v1.3`` on commit
+03272f5.
+
 9. Open
 =======
 
 * The whole run of ``make signoff`` on the release build failed on the fault entry of finding R30
   alone; the faults check passed alone after the fix (runs signoff_v1_3, faults_v1_3), and the
-  release run is the first whole run with the fix.
+  release run, the first whole run with the fix, passed (release_v1_3). No whole run with
+  ``--record`` has been made with the fix.
 * The SRAM channel modules' delay cells reach few SRAM inputs within the hold repair's 20 um
   (run hold_guard: 16 of 20 planted SRAM-input misses left).
 * The patch reroutes whole nets, so the angle unit's root gate enable, which it reads, loses its

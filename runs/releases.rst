@@ -25,8 +25,16 @@ Release  Build                 Build run and verdict       Release     Release r
          29 checks             checks
 1.2      fb55f43               signoff_v1_2, PASS,         28f1635     release_v1_2, PASS, 30 checks  lanes2_v1_2
          29 checks
+1.3      6aec842 (base         signoff_v1_3, FAIL on one   03272f5     release_v1_3, PASS, 31 checks  lanes2_v1_3
+         065c29a,              fault entry (R30), 29
+         signoff_base_v1_3,    checks pass; faults_v1_3,
+         PASS, 29 checks)      PASS, 14 of 14
 =======  ====================  ==========================  ==========  =============================  ===============
 
-Releases 1.0, 1.1 and 1.2 are tagged ``v1.0``, ``v1.1`` and ``v1.2`` on their release commits
-(6dcea44, 1a6fbec and 28f1635) in the repository where they were made. Each release builds again
-from its build commit with ``make signoff``.
+Releases 1.0, 1.1, 1.2 and 1.3 are tagged ``v1.0``, ``v1.1``, ``v1.2`` and ``v1.3`` on their
+release commits (6dcea44, 1a6fbec, 28f1635 and 03272f5) in the repository where they were made.
+Each release builds again from its build commit with ``make signoff``. Release 1.3 is a metal-only
+patch: its build takes the base layers from commit 065c29a with ``git archive`` and stops unless
+their digests match ``flow/base_digest.txt``, so its clone needs the repository's history. Its
+``make signoff`` run failed the faults check on an entry that commit 5a26798 fixed; the release
+commit holds the fix, and the release run passed with it.

@@ -63,3 +63,4 @@ signoff_base_v1_3,lanes2_v1_3.rst,065c29a,2,signoff,90845,21.9,0,4.1,0,0,18932
 lanes2_v1_3,lanes2_v1_3.rst,6aec842,2,final,108027,16.3,0,7.6,,0,18916
 signoff_v1_3,lanes2_v1_3.rst,6aec842,2,signoff,91022,21.9,0,4.3,0,0,18932
 faults_v1_3,lanes2_v1_3.rst,5a26798,2,signoff,,,,,,,
+release_v1_3,lanes2_v1_3.rst,03272f5,2,signoff,91022,21.9,0,4.3,0,0,18932
