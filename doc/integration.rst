@@ -297,14 +297,15 @@ SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW       
 Block at full load (estimate)                      35.82 mW                       lanes2_v1_3
 Macros enabled at idle                             none                           lanes2_v1_3
 Static drop at 1.25 x full load, VDD and VSS       1.39% and 1.19% (limit 3%)     lanes2_v1_3
-Block at full load, sign-off (estimate)            36.12 mW                       signoff_v1_2
-Static drop at full load, sign-off                 0.90% (limit 2.4%)             signoff_v1_2
+Block at full load, sign-off (estimate)            38.30 mW                       signoff_v1_3
+Static drop at full load, sign-off                 0.98% (limit 2.4%)             signoff_v1_3
 =================================================  =============================  ===============
 
 The two copies draw twice these figures. The worst drop of VDD lies at x 136.9, y 115.8 um, in the
 channel of the lower macro row, and that of VSS at x 224.9, y 15.1 um, in the south band. The
 spare flip-flops, their tree and the clock trees' slew of 45 ps add 1.78 mW of clock network power
-and 0.86 mW at idle against release 1.2 (32.00 mW full load, 0.73 mW idle, run lanes2_v1_2). The sign-off figure takes the macros' power from their Liberty (4.51 mW at full load, mostly
+and 0.86 mW at idle against release 1.2 (32.00 mW full load, 0.73 mW idle, run lanes2_v1_2). The
+sign-off figure takes the macros' power from their Liberty (4.50 mW at full load, mostly
 leakage), where the project's checks take the requirement's access figures. The clock network drew
 22.37 mW of 45.85 mW in release 1.1, before the clock structure of design review finding R20. The
 SRAM figures are estimates (section 8).
