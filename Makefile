@@ -166,16 +166,22 @@ $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.key
 	$(call layout_stage,eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb)
 
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/6_eco.odb FORCE
+	$(call stage_key,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+	$(call layout_stage,final,flow/final.tcl,$(FLOW_DIR)/6_eco.odb)
+
 # ----------------------------------------------------------------------------
 # Base layout and metal-only patch
 # ----------------------------------------------------------------------------
 
-# Release 1.3 is the signed-off base layout of commit BASE_COMMIT (release
-# 1.2 with spare cells), changed by metal alone to the RTL of this commit.
-# The base is built again from that commit's files, in a tree of its own,
-# and the build stops unless its placement and routing have the digests of
-# the signed-off base (flow/base_digest.txt). The stage targets above lay out
-# the RTL of this commit from scratch, as a new base would need.
+# A metal-only change starts from the signed-off layout of commit
+# BASE_COMMIT and changes it by metal alone to the RTL of this commit. The
+# base is built again from that commit's files, in a tree of its own, and
+# the build stops unless its placement and routing have the digests of the
+# signed-off base (flow/base_digest.txt). The patched layout has a folder of
+# its own, apart from the layout of the stages above.
 BASE_COMMIT := $(shell sed -n 's/^commit *//p' flow/base_digest.txt)
 BASE_TREE   := $(BUILD)/base
 BASE_FLOW   := $(BASE_TREE)/build/flow/lanes$(NUM_LANES)
@@ -210,19 +216,20 @@ base-floorplan: base
 # The patch: the cones of PATCH_REGISTERS in the synthesized netlist, mapped
 # onto the spare types, placed on free spares, rewired and routed among the
 # held wires of every other net.
-PATCH_DIR    := $(FLOW_DIR)/patch
+PATCH_FLOW   := $(BUILD)/patch/lanes$(NUM_LANES)
+PATCH_DIR    := $(PATCH_FLOW)/work
 PATCH_CELLS  := $(foreach c,INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 BUFx2 BUFx4f,$(c)_ASAP7_75t_R)
 PATCH_INPUTS  = $(SYNTH_DIR)/$(TOP).v $(BASE_FLOW)/final.def $(LAYOUT_COMMON) flow/patch_derive.py tools/patch_synth.tcl \
                 flow/patch_common.tcl flow/patch.tcl flow/patch_hold.tcl flow/patch_route.tcl flow/patch_splice.py \
                 flow/patch_final.tcl flow/final_report.tcl
 
-patch: $(FLOW_DIR)/final.odb
+patch: $(PATCH_FLOW)/final.odb
 
-$(FLOW_DIR)/patch.key: $(SYNTH_DIR)/$(TOP).v base FORCE
+$(PATCH_FLOW)/patch.key: $(SYNTH_DIR)/$(TOP).v base FORCE
 	$(call stage_key,$(PATCH_INPUTS),$(LAYOUT_SETTINGS) $(SYNTH_SETTINGS) $(PATCH_REGISTERS) $(PATCH_CELLS) $(FLOW_PATCH_HOLD_EXTRA) $(FLOW_PATCH_SETUP_EXTRA))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/patch.key
-	@rm -rf $(PATCH_DIR) $(FLOW_DIR)/7_patch* $(FLOW_DIR)/final*
+$(PATCH_FLOW)/final.odb: $(PATCH_FLOW)/patch.key
+	@rm -rf $(PATCH_DIR) $(PATCH_FLOW)/7_patch* $(PATCH_FLOW)/final*
 	@mkdir -p $(PATCH_DIR)
 	@echo "patch: cones of $(PATCH_REGISTERS), log in $(PATCH_DIR)"
 	@python3 flow/patch_derive.py --base $(BASE_FLOW)/final.v --new $(SYNTH_DIR)/$(TOP).v \
@@ -230,28 +237,28 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/patch.key
 	    | tee $(PATCH_DIR)/derive.log
 	@$(call run_patch_synthesis,$(PATCH_DIR),$(PATCH_CELLS))
 	@start=$$(date +%s); \
-	FLOW_START=$(BASE_FLOW)/final.odb FLOW_PATCH_DIR=$(PATCH_DIR) FLOW_RESULT=$(FLOW_DIR)/7_patch \
-	    $(call run_layout,flow/patch.tcl,$(FLOW_DIR)/7_patch.log); \
-	FLOW_PATCH_OPEN_DEF=$(FLOW_DIR)/7_patch_open.def FLOW_PATCH_NETS=$(FLOW_DIR)/7_patch.nets \
-	FLOW_RESULT=$(FLOW_DIR)/7_patch_route $(call run_layout,flow/patch_route.tcl,$(FLOW_DIR)/7_patch_route.log); \
-	python3 flow/patch_splice.py $(FLOW_DIR)/7_patch_open.def $(FLOW_DIR)/7_patch_route.def $(FLOW_DIR)/7_patch.nets \
-	    > $(FLOW_DIR)/7_patch.def || exit 1; \
-	FLOW_PATCH_DEF=$(FLOW_DIR)/7_patch.def FLOW_RESULT=$(FLOW_DIR)/final \
-	    $(call run_layout,flow/patch_final.tcl,$(FLOW_DIR)/final.log); \
-	FLOW_START=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final_FF.spef FLOW_PATCH_MAP=$(FLOW_DIR)/7_patch.map \
-	FLOW_RESULT=$(FLOW_DIR)/7_hold $(call run_layout,flow/patch_hold.tcl,$(FLOW_DIR)/7_hold.log); \
-	if [ -s $(FLOW_DIR)/7_hold.nets ]; then \
-	    FLOW_PATCH_OPEN_DEF=$(FLOW_DIR)/7_hold_open.def FLOW_PATCH_NETS=$(FLOW_DIR)/7_hold.nets \
-	    FLOW_RESULT=$(FLOW_DIR)/7_hold_route $(call run_layout,flow/patch_route.tcl,$(FLOW_DIR)/7_hold_route.log); \
-	    python3 flow/patch_splice.py $(FLOW_DIR)/7_hold_open.def $(FLOW_DIR)/7_hold_route.def $(FLOW_DIR)/7_hold.nets \
-	        > $(FLOW_DIR)/7_hold.def || exit 1; \
-	    FLOW_PATCH_DEF=$(FLOW_DIR)/7_hold.def FLOW_RESULT=$(FLOW_DIR)/final \
-	        $(call run_layout,flow/patch_final.tcl,$(FLOW_DIR)/final.log); \
+	FLOW_START=$(BASE_FLOW)/final.odb FLOW_PATCH_DIR=$(PATCH_DIR) FLOW_RESULT=$(PATCH_FLOW)/7_patch \
+	    $(call run_layout,flow/patch.tcl,$(PATCH_FLOW)/7_patch.log); \
+	FLOW_PATCH_OPEN_DEF=$(PATCH_FLOW)/7_patch_open.def FLOW_PATCH_NETS=$(PATCH_FLOW)/7_patch.nets \
+	FLOW_RESULT=$(PATCH_FLOW)/7_patch_route $(call run_layout,flow/patch_route.tcl,$(PATCH_FLOW)/7_patch_route.log); \
+	python3 flow/patch_splice.py $(PATCH_FLOW)/7_patch_open.def $(PATCH_FLOW)/7_patch_route.def $(PATCH_FLOW)/7_patch.nets \
+	    > $(PATCH_FLOW)/7_patch.def || exit 1; \
+	FLOW_PATCH_DEF=$(PATCH_FLOW)/7_patch.def FLOW_RESULT=$(PATCH_FLOW)/final \
+	    $(call run_layout,flow/patch_final.tcl,$(PATCH_FLOW)/final.log); \
+	FLOW_START=$(PATCH_FLOW)/final.odb FLOW_SPEF=$(PATCH_FLOW)/final_FF.spef FLOW_PATCH_MAP=$(PATCH_FLOW)/7_patch.map \
+	FLOW_RESULT=$(PATCH_FLOW)/7_hold $(call run_layout,flow/patch_hold.tcl,$(PATCH_FLOW)/7_hold.log); \
+	if [ -s $(PATCH_FLOW)/7_hold.nets ]; then \
+	    FLOW_PATCH_OPEN_DEF=$(PATCH_FLOW)/7_hold_open.def FLOW_PATCH_NETS=$(PATCH_FLOW)/7_hold.nets \
+	    FLOW_RESULT=$(PATCH_FLOW)/7_hold_route $(call run_layout,flow/patch_route.tcl,$(PATCH_FLOW)/7_hold_route.log); \
+	    python3 flow/patch_splice.py $(PATCH_FLOW)/7_hold_open.def $(PATCH_FLOW)/7_hold_route.def $(PATCH_FLOW)/7_hold.nets \
+	        > $(PATCH_FLOW)/7_hold.def || exit 1; \
+	    FLOW_PATCH_DEF=$(PATCH_FLOW)/7_hold.def FLOW_RESULT=$(PATCH_FLOW)/final \
+	        $(call run_layout,flow/patch_final.tcl,$(PATCH_FLOW)/final.log); \
 	fi; \
 	echo "patch: $$(( $$(date +%s) - start )) s"
-	@head -2 $(FLOW_DIR)/7_patch.rpt
-	@head -3 $(FLOW_DIR)/7_hold.rpt
-	@cat $(FLOW_DIR)/final.rpt
+	@head -2 $(PATCH_FLOW)/7_patch.rpt
+	@head -3 $(PATCH_FLOW)/7_hold.rpt
+	@cat $(PATCH_FLOW)/final.rpt
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -377,12 +384,16 @@ $(HANDOFF_DIR)/chains.txt: $(FLOW_DIR)/final.odb scripts/scan_chains.tcl
 # The last netlist of the flow against the RTL; CI names the routed one.
 EQUIV_STAGE   ?= $(FLOW_DIR)/final.odb
 EQUIV_NETLIST ?= $(basename $(EQUIV_STAGE)).v
-EQUIV_SPARES   = $(FLOW_DIR)/7_patch.map
 EQUIV_DIR      = $(FLOW_DIR)/equiv_$(notdir $(basename $(EQUIV_NETLIST)))
 
 equiv: $(EQUIV_STAGE)
 	@echo "equiv: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)"
 	@$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR))
+
+# The patched netlist, with the spares that the patch used mapped.
+.PHONY: patch-equiv
+patch-equiv: patch
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(PATCH_FLOW)/final.odb EQUIV_SPARES=$(PATCH_FLOW)/7_patch.map
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -407,14 +418,14 @@ $(FLOW_DIR)/%.jpg: $(FLOW_DIR)/%.odb
 # The patched layout with the used spares and the rerouted nets marked, whole
 # and around the patch.
 .PHONY: patch-pictures
-patch-pictures: $(FLOW_DIR)/patch.jpg
+patch-pictures: $(PATCH_FLOW)/patch.jpg
 
-$(FLOW_DIR)/patch.jpg: $(FLOW_DIR)/final.odb flow/patch_picture.tcl
-	@cat $(FLOW_DIR)/7_patch.nets $(FLOW_DIR)/7_hold.nets > $(FLOW_DIR)/patch_nets.txt
-	@QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ \
-	    FLOW_PICTURE_ZOOM=$(FLOW_DIR)/patch_zoom.jpg FLOW_PICTURE_MAP=$(FLOW_DIR)/7_patch.map \
-	    FLOW_PICTURE_NETS=$(FLOW_DIR)/patch_nets.txt \
-	    openroad -exit -no_splash -gui flow/patch_picture.tcl > $(FLOW_DIR)/patch_picture.log 2>&1
+$(PATCH_FLOW)/patch.jpg: $(PATCH_FLOW)/final.odb flow/patch_picture.tcl
+	@cat $(PATCH_FLOW)/7_patch.nets $(PATCH_FLOW)/7_hold.nets > $(PATCH_FLOW)/patch_nets.txt
+	@QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(PATCH_FLOW)/final.def FLOW_PICTURE=$@ \
+	    FLOW_PICTURE_ZOOM=$(PATCH_FLOW)/patch_zoom.jpg FLOW_PICTURE_MAP=$(PATCH_FLOW)/7_patch.map \
+	    FLOW_PICTURE_NETS=$(PATCH_FLOW)/patch_nets.txt \
+	    openroad -exit -no_splash -gui flow/patch_picture.tcl > $(PATCH_FLOW)/patch_picture.log 2>&1
 
 # Any script in the environment of the layout stages, as for a report on a
 # checkpoint: make layout-script SCRIPT=file.tcl
@@ -425,13 +436,13 @@ layout-script:
 
 # Early sign-off of the constraints and taps on the placed design.
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CFG) --early $(FLOW_DIR)/3_place.def
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The patched layout in each mode: macros, supplies, routing, router markers,
+# The final layout in each mode: macros, supplies, routing, router markers,
 # unconstrained endpoints, and slack that the pending file does not list.
 # CHECK_FAULT=unrouted or supply breaks the layout on purpose.
 PENDING_FILE    := signoff/pending
@@ -447,13 +458,12 @@ route-checks: $(FLOW_DIR)/final.odb
 	        || { echo "route-checks: no verdict in $(ROUTE_CHECK_DIR)/$$mode.log"; status=1; }; \
 	done; exit $$status
 
-# The flow's part of CI: the base rebuilt from its commit and checked
-# against the signed-off digests, its equivalence to its own RTL, early
-# sign-off and the floorplan check on its placement, the patch, the
-# equivalence of the patched netlist to this RTL, and the routing checks on
-# the patched layout. Every part runs even after a failure. The
-# bench and model parts join through CI_PARTS.
-CI_FLOW_PARTS := base base-equiv base-early base-floorplan patch equiv route-checks
+# The flow's part of CI: the layout built from this RTL to its GDS, the
+# equivalence of its netlist to the RTL, early sign-off and the floorplan
+# check on its placement, and the routing checks on the final layout. Every
+# part runs even after a failure. The bench and model parts join through
+# CI_PARTS.
+CI_FLOW_PARTS := flow equiv early check-floorplan route-checks
 CI_PARTS      ?=
 
 # A part that fails counts as a listed miss, and not as a failure, only while

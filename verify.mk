@@ -5,7 +5,10 @@
 
 PYTHON        ?= python3
 SIGNOFF       ?= signoff
-SIGNOFF_CFG   := signoff/$(TOP).toml
+# The 1.5 GHz grade's configuration comes first; the 1.35 GHz part's judges
+# the same layout at the mission's period.
+SIGNOFF_CFG   := signoff/$(TOP)_1500.toml
+SIGNOFF_CFGS  := $(SIGNOFF_CFG) signoff/$(TOP).toml
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_OUT   := $(BUILD)/signoff
 
@@ -67,11 +70,12 @@ bench-signoff:
 function-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
-# The whole sign-off run on the final layout, and the project's own checks
-# and equivalence jobs beside it on the same layout. Both run to the end even when the other
-# fails, and either failing fails the target. SIGNOFF_FLAGS adds --record or
-# --release to the whole run; the command takes only one of the two in a run,
-# since a release compares its figures with the record.
+# The whole sign-off run of each configuration on the final layout, one
+# after the other, and the project's own checks and equivalence jobs beside
+# the first on the same layout. All run to the end even when another fails,
+# and any failing fails the target. SIGNOFF_FLAGS adds --record or --release
+# to each whole run; the command takes only one of the two in a run, since a
+# release compares its figures with the record.
 SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_FLAGS      ?=
 OWN_CHECKS_LOG     := $(BUILD)/own_checks.log
@@ -79,19 +83,22 @@ OWN_CHECKS_LOG     := $(BUILD)/own_checks.log
 signoff: flow
 	@status=0; \
 	$(MAKE) --no-print-directory layout-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CFGS); do \
+	    echo "==== $$config"; \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml) \
+	        || status=1; \
+	done; \
 	wait $$own || status=1; \
 	echo "==== own checks"; cat $(OWN_CHECKS_LOG); \
 	exit $$status
 
-# The own checks, then the equivalence of the patched netlist to the RTL and
-# of the base to the RTL of its commit; all run even after a failure.
+# The own checks, then the equivalence of the final netlist to the RTL; both
+# run even after a failure.
 .PHONY: layout-checks
 layout-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "==== equivalence of the patched layout"; $(MAKE) --no-print-directory equiv || status=1; \
-	echo "==== equivalence of the base layout"; $(MAKE) --no-print-directory base-equiv || status=1; \
+	echo "==== equivalence of the final layout"; $(MAKE) --no-print-directory equiv || status=1; \
 	exit $$status
 
 ci-function: model-test cases-check bench-signoff function-signoff mutant-proofs-quick

@@ -26,7 +26,14 @@ set reset_inputs   [get_ports {rst_core_n rst_reg_n}]
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 740 [get_ports clk_core]
+# The layout is built for the 1.5 GHz grade. A configuration that times the
+# same layout at another core period gives it in CORE_PERIOD_PS.
+set core_period 666.7
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -99,12 +106,12 @@ set_output_delay {*}$reg_outside -min 0   [get_ports {scan_out[15]}]
 # synchronizers, with address and data held while a toggle is in flight. One
 # core period bounds every crossing path so that the data settle before the
 # toggle is seen, and hold is not checked because the clocks are asynchronous.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # The acknowledge toggle, the read data and the synchronized core reset cross
 # back in the same way.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # ----------------------------------------------------------------------------
@@ -114,5 +121,5 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Both resets assert asynchronously into their two-flop synchronizers. One core
 # period bounds the path to the synchronizers, and hold is not checked because
 # the reset edge is not related to either clock.
-set_max_delay 740 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

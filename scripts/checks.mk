@@ -21,9 +21,15 @@ IR_LOAD_FACTOR        := 1.25
 MACRO_COUNT           := 19
 SCAN_CHAIN_COUNT      := 16
 
-# SRAM power when accessed in every cycle and when disabled, in mW. These
-# are the requirement's figures, so every result built on them is an estimate.
-SRAM_ACCESSED_MW      := fakeram7_256x256=2.0 fakeram_256x128=1.2 fakeram7_256x32=0.5
+# Core clock period of the benches on the final netlist: the 1.5 GHz grade's,
+# which the constraints apply too.
+CORE_PERIOD_NS        := 0.6667
+
+# SRAM power when accessed in every cycle and when disabled, in mW. The
+# requirement's figures (2.0, 1.2 and 0.5 mW) hold at 1.35 GHz, so the
+# accessed ones are scaled by 1.5 / 1.35 for the grade, and every result
+# built on them is an estimate.
+SRAM_ACCESSED_MW      := fakeram7_256x256=2.22 fakeram_256x128=1.33 fakeram7_256x32=0.56
 SRAM_DISABLED_MW      := 0.05
 
 # The outline was sized from the trial netlist, so later netlists may drift
@@ -38,9 +44,9 @@ MIN_ANNOTATED_PCT     := 95
 # Inputs
 # ----------------------------------------------------------------------------
 
-# The final layout and netlists are those that the sign-off configuration
-# judges for this number of lanes, unless given on the command line.
-signoff_file = $(shell python3 scripts/signoff_file.py signoff/$(TOP).toml $(1) lanes=$(NUM_LANES))
+# The final layout and netlists are those that both sign-off configurations
+# judge for this number of lanes, unless given on the command line.
+signoff_file = $(shell python3 scripts/signoff_file.py signoff/$(TOP)_common.toml $(1) lanes=$(NUM_LANES))
 
 ifndef FINAL_DEF
 FINAL_DEF := $(call signoff_file,def)
@@ -213,13 +219,13 @@ $(CHECK_BUILD)/rtl/macro_probes.sv: $(wildcard $(SYNTH_NETLIST))
 
 $(CHECK_BUILD)/gate/%.log: $(CHECK_BUILD)/gate.f $(CHECK_BUILD)/gate/macro_probes.sv $(BENCH) $(wildcard $(FINAL_NETLIST))
 	@$(call run_simulation,tfoe_tb macro_probes,$<,$@,$(CHECK_BUILD)/gate/macro_probes.sv $(BENCH) \
-	    +test=$* +probe_vcd=$(CHECK_BUILD)/gate/$*_macros.vcd); \
+	    +test=$* +period_ns=$(CORE_PERIOD_NS) +probe_vcd=$(CHECK_BUILD)/gate/$*_macros.vcd); \
 	    status=$$?; grep -q '^BENCH PASS' $@ && [ $$status -eq 0 ] || \
 	    { echo "CHECK bench_$* ERROR the bench fails on the netlist, see $@"; mv $@ $@.failed; exit 2; }
 
 $(CHECK_BUILD)/rtl/%.log: $(CHECK_BUILD)/rtl.f $(CHECK_BUILD)/rtl/macro_probes.sv $(BENCH)
 	@$(call run_simulation,tfoe_tb macro_probes,$<,$@,$(CHECK_BUILD)/rtl/macro_probes.sv $(BENCH) \
-	    +test=$* +probe_vcd=$(CHECK_BUILD)/rtl/$*_macros.vcd); \
+	    +test=$* +period_ns=$(CORE_PERIOD_NS) +probe_vcd=$(CHECK_BUILD)/rtl/$*_macros.vcd); \
 	    status=$$?; grep -q '^BENCH PASS' $@ && [ $$status -eq 0 ] || \
 	    { echo "CHECK bench_$* ERROR the bench fails on the RTL, see $@"; mv $@ $@.failed; exit 2; }
 
@@ -227,7 +233,7 @@ $(CHECK_BUILD)/gate/%.vcd: $(CHECK_BUILD)/gate/%.log
 	@from=$$(sed -n 's/^FIGURE $(window_$*)_start_ns //p' $<); to=$$(sed -n 's/^FIGURE $(window_$*)_end_ns //p' $<); \
 	    [ -n "$$from" ] && [ -n "$$to" ] || { echo "CHECK power_$* ERROR no $(window_$*) window in $<"; exit 2; }; \
 	    $(call run_simulation,tfoe_tb activity_window,$(CHECK_BUILD)/gate.f,$(basename $@)_window.log, \
-	        tests/gate/activity_window.sv $(BENCH) +test=$* \
+	        tests/gate/activity_window.sv $(BENCH) +test=$* +period_ns=$(CORE_PERIOD_NS) \
 	        +activity_from_ns=$$from +activity_to_ns=$$to +activity_vcd=$@.partial); \
 	    grep -q '^ACTIVITY WINDOW' $(basename $@)_window.log || \
 	        { echo "CHECK power_$* ERROR the window dump did not end, see $(basename $@)_window.log"; exit 2; }; \
@@ -422,11 +428,11 @@ BIST_LOGS := $(foreach corner,$(TIMED_CORNERS),$(foreach run,$(BIST_RUNS),$(CHEC
 
 $(CHECK_BUILD)/bist/%_SS.log: $(CHECK_BUILD)/sdf/func_SS.sdf $(TIMED_INPUTS) tests/gate/bist_tb.sv
 	@mkdir -p $(dir $@)
-	@$(call timed_run,memory_bist,bist_tb,$@,tests/gate/bist_tb.sv $(bist_plusargs_$*),func,SS)
+	@$(call timed_run,memory_bist,bist_tb,$@,tests/gate/bist_tb.sv +period_ns=$(CORE_PERIOD_NS) $(bist_plusargs_$*),func,SS)
 
 $(CHECK_BUILD)/bist/%_FF.log: $(CHECK_BUILD)/sdf/func_FF.sdf $(TIMED_INPUTS) tests/gate/bist_tb.sv
 	@mkdir -p $(dir $@)
-	@$(call timed_run,memory_bist,bist_tb,$@,tests/gate/bist_tb.sv $(bist_plusargs_$*),func,FF)
+	@$(call timed_run,memory_bist,bist_tb,$@,tests/gate/bist_tb.sv +period_ns=$(CORE_PERIOD_NS) $(bist_plusargs_$*),func,FF)
 
 check-bist: $(CHECK_BUILD)/gate.f
 	@mkdir -p $(CHECK_BUILD)/bist
@@ -446,7 +452,7 @@ endif
 
 check-four-state: $(FOUR_STATE_FILES)
 	@echo "NOTE four-state run on $(if $(filter %gate.f,$<),the final netlist,the RTL (no final netlist yet))"
-	@$(call run_simulation,four_state_tb,$<,$(CHECK_BUILD)/four_state.log,tests/gate/four_state_tb.sv); \
+	@$(call run_simulation,four_state_tb,$<,$(CHECK_BUILD)/four_state.log,tests/gate/four_state_tb.sv +period_ns=$(CORE_PERIOD_NS)); \
 	    status=$$?; $(call judge,four_state,$(CHECK_BUILD)/four_state.log,$$status)
 
 # ----------------------------------------------------------------------------

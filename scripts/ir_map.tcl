@@ -21,6 +21,7 @@ if {[catch {
     cannot_run $check $message
 }
 set_propagated_clock [all_clocks]
+figure ${check}_core_period_ps [get_property [get_clocks clk_core] period]
 read_activity $check $::env(CHECK_VCD) $::env(CHECK_VCD_SCOPE) $::env(CHECK_MIN_ANNOTATED_PCT)
 
 # A cell whose supply pin is on no net draws no current in the analysis and

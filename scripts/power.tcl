@@ -19,6 +19,7 @@ if {[catch {
     cannot_run $check $message
 }
 set_propagated_clock [all_clocks]
+figure ${check}_core_period_ps [get_property [get_clocks clk_core] period]
 
 # ----------------------------------------------------------------------------
 # Activity of the workload window

@@ -7,7 +7,8 @@
 
 module four_state_tb;
 
-    localparam real CORE_PERIOD_NS = 0.740;
+    // The grade's core period, unless +period_ns gives another
+    real            core_period_ns = 0.6667;
     localparam real REG_PERIOD_NS  = 10.001;
     localparam int  RESET_CYCLES   = 10;
     localparam int  USABLE_CYCLES  = 8;
@@ -70,7 +71,12 @@ module four_state_tb;
         .scan_out    (scan_out)
     );
 
-    always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        $display("NOTE clk_core period %0.4f ns", core_period_ns);
+    end
+
+    always #(core_period_ns / 2.0) clk_core = ~clk_core;
     always #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
 
     // ------------------------------------------------------------------------
