@@ -24,6 +24,12 @@ proc hook_place_settings {} {
     set_opt_config -area_per_period 10
 }
 
+# Effort of placement, repair and routing in one stage's session; the level
+# is not kept in the database.
+proc hook_effort {level} {
+    set_effort $level
+}
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
