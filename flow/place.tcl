@@ -11,30 +11,34 @@ read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
+hook_effort $flow(effort)
 hook_place_settings
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# First placement and scan chains
+# Placement
 # ----------------------------------------------------------------------------
 
 global_placement -density $place(density)
-
-source $flow_dir/spares.tcl
-source $flow_dir/scan_stitch.tcl
-source $flow_dir/scan_enable_tree.tcl
 
 # Every switching port gets its own buffer, so that no port drives or is
 # driven by logic straight (the handshake inputs feed control gates).
 buffer_ports -inputs -outputs
 
+global_placement -timing_driven -incremental -density $place(density)
+
 # ----------------------------------------------------------------------------
-# Timing-driven placement
+# Spares and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -incremental -density $place(density)
+# Chains are stitched on the timing-driven placement. Stitched on the first
+# one, the last flop of chain 0 moved 170 um east of its output buffer and
+# missed the output budget by 36 ps at 666.7 ps (record lanes2_v1_4).
+source $flow_dir/spares.tcl
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable_tree.tcl
 
 estimate_parasitics -placement
 repair_design

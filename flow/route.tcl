@@ -12,6 +12,7 @@ read_constraints
 set_wire_values
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $place(dont_use)
+hook_effort $flow(effort)
 set_dont_touch [get_cells scan_enable_tree_*]
 
 set block [ord::get_db_block]

@@ -143,9 +143,17 @@ set spare(clock_port)        clk_core
 set place(density)           0.60
 set place(setup_margin)      0
 
-# Repair keeps to the cells that synthesis may use, and leaves flops and clock
-# gates to their own stages.
-set place(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
+# Each stage's session runs at this effort. At normal effort the repair after
+# the tree stopped at -72 ps on the 666.7 ps trial, a miss of over 8% of the
+# period, which it does not close at higher prices.
+set flow(effort)             high
+
+# Repair keeps to the cells that synthesis may use, and leaves plain flops and
+# clock gates to their own stages. Scan flops are sized and given their
+# threshold flavour by repair, since on the 666.7 ps trial the launching
+# SDFHx1 alone took 98 ps of the worst CORDIC stage, and an SLVT SDFHx4
+# there gained 50 ps (record lanes2_v1_4, section 2).
+set place(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}
 
 # ----------------------------------------------------------------------------
 # Clock trees

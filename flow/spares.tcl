@@ -3,8 +3,8 @@
 # Spare cells: logic modules over the standard-cell area, delay-cell modules
 # beside the SRAM inputs, and a free tie cell beside each revision bit
 # ----------------------------------------------------------------------------
-# Sourced by the placement stage after the first global placement, before the
-# scan chains are stitched (specification, spare cells). Gates and tie cells
+# Sourced by the placement stage after the timing-driven global placement,
+# before the scan chains are stitched (specification, spare cells). Gates and tie cells
 # are kept from repair (dont_touch); flops stay free for the tree builder, are
 # clocked from spare(clock_port) and join the core scan chains with the other
 # flops. Every spare is legalized here and then held (FIRM), so that later

@@ -116,8 +116,18 @@ module tfoe_ingest (
             beat_index    <= index_base[10:0];
             beat_snapshot <= in_user ? user_snapshot_held : target_snapshot;
             beat_tag      <= snap_tuser;
-            beat_data     <= snap_tdata;
             next_index    <= index_base[11] ? index_base : index_base + 12'd1;
+        end
+    end
+
+    // The data word is taken in every cycle in which the port is ready, and
+    // read only under write_valid, which follows an accepted beat. Its clock
+    // gates then need no input port in their enable: with snap_tvalid there,
+    // the input budget and the spread of the 256 bits along the south edge
+    // missed the gates' setup by 69 ps at 666.7 ps.
+    always_ff @(posedge unit_clk) begin
+        if (snap_tready) begin
+            beat_data <= snap_tdata;
         end
     end
 
@@ -189,5 +199,13 @@ module tfoe_ingest (
             user_tag      <= end_tag;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // A written word is the beat accepted in the cycle before
+    a_write_data_accepted: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        write_valid |-> $past(accept) && write_data == $past(snap_tdata));
 
 endmodule
