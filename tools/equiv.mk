@@ -110,3 +110,76 @@ define run_equivalence
 	@$(call equiv_job,$(2)/top,ref.v,net.v,boxes,$(2)/unit_keys.yaml)
 	@python3 tools/equiv_run.py $(EQUIV_TOOL) $(THREADS) $(2)/layout $(2)/flat $(2)/top $(2)/units/*/
 endef
+
+# ----------------------------------------------------------------------------
+# Units against an earlier commit
+# ----------------------------------------------------------------------------
+
+# make equiv-units-against EQUIV_AGAINST=COMMIT: each unit of the RTL of
+# COMMIT, synthesized with the units kept, against the same unit of this
+# checkout's RTL. Synthesis alone stands for the earlier RTL, so a FAIL can
+# also be a fault of the synthesis of that RTL.
+EQUIV_AGAINST        ?=
+ifneq ($(EQUIV_AGAINST),)
+EQUIV_AGAINST_COMMIT := $(shell git rev-parse --verify --quiet --short '$(EQUIV_AGAINST)^{commit}')
+endif
+EQUIV_AGAINST_DIR     = $(BUILD)/equiv_against/$(EQUIV_AGAINST_COMMIT)
+EQUIV_AGAINST_SOURCE  = $(EQUIV_AGAINST_DIR)/source
+
+# A failing unit lists every point that differs, not the checker's first 16.
+EQUIV_AGAINST_LISTED := 100000
+
+# equiv_against_list KEY: a list of the earlier design.json, as paths
+equiv_against_list = $(addprefix $(EQUIV_AGAINST_SOURCE)/,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
+    $(EQUIV_AGAINST_SOURCE)/design.json $(1)))
+
+# These rules would otherwise take the default goal of the Makefile.
+equiv_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: equiv-units-against equiv-against-source equiv-against-synthesis
+
+# Earlier source
+equiv-against-source:
+	@test -n "$(EQUIV_AGAINST)" || { echo "equiv-units-against: EQUIV_AGAINST names no commit"; exit 1; }
+	@test -n "$(EQUIV_AGAINST_COMMIT)" || { echo "equiv-units-against: $(EQUIV_AGAINST) is no commit of this repository"; exit 1; }
+	rm -rf $(EQUIV_AGAINST_DIR) && mkdir -p $(EQUIV_AGAINST_SOURCE) $(EQUIV_AGAINST_DIR)/hier $(EQUIV_AGAINST_DIR)/top
+	@git archive --output=$(EQUIV_AGAINST_DIR)/source.tar $(EQUIV_AGAINST_COMMIT) rtl design.json
+	@tar -x -f $(EQUIV_AGAINST_DIR)/source.tar -C $(EQUIV_AGAINST_SOURCE)
+
+# Earlier RTL with the units kept
+equiv-against-synthesis: override RTL_FILES = $(call equiv_against_list,files)
+equiv-against-synthesis: override RTL_INCLUDE = $(call equiv_against_list,inc)
+equiv-against-synthesis: equiv-against-source
+	@test -n "$(RTL_FILES)" || { echo "equiv-units-against: no RTL files in the design.json of $(EQUIV_AGAINST)"; exit 1; }
+	@echo "equiv-units-against: hierarchical synthesis of the RTL of $(EQUIV_AGAINST_COMMIT) in $(EQUIV_AGAINST_DIR)/hier"
+	@$(subst $(SYNTH_SCRIPT),$(EQUIV_SYNTH_SCRIPT),SYNTH_KEEP_MODULES="$(EQUIV_UNITS)" $(call run_synthesis,$(EQUIV_AGAINST_DIR)/hier))
+
+# Unit jobs against this checkout's RTL
+equiv-units-against: equiv-against-synthesis
+	@test -n "$(RTL_FILES)" || { echo "equiv-units-against: no RTL files (design.json is missing)"; exit 1; }
+	@echo "equiv-units-against: references and unit jobs in $(EQUIV_AGAINST_DIR)/units"
+	@$(SYNTH_TOOL) ref --top $(TOP) -G NUM_LANES=$(NUM_LANES) $(equiv_libraries) \
+	    $(foreach unit,$(EQUIV_UNITS),--blackbox $(unit)) --boxes-by-parameters \
+	    $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) -o $(EQUIV_AGAINST_DIR)/top/ref.v $(RTL_FILES) \
+	    > $(EQUIV_AGAINST_DIR)/top/ref.log 2>&1 || { tail -5 $(EQUIV_AGAINST_DIR)/top/ref.log; exit 1; }
+
+	@python3 tools/equiv_netlist.py $(EQUIV_AGAINST_DIR)/hier/$(TOP).v --top $(TOP) $(EQUIV_REMOVED) > $(EQUIV_AGAINST_DIR)/hier.v
+	@$(call equiv_keys,$(EQUIV_AGAINST_DIR)/unit_keys.yaml,$(EQUIV_RULES),true)
+	@echo "max_reported_differences: $(EQUIV_AGAINST_LISTED)" >> $(EQUIV_AGAINST_DIR)/unit_keys.yaml
+	@python3 tools/equiv_units.py $(EQUIV_AGAINST_DIR)/hier.v $(EQUIV_AGAINST_DIR)/top/ref.v $(TOP) $(EQUIV_AGAINST_DIR)/units \
+	    --clocks "$(EQUIV_UNIT_CLOCKS)" --held "$(EQUIV_HELD)" --keys $(EQUIV_AGAINST_DIR)/unit_keys.yaml > $(EQUIV_AGAINST_DIR)/units.txt
+	@rm $(EQUIV_AGAINST_DIR)/units/top.v
+
+	@for unit in $(EQUIV_AGAINST_DIR)/units/*/; do \
+	    $(SYNTH_TOOL) ref --top $$(cat $$unit/module) $$(cat $$unit/parameters) $(equiv_libraries) \
+	        -o $$unit/in/ref.v $(RTL_FILES) > $$unit/ref.log 2>&1 || { tail -5 $$unit/ref.log; exit 1; }; \
+	    cp $$unit/in/ref.v.boxes $$unit/in/boxes; \
+	done
+
+	@echo "equiv-units-against: $$(ls -d $(EQUIV_AGAINST_DIR)/units/*/ | wc -l) unit jobs, log in $(EQUIV_AGAINST_DIR)/run.log"
+	@python3 tools/equiv_run.py $(EQUIV_TOOL) $(THREADS) $(EQUIV_AGAINST_DIR)/units/*/ > $(EQUIV_AGAINST_DIR)/run.log 2>&1; \
+	    status=$$?; \
+	    python3 tools/equiv_results.py $(EQUIV_AGAINST_DIR)/run.log $(EQUIV_AGAINST_DIR)/units/*/ && exit $$status
+
+.DEFAULT_GOAL := $(equiv_default_goal)
