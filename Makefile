@@ -166,10 +166,11 @@ $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.key
 	$(call layout_stage,eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb)
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/6_eco.odb FORCE
+# The key has a name of its own, since the stage removes final.* first.
+$(FLOW_DIR)/finish.key: $(FLOW_DIR)/6_eco.odb FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.key
 	$(call layout_stage,final,flow/final.tcl,$(FLOW_DIR)/6_eco.odb)
 
 # ----------------------------------------------------------------------------
@@ -226,6 +227,7 @@ PATCH_INPUTS  = $(SYNTH_DIR)/$(TOP).v $(BASE_FLOW)/final.def $(LAYOUT_COMMON) fl
 patch: $(PATCH_FLOW)/final.odb
 
 $(PATCH_FLOW)/patch.key: $(SYNTH_DIR)/$(TOP).v base FORCE
+	@test -n "$(PATCH_REGISTERS)" || { echo "patch: PATCH_REGISTERS names no register, so no change is pending"; exit 1; }
 	$(call stage_key,$(PATCH_INPUTS),$(LAYOUT_SETTINGS) $(SYNTH_SETTINGS) $(PATCH_REGISTERS) $(PATCH_CELLS) $(FLOW_PATCH_HOLD_EXTRA) $(FLOW_PATCH_SETUP_EXTRA))
 
 $(PATCH_FLOW)/final.odb: $(PATCH_FLOW)/patch.key
@@ -287,9 +289,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.key
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing view is written in a session of its own, from
-# constraints without the driving cell, which would count the slow library's
-# port buffer into every arc. The constraints of each mode are written with
+# The timing view of each mode at each corner is written in a session of its
+# own, from constraints without the driving cell, which would count the slow
+# library's port buffer into every arc. The chip times scan shift through the
+# block too, so both modes have views. The constraints of each mode are written with
 # both layout corners loaded, as in the layout stages, and then read back
 # against the project's own on the hand-off netlist and parasitics.
 HANDOFF_DIR     := $(BUILD)/handoff
@@ -297,7 +300,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_PINS    := pins/$(TOP)_pins.csv
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/libraries.tcl flow/settings.tcl $(LAYOUT_HOOKS)
-HANDOFF_VIEWS    = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).lib $(HANDOFF_DIR)/$(TOP)_$(c).spef) \
+HANDOFF_VIEWS    = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(m)_$(c).lib)) \
+                   $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(c).spef) \
                    $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc) \
                    $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
                    $(HANDOFF_DIR)/$(TOP)_pins.csv
@@ -317,10 +321,14 @@ handoff_session = FLOW_CORNERS="$(1)" FLOW_START=$(FLOW_DIR)/final.odb FLOW_MODE
     FLOW_SPEF=$(FLOW_DIR)/final_$(firstword $(1)).spef $(5) \
     $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/$(4).log)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/views_func.sdc $(HANDOFF_SCRIPTS)
-	@echo "handoff: timing view at $*"
-	@$(call handoff_session,$*,func,$(HANDOFF_DIR)/views_func.sdc,handoff_lib_$*, \
-	    FLOW_HANDOFF_LIB=$@ FLOW_HANDOFF_LEF= FLOW_HANDOFF_SDC=)
+# handoff_lib_rule MODE: the timing views of one mode, a corner a session
+define handoff_lib_rule
+$(HANDOFF_DIR)/$(TOP)_$(1)_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/views_$(1).sdc $(HANDOFF_SCRIPTS)
+	@echo "handoff: $(1) timing view at $$*"
+	@$$(call handoff_session,$$*,$(1),$(HANDOFF_DIR)/views_$(1).sdc,handoff_lib_$(1)_$$*, \
+	    FLOW_HANDOFF_LIB=$$@ FLOW_HANDOFF_LEF= FLOW_HANDOFF_SDC=)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_lib_rule,$(mode))))
 
 $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR)

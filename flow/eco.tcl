@@ -62,7 +62,32 @@ proc sram_hold_pins {margin} {
     }
     return [lsort -unique $pins]
 }
-set sram_pins [sram_hold_pins $eco(sram_hold_margin)]
+# So do ends whose launch and capture clocks share no path below the port,
+# between the clk_reg and clk_core trees in shift mode or from the spare
+# flops' tree: sign-off's extraction of both trees counts in full against
+# them, and read one of them 8.8 ps worse than the flow's on the layout of
+# run a1_1500.
+proc tree_hold_pins {margin} {
+    set pins {}
+    foreach scene [flow_scenes] {
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                          -endpoint_path_count 1 -corner $scene] {
+            set start [get_property $path startpoint]
+            set pin [get_property $path endpoint]
+            if {[llength [get_ports -quiet [get_full_name $start]]]} continue
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+            if {[$path check_crpr] != 0.0} continue
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc margin_hold_pins {} {
+    lsort -unique [concat [sram_hold_pins $::eco(sram_hold_margin)] [tree_hold_pins $::eco(tree_hold_margin)]]
+}
+set margin_pins [margin_hold_pins]
+set first_tree_pins [llength [tree_hold_pins $eco(tree_hold_margin)]]
 set padded {}
 
 # ----------------------------------------------------------------------------
@@ -73,12 +98,12 @@ set padded {}
 # again; every other wire stays. A new route can move an SRAM input back
 # under its margin, so rounds go on while one is.
 set rounds 0
-while {([misses] > 0 || [llength $sram_pins] > 0) && $rounds < $eco(rounds)} {
+while {([misses] > 0 || [llength $margin_pins] > 0) && $rounds < $eco(rounds)} {
     incr rounds
     global_route -start_incremental
-    foreach pin $sram_pins {
+    foreach pin $margin_pins {
         insert_buffer -buffer_cell $eco(sram_hold_cell) -load_pins [get_pins $pin] \
-            -buffer_name hold_sram -net_name hold_sram
+            -buffer_name hold_margin -net_name hold_margin
     }
     repair_timing -setup -setup_margin $eco(setup_margin)
     unset_dont_use $cts(hold_cells)
@@ -91,8 +116,8 @@ while {([misses] > 0 || [llength $sram_pins] > 0) && $rounds < $eco(rounds)} {
     hook_route_cleanup
     checkpoint
     extract_for_timing $rules $::env(FLOW_RESULT).spef
-    lappend padded {*}$sram_pins
-    set sram_pins [sram_hold_pins $eco(sram_hold_margin)]
+    lappend padded {*}$margin_pins
+    set margin_pins [margin_hold_pins]
 }
 if {$rounds == 0} {
     puts "ECO: every corner meets setup and hold, nothing to repair"
@@ -104,7 +129,7 @@ if {$rounds == 0} {
 
 set summary [open $::env(FLOW_RESULT).rpt w]
 puts $summary "rounds          $rounds"
-puts $summary "sram_hold_pins  [llength $padded] padded, [llength $sram_pins] under $eco(sram_hold_margin) ps after"
+puts $summary "margin_pins     [llength $padded] padded ($first_tree_pins between trees first), [llength $margin_pins] under their margin after"
 set index 0
 foreach scene [flow_scenes] {
     foreach side {max min} {

@@ -70,7 +70,8 @@ proc set_library_conditions {path conditions} {
 if {$::env(FLOW_HANDOFF_LIB) ne ""} {
     set corner [lindex $corners 0]
     set view $::env(FLOW_HANDOFF_LIB)
-    write_timing_model -scene [lindex [flow_scenes] 0] -library_name $::env(FLOW_TOP)_$corner $view.new
+    set mode [lindex [split [lindex $::env(FLOW_MODES) 0] :] 0]
+    write_timing_model -scene [lindex [flow_scenes] 0] -library_name $::env(FLOW_TOP)_${mode}_$corner $view.new
     set_library_conditions $view.new [library_conditions [lindex $::env(FLOW_LIBERTY_$corner) 0]]
     file rename -force $view.new $view
 }

@@ -173,29 +173,30 @@ def clock_to_output(text):
     return delays
 
 
-def check_timing_views(report, directory, top, corners, signals):
+def check_timing_views(report, directory, top, mode, corners, signals):
     delays = {}
     for corner in corners:
-        path = os.path.join(directory, f"{top}_{corner}.lib")
+        view = f"{top}_{mode}_{corner}"
+        path = os.path.join(directory, f"{view}.lib")
         text = read_text(path)
         name = re.search(r"^library \((\S+)\)", text, re.M)
-        report.item(name is not None and name.group(1) == f"{top}_{corner}",
-                    f"timing view {corner}: library {name.group(1) if name else None}")
+        report.item(name is not None and name.group(1) == view,
+                    f"timing view {mode} {corner}: library {name.group(1) if name else None}")
 
         source = os.environ.get(f"FLOW_LIBERTY_{corner}", "").split()
         if not source:
-            report.item(False, f"timing view {corner}: FLOW_LIBERTY_{corner} is not set")
+            report.item(False, f"timing view {mode} {corner}: FLOW_LIBERTY_{corner} is not set")
         else:
             cells = read_text(source[0])
             for field in ("nom_voltage", "nom_temperature"):
                 mine, theirs = header_value(text, field), header_value(cells, field)
                 report.item(mine is not None and mine == theirs,
-                            f"timing view {corner}: {field} {mine}, cell library {theirs}")
+                            f"timing view {mode} {corner}: {field} {mine}, cell library {theirs}")
 
         pins = set(re.findall(r'^    pin\("([^"]+)"\)', text, re.M))
-        report.item(pins == signals, f"timing view {corner}: {len(pins)} pins, {len(signals)} in the abstract")
+        report.item(pins == signals, f"timing view {mode} {corner}: {len(pins)} pins, {len(signals)} in the abstract")
         delays[corner] = clock_to_output(text)
-        report.item(bool(delays[corner]), f"timing view {corner}: clock-to-output at "
+        report.item(bool(delays[corner]), f"timing view {mode} {corner}: clock-to-output at "
                     f"{len(delays[corner])} outputs")
 
     outputs = set.intersection(*(set(found) for found in delays.values()))
@@ -203,7 +204,7 @@ def check_timing_views(report, directory, top, corners, signals):
                  if not all(delays[fast][pin] < delays[slow][pin] for fast, slow in zip(corners[1:], corners))]
     worst = {corner: max(delays[corner].values(), default=0) for corner in corners}
     report.item(outputs and not unordered,
-                "timing views: clock-to-output falls from " + " to ".join(corners) + " at every output ("
+                f"timing views {mode}: clock-to-output falls from " + " to ".join(corners) + " at every output ("
                 + ", ".join(f"{corner} up to {worst[corner]:.1f}" for corner in corners) + ")"
                 + (f", not at {' '.join(unordered[:5])}" if unordered else ""))
 
@@ -214,7 +215,8 @@ def check_timing_views(report, directory, top, corners, signals):
 
 def check_files(report, directory, top, corners, modes, pin_path):
     views = [f"{top}.lef", f"{top}.v", f"{top}.gds", f"{top}_pins.csv"]
-    views += [f"{top}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]
+    views += [f"{top}_{corner}.spef" for corner in corners]
+    views += [f"{top}_{mode}_{corner}.lib" for mode in modes for corner in corners]
     views += [f"{top}_{mode}.sdc" for mode in modes]
     for view in views:
         path = os.path.join(directory, view)
@@ -261,15 +263,17 @@ def main():
     parser.add_argument("--modes", required=True)
     arguments = parser.parse_args()
     corners = arguments.corners.split()
+    modes = arguments.modes.split()
 
     report = Report()
     try:
-        check_files(report, arguments.dir, arguments.top, corners, arguments.modes.split(), arguments.pins)
+        check_files(report, arguments.dir, arguments.top, corners, modes, arguments.pins)
         pin_list = read_pin_list(arguments.pins)
         die = read_die(arguments.def_path)
         signals = check_abstract(report, os.path.join(arguments.dir, f"{arguments.top}.lef"),
                                  arguments.top, die, pin_list)
-        check_timing_views(report, arguments.dir, arguments.top, corners, signals)
+        for mode in modes:
+            check_timing_views(report, arguments.dir, arguments.top, mode, corners, signals)
     except (OSError, ValueError, AttributeError) as error:
         print(f"HANDOFF CHECK ERROR {error}")
         return 2

@@ -34,6 +34,8 @@ THREADS    ?= 8
 # Patch
 # ----------------------------------------------------------------------------
 
-# Registers whose next state the RTL change after the base layers alters:
-# the compare points of the base layout that fail against this RTL.
-PATCH_REGISTERS := u_angle_unit.zero_correlation u_output.rpt_data[58]
+# Registers whose next state an RTL change after the base layers alters: the
+# compare points of the base layout that fail against this RTL. The base is
+# the layout of this RTL, so no change is pending; release 1.3 patched
+# u_angle_unit.zero_correlation and u_output.rpt_data[58].
+PATCH_REGISTERS :=

@@ -191,7 +191,7 @@ $(CHECK_BUILD)/gate.f: $(CHECK_BUILD)/cells/models.f $(SRAM_MODELS) FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(CHECK_BUILD)/rtl.f: $(CHECK_BUILD)/cells/models.f $(SRAM_MODELS) $(RTL_FILES) FORCE
-	@{ grep -E '/R_asap7sc7p5t_(SEQ|AO|INVBUF)' $<; ls $(SRAM_MODELS); echo $(RTL_FILES); } | tr ' ' '\n' > $@.new
+	@{ grep -E '/R_asap7sc7p5t_(SEQ|AO|INVBUF|SIMPLE)' $<; ls $(SRAM_MODELS); echo $(RTL_FILES); } | tr ' ' '\n' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ----------------------------------------------------------------------------
