@@ -74,6 +74,11 @@ if {$::env(FLOW_HANDOFF_LIB) ne ""} {
     write_timing_model -scene [lindex [flow_scenes] 0] -library_name $::env(FLOW_TOP)_${mode}_$corner $view.new
     set_library_conditions $view.new [library_conditions [lindex $::env(FLOW_LIBERTY_$corner) 0]]
     file rename -force $view.new $view
+
+    # The period that the view's corner meets, port paths at their budgets
+    if {[llength [get_clocks -quiet clk_core]]} {
+        report_clock_min_period -clocks [get_clocks clk_core] -include_port_paths
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -98,6 +98,7 @@ proc clock_sinks {port_name} {
                     set output [[$inst findITerm GCLK] getNet]
                     dict set ::clock_nets [$output getName] $output
                     dict set ::gate_sinks [$inst getName] [gate_sinks $output]
+                    dict set ::gate_levels $port_name [$inst getName] [expr {$gates + 1}]
                     lappend next_front [list $output $buffers [expr {$gates + 1}]]
                 } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
                     set output [[$inst findITerm Y] getNet]
@@ -142,6 +143,7 @@ proc histogram {values} {
 set tree_buffers {}
 set clock_nets {}
 set gate_sinks {}
+set gate_levels {}
 foreach clock {clk_core clk_reg} {
     dict set clock_nets $clock [[$block findBTerm $clock] getNet]
     set sinks [clock_sinks $clock]
@@ -218,6 +220,17 @@ foreach clock {clk_core clk_reg} {
     figure ${clock}_insertion_min_mean_max_ps [format "%.1f %.1f %.1f" $earliest $mean $latest]
     figure ${clock}_skew_ps [format %.1f [expr {$latest - $earliest}]]
     figure ${clock}_sinks [llength $values]
+}
+
+# Parts of the insertion delay: the arrival at the clock pins of the gates
+# by their level from the port, the unit root gates first.
+dict for {gate level} [dict get $gate_levels clk_core] {
+    lappend gate_arrivals($level) [get_property [get_pins $gate/CLK] arrival_max_rise]
+}
+foreach level [lsort -integer [array names gate_arrivals]] {
+    lassign [spread $gate_arrivals($level)] earliest latest
+    figure clk_core_gate_level_${level}_arrival_ps [format "%.1f %.1f (%d gates)" $earliest $latest \
+        [llength $gate_arrivals($level)]]
 }
 
 close $report
