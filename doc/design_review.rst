@@ -18,7 +18,8 @@ specification was written. R14 was found by the reference model. R15 to R21 came
 runs after the freeze. R22 and R23 came with the functional change of revision 2, which adds the
 report's zero-correlation flag after release 1.2. R24 to R29 came with the spare cells of the base
 layers and the metal-only patch that makes revision 2 of release 1.3, and R30 from the whole
-sign-off run of its release build.
+sign-off run of its release build. G1 to G4 came from the review of the plan for the 1.5 GHz
+grade of release 1.4, and R31 to R36 from its trial, its changes and its runs.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +345,111 @@ sign-off run of its release build.
      - Run signoff_v1_3 failed the faults check on that entry alone; the faults check on the
        same build after the fix passed 14 of 14 (run faults_v1_3), and the release run passed
        15 of 15 (run release_v1_3).
+   * - G1
+     - The 1.35 GHz configuration kept its ``[frozen]`` table against the base of release 1.3.
+       The grade resizes thousands of cells and builds its trees again, so the frozen check fails
+       on the grade's layout; without the table alone, ``tfoe.toml`` would sign off a new layout
+       whose insertion delay differs from release 1.3's, and a chip tree balanced to 1.3 would
+       clock the port registers over 100 ps early.
+     - serious
+     - The grade is a new layout on all layers for both speeds. ``signoff/tfoe.toml`` has no
+       ``[frozen]`` table and judges that layout at 740 ps against the mission's limits; the
+       1.35 GHz part stays release 1.3, built from its commit, until the chip takes the new
+       layout, and the integration notes give the new insertion delay for the chip's tree.
+     - Both whole sign-off runs on one build of the grade's commit (record lanes2_v1_4,
+       section 5).
+   * - G2
+     - Sign-off runs every bench at the first clock of ``design.json`` (0.74 ns), so under the
+       grade's limits the power check's period item fails, and the project's own BIST bench (then
+       fixed at 0.740 ns), power and IR runs would measure 1.35 GHz and pass while judging the
+       wrong speed.
+     - serious
+     - The grade's configuration gives the period in its power workload (``+period_ns=0.6667``,
+       which the testbench takes ahead of the one that sign-off adds), and the own benches, power
+       and IR runs take the grade's period and constraints. The SRAM figures are scaled by
+       1.5 / 1.35 (specification, section 9).
+     - The power check's period item in both configurations; the BIST logs print the core period
+       and the power and IR logs the constraints' period (record lanes2_v1_4, section 5).
+   * - G3
+     - The trunk above the unit root gates is common to every path inside a unit, and the timer
+       removes the pessimism of a common clock path, so shortening the trunk gains nothing on the
+       accumulator loops; even a trunk of no delay leaves about 360 ps of insertion.
+     - moderate
+     - The trunk is not part of the budget. Time is sought in the logic, the flops and the
+       branches below the unit gates, and the insertion delay is held at most at release 1.3's
+       511.7 ps at SS and reported with its parts.
+     - The trial at 666.7 ps lists the pessimism removed on its worst paths (45 to 58 ps on every
+       register path) and the ends that cross between units (25 of 454) (record lanes2_v1_4,
+       section 2).
+   * - G4
+     - On the layout of release 1.3 the flow read +16.3 ps where sign-off read +21.9 ps, and the SS
+       timing view, written from the flow's extraction, gives a minimum period of 723.7 ps. A
+       budget of 52 ps would leave that view at 671.7 ps, and a chip timed from it at 666.7 ps
+       would miss by 5 ps.
+     - moderate
+     - The budget is 57 ps on the flow's extraction; the SS timing view's minimum period must be
+       at most 666.7 ps (specification, section 9.1).
+     - The grade's SS timing view and the flow's and sign-off's setup slack at SS, both at least 0
+       (record lanes2_v1_4, section 5).
+   * - R31
+     - The ingest's 256-bit data word was loaded on an accepted beat, so the enable of its four
+       clock gates came from ``snap_tvalid`` after the port's 300 ps budget and over 327 um, the
+       pin lying at the west end of the south edge. At 666.7 ps the gates missed their setup by
+       up to 69.4 ps (trial, run trial_1500).
+     - major
+     - The word is loaded whenever ``snap_tready`` is high. It is read only under
+       ``write_valid``, which follows an accepted beat, so the written snapshot is the same, and
+       the gates' enable is a register. An RTL assertion holds every written word to the beat
+       accepted in the cycle before.
+     - The locked testbench and its assertion on the RTL and netlists; the unit proof against
+       release 1.3, which fails at ``beat_data`` alone; mutants on the new RTL (record
+       lanes2_v1_4, section 4).
+   * - R32
+     - Repair was barred from the scan flip-flops, so every flop kept the size and flavour that
+       synthesis gave it. On the trial's worst CORDIC path the launching SDFHx1 (L flavour) took
+       98.0 ps of the period, and the tree stage's repair stopped at -72.3 ps, a miss of over 8%
+       of the period, which it does not close at higher prices.
+     - major
+     - Repair sizes the SDFH flops and picks their flavour; plain and SDFL flops stay barred.
+       Every stage runs at high effort, which adds setup repair and places new logic again.
+     - A probe on the trial's database: the same path at -39.3 ps as built and +11.3 ps with an
+       SDFHx4 of the SLVT flavour. The tree stage of attempt 1 at +0.5 ps (run a1_1500); SLVT
+       share checked on every build.
+   * - R33
+     - Chains were stitched after the first global placement. In the timing-driven placement
+       that follows, the last group of chain 0 moved 170 um east of the output buffer of
+       ``scan_out[0]``, and the functional path to that port missed its 330 ps budget by 36.2 ps
+       at 666.7 ps.
+     - moderate
+     - The spares and the chains follow the timing-driven placement.
+     - Trial against attempt 1: no output path among the failing or near-failing ends of the
+       tree stage (runs trial_1500, a1_1500); scan shift on the final netlist at SS and FF.
+   * - R34
+     - Ends between two clock trees that share no path below the ports: the ``clk_reg`` and
+       ``clk_core`` trees in shift mode, where the test clock drives both ports, and the spare
+       flops' tree. Sign-off's extraction of both trees counts in full against their hold, and on
+       the layout of attempt 1 it read ``request_wdata[0]`` to ``access_wdata[0]`` 8.8 ps worse
+       than the flow's, -1.5 ps at FF in shift mode, within the ECO's margin of 7 ps on the flow's
+       reading.
+     - major
+     - The ECO gives every end whose hold path has no reconvergence credit the 13 ps margin of the
+       SRAM inputs (specification, section 8.1), padding it with a delay cell at the pin.
+     - Run a2_1500: 13 such ends padded, sign-off hold +1.2 ps at FF in both modes (the worst
+       end now an input port), the slack check 39 of 39 (record lanes2_v1_4, section 4).
+   * - R35
+     - The final stage's key file was named ``final.key``, and the stage removes ``final.*``
+       before it runs, its key among them. The next call of make found no key and ran the
+       stage again, which removed the GDS that an earlier call was still writing.
+     - moderate
+     - The key is ``finish.key``, apart from the stage's outputs.
+     - A second ``make flow`` after a complete one runs no stage.
+   * - R36
+     - The own checks' RTL runs (idle macros and four-state without a final netlist, and the
+       planted idle-macro fault) listed no model of the tie cells that the revision field
+       instantiates since release 1.3, so they could not compile.
+     - minor
+     - The RTL file list takes the simple cells' models too.
+     - The RTL runs of ``make check-faults`` compile and the planted fault is caught.
 
 2. Results
 ==========
@@ -353,7 +459,8 @@ and its layout (runs lanes2_freeze and lanes2_route, and the testbench runs of t
 command), R15 to R21 on the runs after the freeze that each row names. The whole sign-off run on
 the release 1.2 build (run signoff_v1_2) passes every check that covers them. R22 and R23 were
 run on the RTL of revision 2 with the sign-off bench, coverage and mutant checks only. The metal
-change of the layout is checked in runs of its own.
+change of the layout is checked in runs of its own. G1 to G4 and R31 to R36 were run on the trial and attempts of
+release 1.4 and on its release build (run lanes2_v1_4) with its whole sign-off runs.
 
 =======  =========================================================================================
 ID       Result
@@ -417,4 +524,31 @@ R23      The testbench of release 1.2, with its cases, fails the new RTL in the 
          ``reserved bits 0x01`` for user 6 and at the ``ID`` read. The new testbench fails
          ``reserved bits 0x01`` on a copy that drives bit 59 with the flag, and fails every run at
          the ``ID`` read on release 1.2's RTL.
+G1       ``signoff/tfoe.toml`` has no ``[frozen]`` table. Both configurations judge the layout of
+         one build of commit e4fc3ae: the grade's whole run gave SIGNOFF PASS with 29 checks (run
+         signoff_1500_v1_4), and the whole run at 740 ps (run signoff_v1_4) had not ended
+         when this was written. The integration notes give the new insertion delay
+         (394.2 to 430.9 ps at SS, against 470.0 to 511.7 ps).
+G2       The grade's power check passed its period item with the workload at 0.6667 ns (run
+         signoff_1500_v1_4); the BIST logs print 0.6667 ns and the power and IR logs a core
+         period of 666.7 ps (run lanes2_v1_4).
+G3       The trial's register paths had 45 to 58 ps of pessimism removed, and 25 of its 454
+         failing ends crossed between units (run trial_1500).
+G4       The SS timing view's session gives a minimum period of 642.1 ps; setup at SS is +17.3 ps
+         on the flow's extraction and +19.4 ps on sign-off's (runs lanes2_v1_4,
+         signoff_1500_v1_4).
+R31      The unit proofs against release 1.3 fail in the ingest at the 256 ``beat_data``
+         registers alone; the assertion holds in every bench run, the bench passes on RTL and
+         netlists, and the mutant check gives 29 of 30 and 18 of 20 (runs a1_function,
+         signoff_1500_v1_4). The gates' enables left the failing ends (run a1_1500).
+R32      The worst CORDIC path went from -39.3 ps to +11.3 ps with an SLVT SDFHx4 at launch
+         (probe on the trial's database); the tree stage of attempt 1 reached +0.5 ps, SLVT
+         16.26% (runs a1_1500, lanes2_v1_4).
+R33      No output path among the ends with less than 15 ps after the tree (run a1_1500); scan
+         shift passes at SS and FF on the final netlist (run lanes2_v1_4).
+R34      The ECO padded 13 ends between trees, and sign-off hold went from -1.5 ps to +1.2 ps at
+         FF (runs a1_1500, a2_1500).
+R35      A second ``make flow`` in the release clone ran no stage, in 3 s (run lanes2_v1_4).
+R36      ``make fault-idle-macros`` compiles the RTL run and misses as it should (1 of 19 macros
+         enabled with the forced enable).
 =======  =========================================================================================

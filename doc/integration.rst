@@ -17,10 +17,13 @@ share no signal inside the block. Its function, ports and registers are given in
 specification (Suzhou-TFOE timing and frequency estimator) and the interface specification
 (Suzhou-TFOE interface specification).
 
-Unless a row names another, the figures come from the patched layout of release 1.3 (run
-lanes2_v1_3), built by ``make flow`` and ``make signoff`` from a clean checkout of commit 6aec842:
-the base layers of commit 065c29a with the metal-only patch of revision 2. The table below gives
-the main figures of one copy.
+These notes describe release 1.4, the 1.5 GHz grade, a new layout on all layers of revision 2.
+The same layout meets the limits of the 1.35 GHz part at 740 ps (sign-off run signoff_v1_4), but
+the part in the chip stays release 1.3, whose notes are those of its release commit 03272f5,
+until the chip takes the new layout. Its clock arrives about 75 ps earlier than release 1.3's
+(mean 413.1 against 486.3 ps at SS, section 3.1), so a chip tree balanced to release 1.3 must be
+balanced again. Unless a row names another, the figures come from the layout of run lanes2_v1_4,
+built by ``make signoff`` from a clean checkout of commit e4fc3ae. The table below gives the main figures of one copy.
 
 ======================================  =====================================================
 Figure                                  Value
@@ -30,10 +33,11 @@ Signal pins                             593 (340 inputs, 253 outputs), south and
 Signal layers                           M1 to M7
 Supply layers and pins                  M8 and M9, pins ``VDD`` and ``VSS`` on M9
 Supply                                  one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
-Core clock                              ``clk_core``, 1.35 GHz (0.740 ns) at SS
+Core clock                              ``clk_core``, 1.5 GHz (0.6667 ns) at SS; the layout
+                                        also meets 1.35 GHz (0.740 ns)
 Register port clock                     ``clk_reg``, 100 MHz, asynchronous to ``clk_core``
-Instances without fillers and taps      108,391 with 18,931.7 um2 of cell area (tie cells
-                                        included), of which 2,320 spare cells (250.8 um2)
+Cells without fillers                   114,468 with 20,071.5 um2 of cell area, of which
+                                        2,320 spare cells (250.8 um2)
 ======================================  =====================================================
 
 2. Pins
@@ -94,20 +98,34 @@ registers and SRAM clock pins is given below at SS and FF, on extracted wires an
 on-chip variation derates (earliest, mean and latest sink). The timing views carry the same trees
 as clock tree paths, so a chip tree can be balanced against them.
 
-=============  =========  ============================  ============================
-Clock          Period     Insertion delay at SS (ps)    Insertion delay at FF (ps)
-=============  =========  ============================  ============================
-``clk_core``   0.740 ns   470.0, 486.3, 511.7           264.2, 279.8, 304.1
-``clk_reg``    10 ns      475.9, 479.8, 483.1           266.6, 269.7, 279.5
-``clk_test``   10 ns      that of each port's tree      that of each port's tree
-=============  =========  ============================  ============================
+=============  ==========  ============================  ============================
+Clock          Period      Insertion delay at SS (ps)    Insertion delay at FF (ps)
+=============  ==========  ============================  ============================
+``clk_core``   0.6667 ns   394.2, 413.1, 430.9           232.8, 244.5, 264.2
+``clk_reg``    10 ns       398.6, 402.0, 405.5           224.0, 227.1, 234.3
+``clk_test``   10 ns       that of each port's tree      that of each port's tree
+=============  ==========  ============================  ============================
+
+At TT the ``clk_core`` sinks see 294.6, 304.8 and 324.1 ps. Release 1.3's tree gave 470.0, 486.3
+and 511.7 ps at SS. The table below gives where the ``clk_core`` insertion delay goes at SS, as the
+arrival at the clock pins of the gates by their level from the port (``make handoff-figures``).
+
+=========================================  =====================  =======
+Point on the ``clk_core`` tree at SS       Arrival (ps)           Gates
+=========================================  =====================  =======
+Unit root gates (first level)              116.1 to 312.2         11
+Lane and group gates (second level)        184.4 to 389.0         373
+Group gates behind lane gates (third)      313.3 to 381.8         599
+Register and SRAM clock pins               394.2 to 430.9         28,005
+=========================================  =====================  =======
 
 ``clk_core`` drives every unit but the register-port side of the crossing, which ``clk_reg``
 drives, and the two are asynchronous to each other. In scan shift the tester's clock drives both
 ports. The ``clk_reg`` tree is delayed to the mean arrival of ``clk_core``, so that the two trees
-match in scan shift. The SS timing view gives a minimum period of 723.7 ps for ``clk_core``, and
-minimum pulse widths of 128 to 138 ps high and 194 to 212 ps low for ``clk_core``, and 69 to 78 ps
-high and 186 to 204 ps low for ``clk_reg``, over the clock slews of the table.
+match in scan shift. The SS timing view gives a minimum period of 642.1 ps for ``clk_core`` in the
+session that writes it, and minimum pulse widths of 149.7 to 159.2 ps high and 190.7 to 208.4 ps
+low for ``clk_core``, and 80.3 to 88.9 ps high and 165.6 to 184.1 ps low for ``clk_reg``, over the
+clock slews of the table. Release 1.3's SS view gave 723.7 ps.
 
 3.2 Resets
 ----------
@@ -185,7 +203,7 @@ carry the clock tree paths, setup and hold at every input and clock-to-output at
      - 0 ps
    * - ``rst_core_n``, ``rst_reg_n``
      - none
-     - 740 ps in
+     - 666.7 ps in
      - not timed
 
 A reset input has a bound of one core period to its synchronizers and no hold check, since its
@@ -198,9 +216,11 @@ netlist and parasitics).
 ==========================================  ===================  ===================
 Worst slack at the ports                    SS                   FF
 ==========================================  ===================  ===================
-Inputs, setup and hold                      45.8 and 31.5 ps     197.0 and 9.7 ps
-Outputs, setup and hold                     78.7 and 58.5 ps     222.8 and 21.2 ps
+Inputs, setup and hold                      17.4 and 16.8 ps     173.1 and 3.5 ps
+Outputs, setup and hold                     63.4 and 72.1 ps     166.2 and 32.7 ps
 ==========================================  ===================  ===================
+
+Sign-off's extraction reads the worst input hold end (``snap_tdata[181]``) at +1.2 ps at FF.
 
 5. Test
 =======
@@ -221,13 +241,12 @@ shifted in. The synchronizers, the reset synchronizers and ``reg_ack`` stay out 
 =====================  ==============  ================  ==============
 Chains                 Domain          Flip-flops each   Inverting
 =====================  ==============  ================  ==============
-0                      ``clk_core``    1,864             no
-1 to 14                ``clk_core``    1,865             yes
+0 to 14                ``clk_core``    1,865             yes
 15                     ``clk_reg``     84                no
 =====================  ==============  ================  ==============
 
-The chains hold 28,058 flip-flops, the 120 spare flip-flops among them, and one load takes 1,865
-shift cycles (18.7 us at 100 MHz). A spare flip-flop that a metal change uses keeps its place in
+The chains hold 28,059 flip-flops, the 120 spare flip-flops among them, and one load takes 1,865
+shift cycles (18.7 us at 100 MHz). Release 1.3's chain 0 held 1,864 flip-flops and did not invert. A spare flip-flop that a metal change uses keeps its place in
 its chain.
 
 5.2 Memory BIST
@@ -276,61 +295,66 @@ Nets                                       alternating in both directions, VDD w
 The south-west bump is therefore VDD. The drop analysis feeds each rail at three points on every
 M9 strap under a pad of its net. The block's drop counts from the bumps, so the drop of the
 chip's supply up to the bumps adds to it. The chip must keep its part within the rest of the 3%
-per rail at 1.25 times full-load power, which is 1.61% beside the block's 1.39% on VDD (run
-lanes2_v1_3).
+per rail at 1.25 times full-load power, which is 1.47% beside the block's 1.53% on VDD (run
+lanes2_v1_4).
 
 6.2 Power and drop
 ------------------
 
 Full load is a continuous user stream, with the ingest of one user overlapping the passes of the
 one before it. The table gives each figure with the run that measured it, at TT (0.70 V) from the
-testbench's workloads.
+testbench's workloads with ``clk_core`` at 0.6667 ns.
 
 =================================================  =============================  ===============
 Figure                                             Value                          Run
 =================================================  =============================  ===============
-Standard cells at full load                        34.16 mW                       lanes2_v1_3
-of which clock network, registers, logic           10.10, 14.12 and 9.94 mW       lanes2_v1_3
-Standard cells at quarter load, of full load       11.12 mW, 32.5% (limit 40%)    lanes2_v1_3
-Standard cells at idle, of full load               1.59 mW, 4.65% (limit 15%)     lanes2_v1_3
-SRAM at idle, quarter and full load (estimate)     0.95, 1.14 and 1.66 mW         lanes2_v1_3
-Block at full load (estimate)                      35.82 mW                       lanes2_v1_3
-Macros enabled at idle                             none                           lanes2_v1_3
-Static drop at 1.25 x full load, VDD and VSS       1.39% and 1.19% (limit 3%)     lanes2_v1_3
-Block at full load, sign-off (estimate)            38.30 mW                       signoff_v1_3
-Static drop at full load, sign-off                 0.98% (limit 2.4%)             signoff_v1_3
+Standard cells at full load                        42.99 mW                       lanes2_v1_4
+of which clock network, registers, logic           13.03, 17.12 and 12.85 mW      lanes2_v1_4
+Standard cells at quarter load, of full load       14.95 mW, 34.8% (limit 40%)    lanes2_v1_4
+Standard cells at idle, of full load               3.06 mW, 7.1% (limit 15%)      lanes2_v1_4
+SRAM at idle, quarter and full load (estimate)     0.95, 1.17 and 1.74 mW         lanes2_v1_4
+Block at full load (estimate)                      44.73 mW                       lanes2_v1_4
+Macros enabled at idle                             none                           lanes2_v1_4
+Static drop at 1.25 x full load, VDD and VSS       1.53% and 1.40% (limit 3%)     lanes2_v1_4
+Block at full load, sign-off (estimate)            47.26 mW                       signoff_1500_v1_4
+Static drop at full load, sign-off                 1.21% (limit 2.4%)             signoff_1500_v1_4
 =================================================  =============================  ===============
 
-The two copies draw twice these figures. The worst drop of VDD lies at x 136.9, y 115.8 um, in the
-channel of the lower macro row, and that of VSS at x 224.9, y 15.1 um, in the south band. The
-spare flip-flops, their tree and the clock trees' slew of 45 ps add 1.78 mW of clock network power
-and 0.86 mW at idle against release 1.2 (32.00 mW full load, 0.73 mW idle, run lanes2_v1_2). The
-sign-off figure takes the macros' power from their Liberty (4.50 mW at full load, mostly
-leakage), where the project's checks take the requirement's access figures. The clock network drew
-22.37 mW of 45.85 mW in release 1.1, before the clock structure of design review finding R20. The
-SRAM figures are estimates (section 8).
+The two copies draw twice these figures. The worst drop of VDD lies at x 173.7, y 25.6 um, and that
+of VSS at x 217.8, y 29.2 um, both in the south band. Against release 1.3 at 1.35 GHz (34.16 mW at
+full load, 1.59 mW at idle, run lanes2_v1_3) the grade runs its clock 11% faster and has more
+SLVT cells (16.3% against 13.2% of logic cells) and larger scan flops. At idle the ingest's data word now takes
+its clock while ``snap_tready`` is high, where before it waited for a beat (design review finding
+R31). The shares of these in the rise were not measured apart. The sign-off figure takes the
+macros' power from their Liberty (4.72 mW at full load, mostly leakage), where the project's
+checks take the requirement's access figures scaled to 1.5 GHz (2.22, 1.33 and 0.56 mW when
+accessed in every cycle). The SRAM figures are estimates (section 8).
 
 7. Hand-off views
 =================
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/``, after it has
 brought the layout up to date, and then checks them. Each timing view is written in a session
-that loads its corner alone, from the functional constraints without the driving cell, because
-the driving cell would be counted into every arc. The constraints are written with the slow and
-fast corners loaded, as in the layout stages. The views are not kept in the repository. The
-table gives each view and its size for the layout of release 1.3.
+that loads its mode and corner alone, from that mode's constraints without the driving cell,
+because the driving cell would be counted into every arc. The chip times scan shift through the
+block too, so both modes have views. The constraints are written with the slow and fast corners
+loaded, as in the layout stages. The views are not kept in the repository. The table gives each
+view and its size for the layout of release 1.4 (run lanes2_v1_4).
 
 ======================  =======================  ========  ==============================================
 View                    File                     Size      Content
 ======================  =======================  ========  ==============================================
-Layout                  ``tfoe.gds``             239 MB    routed layout with the platform's cell layouts;
+Layout                  ``tfoe.gds``             244 MB    routed layout with the platform's cell layouts;
                                                            the SRAM macros are cells without layout
 Abstract                ``tfoe.lef``             96 kB     outline, pins, obstructions on M1 to M9
-Timing views            ``tfoe_SS.lib``,         1.6 MB    one cell in functional mode at SS, TT or FF,
-                        ``tfoe_TT.lib``,         each      with the library conditions of its corner
-                        ``tfoe_FF.lib``
+Timing views            ``tfoe_func_SS.lib``,    1.6 MB    one cell in functional or shift mode at SS,
+                        ``tfoe_func_TT.lib``,    each      TT or FF, with the library conditions of its
+                        ``tfoe_func_FF.lib``,              corner
+                        ``tfoe_shift_SS.lib``,
+                        ``tfoe_shift_TT.lib``,
+                        ``tfoe_shift_FF.lib``
 Netlist                 ``tfoe.v``               15 MB     final netlist without fillers and taps
-Parasitics              ``tfoe_SS.spef``,        215 MB    extracted wires of the final layout
+Parasitics              ``tfoe_SS.spef``,        224 MB    extracted wires of the final layout
                         ``tfoe_TT.spef``,        each
                         ``tfoe_FF.spef``
 Constraints             ``tfoe_func.sdc``,       0.3 MB    each mode's constraints on the final layout,
@@ -340,16 +364,16 @@ Pin list                ``tfoe_pins.csv``        1 kB      pin order by edge
 
 The written constraints stand alone and name no library of one corner, so they serve every
 corner. The checks at the end of ``make handoff`` are listed below, and all pass for the layout
-of release 1.3 (and passed for run lanes2_v1_2). The checks of size, edge, corner conditions, clock-to-output order and read-back
+of release 1.4 (run lanes2_v1_4; they passed for releases 1.2 and 1.3 with functional views only). The checks of size, edge, corner conditions, clock-to-output order and read-back
 were seen to fail on bad inputs (an abstract with a wrong height and a pin moved, an FF view
 replaced by the SS one, input budgets changed from 300 to 250 ps). The others were not tried on a
 bad input.
 
 * The abstract has the die size of the final layout, exactly the ports of the pin list, each pin
   on its edge and in its order, signal pins on M1 to M7 and supply pins on M8 and M9 only.
-* Each timing view has the pins of the abstract and the conditions of its corner, and the
-  clock-to-output at every output falls from SS to TT to FF (at the smallest slew and load, up to
-  750.6, 522.5 and 393.0 ps).
+* Each timing view has the pins of the abstract and the conditions of its corner, and in each mode
+  the clock-to-output at every output falls from SS to TT to FF (at the smallest slew and load, up
+  to 560.1, 405.8 and 329.5 ps in functional mode, and 560.4, 405.8 and 329.5 ps in shift mode).
 * The written constraints of each mode, read with the hand-off netlist and parasitics, give the
   same worst setup and hold slack as the project's own, over all paths and at the inputs and
   outputs, at SS and FF, and the same constraint gaps.
@@ -357,8 +381,8 @@ bad input.
 
 ``make handoff-figures`` writes the built figures of these notes and of the specification (outline,
 macro rows, clock tree structure, insertion delay at SS, TT and FF and chain lengths) into the same
-folder. From the patched layout of release 1.3, ``make handoff`` and ``make handoff-figures``
-took 2.5 minutes on 4 threads, beside a CI run.
+folder, with the arrival at each level of clock gates (section 3.1). ``make handoff`` also prints
+the minimum period of ``clk_core`` in the session of each functional view.
 
 7.1 Metal changes
 -----------------
@@ -374,15 +398,17 @@ behind it. Hold misses afterwards take spare delay cells within 20 um of the pin
 slack through the padded net allows; a miss that none can take is listed, and one under 0 ps
 stops the stage. The ``ID`` revision moves by tie cells
 only. The base itself is rebuilt from its commit and must match the digests of the signed-off
-base, so the sign-off metal-only check always compares with that layout.
+base, so the sign-off metal-only check always compares with that layout. From release 1.4 the base
+is the grade's layout of commit e4fc3ae (``flow/base_digest.txt``), and no change is pending
+(``PATCH_REGISTERS`` is empty).
 
-Release 1.3 used 18 of the 2,320 spares (record lanes2_v1_3). Every logic module that the patch
-left alone still holds its two inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
+Release 1.3 used 18 of the 2,320 spares of its base (record lanes2_v1_3); in the grade's layout
+all 2,320 are free. Every logic module still holds its two inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
 AO22, two buffers, a delay cell and a flip-flop, and each SRAM channel module its four delay cells
 and two buffers; those four reach few of the macro's inputs within 20 um (run hold_guard). A
 change that needs a cell type the modules lack, more flip-flops in one place
 than the modules nearby hold, or a register with an asynchronous reset needs the base layers
-again. The views of ``make handoff`` come from the patched layout.
+again.
 
 8. Estimates and limits
 =======================
@@ -391,13 +417,11 @@ Some figures above rest on models that the kit gives only in part, as listed bel
 
 * The SRAM power of the project's own power and drop checks is taken from the requirement's
   figures (2.0 mW for a 256x256 macro, 1.2 mW for a 256x128 and 0.5 mW for the 256x32 when
-  accessed in every cycle, 0.05 mW when disabled), scaled by the share of cycles with the chip
-  enable high. The sign-off power takes the macros' Liberty as it stands. Both are estimates.
+  accessed in every cycle at 1.35 GHz, 0.05 mW when disabled), scaled by 1.5 / 1.35 for the grade
+  (2.22, 1.33 and 0.56 mW) and by the share of cycles with the chip enable high. The sign-off power takes the macros' Liberty as it stands. Both are estimates.
 * The SRAM macros have a typical view only, which serves every corner under a derate of 10%, so
   their paths in the SS and FF views are estimates.
 * The kit has one set of extraction rules, so the three parasitics files hold the same values.
-* The timing views cover functional mode. Shift mode is timed with the netlist, the parasitics and
-  the shift constraints.
 * The timing views leave out the exceptions between ``clk_core`` and ``clk_reg``. No path from
   or to a port crosses between the two clocks, so no port arc depends on them.
 * The SRAM macros have no layout in the platform, so the chip's layout must take theirs from the

@@ -20,7 +20,8 @@ passes, each at a longer tone lag. The last pass streams the corrected, symbol-a
 to the beam-weight computer, and a 64-bit report carries the final estimate.
 
 The block is one flat ASAP7 level, ``tfoe``, clocked by ``clk_core`` at 1.35 GHz (0.740 ns) at
-the SS corner (0.63 V, 100 C). The register port runs on ``clk_reg`` (100 MHz), asynchronous to
+the SS corner (0.63 V, 100 C). From release 1.4 it is built as a 1.5 GHz grade (0.6667 ns) whose
+layout serves both speeds (section 9). The register port runs on ``clk_reg`` (100 MHz), asynchronous to
 the core. The baseband chip carries two copies, one per 100 MHz carrier. The ports, the register
 map and the behaviour at the ports are given in the interface specification (Suzhou-TFOE
 interface specification).
@@ -352,13 +353,14 @@ disabled. These are estimates.
 5.1 Clocks
 ----------
 
-=============  ========  ==========================================================
-Clock          Period    Use
-=============  ========  ==========================================================
-``clk_core``   0.740 ns  every unit except the register-port side of the crossing
-``clk_reg``    10 ns     register port side of the request and acknowledge crossing
-``clk_test``   10 ns     shift mode, created on both clock ports
-=============  ========  ==========================================================
+=============  =========  ==========================================================
+Clock          Period     Use
+=============  =========  ==========================================================
+``clk_core``   0.740 ns   every unit except the register-port side of the crossing
+               0.6667 ns  the same, in the 1.5 GHz grade (section 9)
+``clk_reg``    10 ns      register port side of the request and acknowledge crossing
+``clk_test``   10 ns      shift mode, created on both clock ports
+=============  =========  ==========================================================
 
 The core clock tree is balanced to 60 ps over every sink, register and SRAM clock pins alike. Each
 unit has a root clock gate, each lane has gates per pipeline group, each SRAM has its own access
@@ -575,8 +577,11 @@ Standard-cell power at idle (clocks running, no users) must be at most 15% of fu
 one-quarter load at most 40%. No macro is enabled at idle. From release 1.2 on, standard-cell
 power at full load is at most 41.0 mW at TT on the released workloads, with the clock network at
 most 15.0 mW. The patched layout of release 1.3 (run lanes2_v1_3) draws 34.16 mW, of which
-10.10 mW in the clock network, 4.65% at idle and 32.5% at quarter load (integration notes, section
-6.2); that of release 1.2 (run lanes2_v1_2) drew 32.00 mW, 8.32 mW in the clock network.
+10.10 mW in the clock network, 4.65% at idle and 32.5% at quarter load; that of release 1.2 (run
+lanes2_v1_2) drew 32.00 mW, 8.32 mW in the clock network. The 1.5 GHz grade's targets scale with
+its clock (section 9.2), and its layout (run lanes2_v1_4) draws 42.99 mW at 0.6667 ns, of which
+13.03 mW in the clock network, 7.1% at idle and 34.8% at quarter load (integration notes, section
+6.2).
 
 8. Timing targets
 =================
@@ -646,4 +651,77 @@ flow's. On the layout built before the scan chains were balanced (record lanes2_
 the largest loss at other ends within 30 ps is 6.8 ps, within the margin of 7 ps. A repair on
 global routes must leave no more than 5% of its endpoints to the repair on extracted wires, so its
 margin is 7 + 1.1 ps, rounded to 8 ps. The clock tree stage takes the same 8 ps, because the cells
-that it adds stay and the route stage pads again what the placement estimates miss.
+that it adds stay and the route stage pads again what the placement estimates miss. From release
+1.4 the ends between clock trees that share no path below the ports (the ``clk_reg`` and
+``clk_core`` trees in shift mode, and the spare flops' tree) keep 13 ps at the ECO too, since
+sign-off read one of them 8.8 ps worse than the flow, past the margin of 7 ps (record
+lanes2_v1_4, section 3).
+
+9. The 1.5 GHz grade
+====================
+
+From release 1.4 the block is built for a faster grade of the same design, with ``clk_core`` at
+1.5 GHz (666.7 ps) at the same SS corner. Function, register map, ``ID`` (revision 2), the cycle
+schedule, outline, pin list, macros, floorplan frame and spare cells are those of release 1.3.
+``clk_reg`` and ``clk_test`` stay at 10 ns, and the port budgets stay in picoseconds (300 ps in,
+330 ps out), since the front end and the weight computer move to the same clock with the same
+register-to-pin logic. The crossing and reset bounds are one core period, 666.7 ps.
+
+One layout serves both speeds. The table gives the configurations that judge it.
+
+=====================================  ===========================  ===========================
+Item                                   1.5 GHz grade                1.35 GHz part
+=====================================  ===========================  ===========================
+Sign-off configuration                 ``signoff/tfoe_1500.toml``   ``signoff/tfoe.toml``
+Core period in the constraints         666.7 ps (the default)       740 ps (``CORE_PERIOD_PS``)
+Power workload's core period           0.6667 ns                    0.740 ns
+Users in a 500 us slot, two lanes      at least 26 (26.0)           no limit (23.4)
+Own checks (power, IR, BIST, scan)     at 0.6667 ns                 not run
+=====================================  ===========================  ===========================
+
+The benches are cycle-exact, so a run's verdict does not depend on the period, and they run
+``clk_core`` at 0.740 ns unless given ``+period_ns``. Every bench that measures the grade takes
+0.6667 ns. The requirement's SRAM power figures hold at 1.35 GHz, so at the grade they are scaled
+by 1.5 / 1.35 to 2.22, 1.33 and 0.56 mW when accessed in every cycle (0.05 mW when disabled), and
+every figure built on them is an estimate.
+
+9.1 Budget
+----------
+
+Release 1.3 met 740 ps with +16.3 ps of setup slack at SS on the flow's extraction and +21.9 ps on
+sign-off's, so its SS timing view, written from the flow's extraction, gives a minimum period of
+723.7 ps. The grade's view must give at most 666.7 ps, so the worst path must lose 57 ps on the
+flow's extraction (52 ps on sign-off's), about 8% of its length, and every path with less than
+73.3 ps of slack at 740 ps must lose what it is short. Setup uncertainty (22 ps), the 5% derates
+and the port budgets stay, so the whole loss falls on the logic, the wires and the branches of the
+trees below their common point. The trunk above the unit root gates is common to every path inside
+a unit, and the timer removes its pessimism, so it gains nothing there (design review finding G3).
+
+9.2 Changes for the grade
+-------------------------
+
+The trial of the release 1.3 design at 666.7 ps missed by 69.8 ps after the trees, with 454
+failing ends (run records, release 1.4, section 2). The changes below closed it, with the cycle
+schedule unchanged.
+
+=====================  =============================================================================
+Unit or stage          Change
+=====================  =============================================================================
+Ingest                 The 256-bit data word is taken whenever ``snap_tready`` is high, not only on
+                       an accepted beat. It is read only under ``write_valid``, which follows an
+                       accepted beat, so the written snapshot is the same. Its clock gates' enable
+                       is then a register, not the input port (design review finding R31).
+Other units            unchanged
+Layout repair          Scan flip-flops are sized and take their threshold flavour from repair after
+                       the tree and on routed wires (finding R32).
+Layout effort          Every stage runs at high effort (finding R32).
+Scan chains            Stitched on the timing-driven placement, so the last flop of each chain stays
+                       near its output buffer (finding R33).
+ECO                    Ends between clock trees that share no path keep the SRAM inputs' hold margin
+                       of 13 ps (finding R34).
+=====================  =============================================================================
+
+The power targets scale with the clock: standard-cell power at full load at most 45.5 mW at TT,
+the clock network at most 16.6 mW, with idle and quarter load at most 15% and 40% of full load.
+Core insertion delay stays at most release 1.3's 511.7 ps at SS, and delay cells on scan data at
+most 1,000.

@@ -29,7 +29,14 @@ Release  Build                 Build run and verdict       Release     Release r
          065c29a,              fault entry (R30), 29
          signoff_base_v1_3,    checks pass; faults_v1_3,
          PASS, 29 checks)      PASS, 14 of 14
+1.4      e4fc3ae               signoff_1500_v1_4, PASS,    not yet     not yet made                   lanes2_v1_4
+         (the 1.5 GHz grade)   29 checks;
+         signoff_v1_4 running
 =======  ====================  ==========================  ==========  =============================  ===============
+
+Release 1.4 is the 1.5 GHz grade, a new layout on all layers judged by two configurations,
+``signoff/tfoe_1500.toml`` at 666.7 ps and ``signoff/tfoe.toml`` at 740 ps. Its build run made both
+whole runs with ``--record``; its release runs, one for each configuration, are still to come.
 
 Releases 1.0, 1.1, 1.2 and 1.3 are tagged ``v1.0``, ``v1.1``, ``v1.2`` and ``v1.3`` on their
 release commits (6dcea44, 1a6fbec, 28f1635 and 03272f5) in the repository where they were made.

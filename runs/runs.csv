@@ -64,3 +64,8 @@ lanes2_v1_3,lanes2_v1_3.rst,6aec842,2,final,108027,16.3,0,7.6,,0,18916
 signoff_v1_3,lanes2_v1_3.rst,6aec842,2,signoff,91022,21.9,0,4.3,0,0,18932
 faults_v1_3,lanes2_v1_3.rst,5a26798,2,signoff,,,,,,,
 release_v1_3,lanes2_v1_3.rst,03272f5,2,signoff,91022,21.9,0,4.3,0,0,18932
+trial_1500,lanes2_v1_4.rst,84d7dd4,2,cts,,-69.8,-6983.9,8.1,,,
+a1_1500,lanes2_v1_4.rst,86e3b87,2,final,114455,17.3,0,7.3,,0,20071
+a2_1500,lanes2_v1_4.rst,62359be,2,final,114468,17.3,0,7.3,,0,20072
+lanes2_v1_4,lanes2_v1_4.rst,e4fc3ae,2,final,114468,17.3,0,7.3,,0,20072
+signoff_1500_v1_4,lanes2_v1_4.rst,e4fc3ae,2,signoff,92539,19.4,0,1.2,0,0,20087
