@@ -325,7 +325,9 @@ of VSS at x 217.8, y 29.2 um, both in the south band. Against release 1.3 at 1.3
 full load, 1.59 mW at idle, run lanes2_v1_3) the grade runs its clock 11% faster and has more
 SLVT cells (16.3% against 13.2% of logic cells) and larger scan flops. At idle the ingest's data word now takes
 its clock while ``snap_tready`` is high, where before it waited for a beat (design review finding
-R31). The shares of these in the rise were not measured apart. The sign-off figure takes the
+R31): its 256 flip-flops and the 27 buffers that clock them draw 0.76 mW of the 3.06 mW at idle
+(probe idle_ingest on the idle run's activity). The shares of the clock and of the SLVT cells in
+the rise were not measured apart. The sign-off figure takes the
 macros' power from their Liberty (4.72 mW at full load, mostly leakage), where the project's
 checks take the requirement's access figures scaled to 1.5 GHz (2.22, 1.33 and 0.56 mW when
 accessed in every cycle). The SRAM figures are estimates (section 8).
@@ -366,7 +368,9 @@ The written constraints stand alone and name no library of one corner, so they s
 corner. The checks at the end of ``make handoff`` are listed below, and all pass for the layout
 of release 1.4 (run lanes2_v1_4; they passed for releases 1.2 and 1.3 with functional views only). The checks of size, edge, corner conditions, clock-to-output order and read-back
 were seen to fail on bad inputs (an abstract with a wrong height and a pin moved, an FF view
-replaced by the SS one, input budgets changed from 300 to 250 ps). The others were not tried on a
+replaced by the SS one, input budgets changed from 300 to 250 ps), and so was the library name of
+each mode's views (the functional FF view in place of the shift one, on the views of run
+lanes2_v1_4). The others were not tried on a
 bad input.
 
 * The abstract has the die size of the final layout, exactly the ports of the pin list, each pin

@@ -237,7 +237,10 @@ Equivalence chain, 15 jobs                     pass in 63 s
 SS, TT and FF and passed every check of the views. The core clock reaches its sinks in 394.2 to
 430.9 ps at SS (release 1.3: 470.0 to 511.7 ps), the unit root gates in 116.1 to 312.2 ps, the
 second level of gates in 184.4 to 389.0 ps and the third in 313.3 to 381.8 ps. The session that
-writes the SS view gives a minimum period of 642.1 ps for ``clk_core``.
+writes the SS view gives a minimum period of 642.1 ps for ``clk_core``. The check of the views
+failed, as it should, on a copy in which the functional FF view stood for the shift one (``FAIL
+timing view shift FF: library tfoe_func_FF``). ``make check-faults`` on the same build passed: each
+of the own checks missed on its planted bad input (13 runs).
 
 The delay cells number 738: 628 from the tree and route stages (158 on scan data, 113 at SRAM
 inputs, 49 at ports, 8 on crossings, 300 other) and 110 from the ECO's margins (97 SRAM inputs and
@@ -273,8 +276,11 @@ Delay cells, on scan data                      1,048, 292             738, 169
 
 - Hold at FF is thin at the input ports on sign-off's extraction (+1.2 ps, ``snap_tdata[181]``),
   where the flow reads +3.5 ps. Ports keep the ECO's general margin of 7 ps.
-- The idle power nearly doubled (1.59 to 3.06 mW). The clock, the SLVT cells and the ingest's data
-  word, which now takes its clock while ``snap_tready`` is high, were not measured apart.
+- The idle power nearly doubled (1.59 to 3.06 mW). The ingest's data word now takes its clock
+  while ``snap_tready`` is high, which it is at idle: a power session on the idle run's activity
+  (probe idle_ingest, ``report_power -instances``) gives 0.48 mW for its 256 flip-flops and 0.27 mW
+  for the 27 buffers that drive their clock pins, 0.76 mW in all, the gates above them not
+  counted. The shares of the faster clock and of the SLVT cells were not measured apart.
 - The release targets of cell and clock power, scan delay cells and insertion delay are read from
   the reports above; no check judges them.
 - The unit proofs against release 1.3 rest on synthesis of the earlier RTL.
