@@ -526,8 +526,7 @@ R23      The testbench of release 1.2, with its cases, fails the new RTL in the 
          the ``ID`` read on release 1.2's RTL.
 G1       ``signoff/tfoe.toml`` has no ``[frozen]`` table. Both configurations judge the layout of
          one build of commit e4fc3ae: the grade's whole run gave SIGNOFF PASS with 29 checks (run
-         signoff_1500_v1_4), and the whole run at 740 ps (run signoff_v1_4) had not ended
-         when this was written. The integration notes give the new insertion delay
+         signoff_1500_v1_4), and the whole run at 740 ps as well (run signoff_v1_4). The integration notes give the new insertion delay
          (394.2 to 430.9 ps at SS, against 470.0 to 511.7 ps).
 G2       The grade's power check passed its period item with the workload at 0.6667 ns (run
          signoff_1500_v1_4); the BIST logs print 0.6667 ns and the power and IR logs a core

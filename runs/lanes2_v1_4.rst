@@ -209,8 +209,25 @@ and 4.72 mW in the macros, drop 1.21%, clock skew 49.4 ps and port skew 24.7 ps 
 own measures, 28,813 cycles a user and 26.03 users in a slot. The power check's period item took
 the workload's 0.6667 ns (finding G2).
 
-The whole run of ``signoff/tfoe.toml`` on the same build (run signoff_v1_4) had not ended when
-this record was written.
+The whole run of ``signoff/tfoe.toml`` on the same build (run signoff_v1_4, 92 minutes on 8 jobs)
+judged the layout at the mission's 740 ps and passed every check too::
+
+    PASS  slack        39 of 39 items passed, 2440 s
+    PASS  gatesim      24 of 24 items passed, 3128 s
+    PASS  drc          3 of 3 items passed, 3776 s
+    PASS  power        4 of 4 items passed, 3852 s
+    PASS  ir           2 of 2 items passed, 4189 s
+    PASS  routing      5 of 5 items passed, 4716 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 810 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tfoe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures: period 0.74 ns, setup +92.7 ps at SS, hold +1.2 ps at FF (the same ends as the
+grade's, since hold does not depend on the period), power 42.81 mW at the workload of 0.740 ns
+with 11.59 mW in the clock network, drop 1.09%. ``make signoff`` took 13,250 s from the clone to
+the end of the second run. Both runs wrote their figures into ``runs/signoff.csv``, which is kept
+as the command wrote it.
 
 The own checks of ``make signoff`` all passed on that build, each at the grade's period:
 
@@ -284,4 +301,4 @@ Delay cells, on scan data                      1,048, 292             738, 169
 - The release targets of cell and clock power, scan delay cells and insertion delay are read from
   the reports above; no check judges them.
 - The unit proofs against release 1.3 rest on synthesis of the earlier RTL.
-- The release runs of both configurations are not made yet.
+- The release runs of both configurations (``--release``) are not made yet.

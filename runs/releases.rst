@@ -30,8 +30,8 @@ Release  Build                 Build run and verdict       Release     Release r
          signoff_base_v1_3,    checks pass; faults_v1_3,
          PASS, 29 checks)      PASS, 14 of 14
 1.4      e4fc3ae               signoff_1500_v1_4, PASS,    not yet     not yet made                   lanes2_v1_4
-         (the 1.5 GHz grade)   29 checks;
-         signoff_v1_4 running
+         (the 1.5 GHz grade)   29 checks; signoff_v1_4
+                               (740 ps), PASS, 29 checks
 =======  ====================  ==========================  ==========  =============================  ===============
 
 Release 1.4 is the 1.5 GHz grade, a new layout on all layers judged by two configurations,

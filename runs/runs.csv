@@ -69,3 +69,4 @@ a1_1500,lanes2_v1_4.rst,86e3b87,2,final,114455,17.3,0,7.3,,0,20071
 a2_1500,lanes2_v1_4.rst,62359be,2,final,114468,17.3,0,7.3,,0,20072
 lanes2_v1_4,lanes2_v1_4.rst,e4fc3ae,2,final,114468,17.3,0,7.3,,0,20072
 signoff_1500_v1_4,lanes2_v1_4.rst,e4fc3ae,2,signoff,92539,19.4,0,1.2,0,0,20087
+signoff_v1_4,lanes2_v1_4.rst,e4fc3ae,2,signoff,92539,92.7,0,1.2,0,0,20087
