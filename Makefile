@@ -224,10 +224,15 @@ PATCH_INPUTS  = $(SYNTH_DIR)/$(TOP).v $(BASE_FLOW)/final.def $(LAYOUT_COMMON) fl
                 flow/patch_common.tcl flow/patch.tcl flow/patch_hold.tcl flow/patch_route.tcl flow/patch_splice.py \
                 flow/patch_final.tcl flow/final_report.tcl
 
+# With no register named, no change is pending, and the base is not built.
+ifeq ($(strip $(PATCH_REGISTERS)),)
+patch:
+	@echo "patch: PATCH_REGISTERS names no register, so no change is pending"; exit 1
+else
 patch: $(PATCH_FLOW)/final.odb
+endif
 
 $(PATCH_FLOW)/patch.key: $(SYNTH_DIR)/$(TOP).v base FORCE
-	@test -n "$(PATCH_REGISTERS)" || { echo "patch: PATCH_REGISTERS names no register, so no change is pending"; exit 1; }
 	$(call stage_key,$(PATCH_INPUTS),$(LAYOUT_SETTINGS) $(SYNTH_SETTINGS) $(PATCH_REGISTERS) $(PATCH_CELLS) $(FLOW_PATCH_HOLD_EXTRA) $(FLOW_PATCH_SETUP_EXTRA))
 
 $(PATCH_FLOW)/final.odb: $(PATCH_FLOW)/patch.key

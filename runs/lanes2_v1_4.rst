@@ -188,6 +188,12 @@ sign-off run of ``signoff/tfoe_1500.toml`` (run signoff_1500_v1_4), and then the
 the working checkout: the same cell count and area, and the same digests of placement and routing
 (``flow/base_digest.txt``). A second ``make flow`` in the clone ran no stage.
 
+The grade's final layout (run lanes2_v1_4): the 19 macros in two rows, the logic in the south
+band below them.
+
+.. image:: pictures/lanes2_v1_4.jpg
+   :width: 600
+
 The whole run of the grade (114 minutes on 8 jobs, beside the own checks and a CI run) passed every
 check::
 
