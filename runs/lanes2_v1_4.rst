@@ -270,7 +270,9 @@ inputs, 49 at ports, 8 on crossings, 300 other) and 110 from the ECO's margins (
 13 ends between trees, of which 11 on scan data), so 169 pad scan data.
 
 A CI run from a fresh clone of commit 1dc4f39, which builds the grade's layout, passed in 1,408 s
-beside the whole run of the grade.
+beside the whole run of the grade, and one at commit d8b9c52 on an idle machine in 1,236 s (flow
+864 s, equivalence 64 s, early sign-off 272 s, floorplan check 3 s, routing checks 32 s, the
+bench parts beside them).
 
 6. Before and after
 ===================
