@@ -12,7 +12,8 @@ SIGNOFF_CFGS  := $(SIGNOFF_CFG) signoff/$(TOP).toml
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_OUT   := $(BUILD)/signoff
 
-.PHONY: model-test cases cases-check bench-signoff function-signoff signoff ci-function mutant-proofs mutant-proofs-quick
+.PHONY: model-test cases cases-check bench-signoff function-signoff signoff ci-function mutant-proofs mutant-proofs-quick \
+        ports-tests
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -101,6 +102,11 @@ layout-checks:
 	echo "==== equivalence of the final layout"; $(MAKE) --no-print-directory equiv || status=1; \
 	exit $$status
 
-ci-function: model-test cases-check bench-signoff function-signoff mutant-proofs-quick
+# The top's unit bench of the table hand-over after BIST and of the stream
+# ports in a core reset, at both lane counts
+ports-tests:
+	$(MAKE) --no-print-directory -f tests/unit/core.mk core_ports_2 core_ports_4 BUILD=$(BUILD)/rtl_core/unit
+
+ci-function: model-test cases-check bench-signoff function-signoff mutant-proofs-quick ports-tests
 
 CI_PARTS := ci-function

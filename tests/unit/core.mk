@@ -31,7 +31,9 @@ TOP_SOURCES := $(filter-out $(ROOT)/rtl/tfoe_clock_gate.sv,$(wildcard $(ROOT)/rt
                $(CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                $(CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-TESTS := $(LANE_TESTS) core_angle core_top
+PORTS_TESTS := core_ports_2 core_ports_4
+
+TESTS := $(LANE_TESTS) core_angle core_top $(PORTS_TESTS)
 
 .PHONY: all $(TESTS)
 
@@ -77,3 +79,15 @@ core_top:
 	    $(ROOT)/tests/unit/core_top_tb.sv $(TOP_SOURCES) \
 	    > $(BUILD)/$@/build.log 2>&1 || { tail -30 $(BUILD)/$@/build.log; exit 1; }
 	$(BUILD)/$@/obj/Vcore_top_tb +vectors=$(BUILD)/$@/vectors
+
+# ----------------------------------------------------------------------------
+# Table hand-over after BIST and stream ports in reset, through the top
+# ----------------------------------------------------------------------------
+
+$(PORTS_TESTS): core_ports_%:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@/obj --top-module core_ports_tb -GNUM_LANES=$* \
+	    $(ROOT)/tests/unit/core_ports_tb.sv $(TOP_SOURCES) \
+	    > $(BUILD)/$@/build.log 2>&1 || { tail -30 $(BUILD)/$@/build.log; exit 1; }
+	$(BUILD)/$@/obj/Vcore_ports_tb
