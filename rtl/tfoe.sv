@@ -56,13 +56,19 @@ module tfoe #(
     // Core reset
     // ------------------------------------------------------------------------
 
+    // The stream ports are cleared one cycle ahead of the units
+    // (interface specification, section 5.2)
     logic reset;
+    logic port_reset;
 
-    tfoe_reset_synchronizer u_core_reset_sync (
-        .clk        (clk_core),
-        .reset_n_in (rst_core_n),
-        .test_mode  (test_mode),
-        .reset_out  (reset)
+    tfoe_reset_synchronizer #(
+        .PORT_STAGE (1'b1)
+    ) u_core_reset_sync (
+        .clk            (clk_core),
+        .reset_n_in     (rst_core_n),
+        .test_mode      (test_mode),
+        .reset_out      (reset),
+        .port_reset_out (port_reset)
     );
 
     // ------------------------------------------------------------------------
@@ -256,6 +262,7 @@ module tfoe #(
     tfoe_ingest u_ingest (
         .clk             (clk_core),
         .reset           (reset),
+        .port_reset      (port_reset),
         .scan_en         (scan_en),
         .snap_tdata      (snap_tdata),
         .snap_tvalid     (snap_tvalid),
@@ -600,6 +607,7 @@ module tfoe #(
     ) u_output (
         .clk          (clk_core),
         .reset        (reset),
+        .port_reset   (port_reset),
         .scan_en      (scan_en),
         .sample_valid (sample_valid[0]),
         .sample_data  (sample_data),

@@ -6,6 +6,8 @@
 module tfoe_ingest (
     input  logic         clk,
     input  logic         reset,
+    // clears snap_tready one cycle ahead of reset
+    input  logic         port_reset,
     input  logic         scan_en,
 
     input  logic [255:0] snap_tdata,
@@ -38,7 +40,7 @@ module tfoe_ingest (
     logic unit_enable;
     logic unit_clk;
 
-    assign unit_enable = reset || snap_tready || ingest_allowed || ingest_active;
+    assign unit_enable = reset || port_reset || snap_tready || ingest_allowed || ingest_active;
 
     tfoe_clock_gate u_root_gate (
         .clk         (clk),
@@ -62,12 +64,20 @@ module tfoe_ingest (
     assign accept       = snap_tvalid && snap_tready;
     assign in_user_next = accept ? !snap_tlast : in_user;
 
+    // Ready falls at the edge before the unit's reset takes effect, so no beat
+    // is accepted at an edge at which the unit is in reset.
     always_ff @(posedge unit_clk) begin
         if (reset) begin
-            in_user     <= 1'b0;
+            in_user <= 1'b0;
+        end else begin
+            in_user <= in_user_next;
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (reset || port_reset) begin
             snap_tready <= 1'b0;
         end else begin
-            in_user     <= in_user_next;
             snap_tready <= in_user_next || ingest_allowed;
         end
     end

@@ -59,7 +59,10 @@ module tfoe_memory_bist (
     logic   unit_enable;
     logic   unit_clk;
 
-    assign unit_enable = reset || bist_start || bist_run || state != STATE_IDLE || bist_active || bist_done || finished;
+    logic   drain_ended;
+
+    assign unit_enable = reset || bist_start || bist_run || state != STATE_IDLE || bist_active || drain_ended
+                      || bist_done || finished;
 
     tfoe_clock_gate u_root_gate (
         .clk         (clk),
@@ -201,14 +204,23 @@ module tfoe_memory_bist (
         fail_arrived <= fail;
     end
 
+    // bist_done hands the macros back to the sequencer, which grants them to
+    // functional use from the next cycle. Each wrapper, and each column stage
+    // of the snapshot buffer, routes the BIST bus to its macro one register
+    // after bist_active, so the macros leave the bus one cycle after
+    // bist_active falls: bist_done is high in that cycle, one cycle after the
+    // drain has ended.
+
     always_ff @(posedge unit_clk) begin
         if (reset) begin
+            drain_ended  <= 1'b0;
             bist_done    <= 1'b0;
             bist_running <= 1'b0;
             bist_ended   <= 1'b0;
             bist_fail    <= '0;
         end else begin
-            bist_done    <= state == STATE_DRAIN && drain_count == 4'd1;
+            drain_ended  <= state == STATE_DRAIN && drain_count == 4'd1;
+            bist_done    <= drain_ended;
             bist_running <= state != STATE_IDLE;
             if (accepted_start) begin
                 bist_ended <= 1'b0;

@@ -8,6 +8,8 @@ module tfoe_output #(
 ) (
     input  logic                        clk,
     input  logic                        reset,
+    // clears corr_tvalid and rpt_valid one cycle ahead of reset
+    input  logic                        port_reset,
     input  logic                        scan_en,
 
     input  logic                        sample_valid,
@@ -49,7 +51,7 @@ module tfoe_output #(
     logic samples_valid;
     logic fifo_empty;
 
-    assign unit_enable = reset || sample_valid || samples_valid || stream_start || !fifo_empty
+    assign unit_enable = reset || port_reset || sample_valid || samples_valid || stream_start || !fifo_empty
                       || corr_tvalid || report_load || rpt_valid || report_taken;
 
     tfoe_clock_gate u_root_gate (
@@ -200,6 +202,11 @@ module tfoe_output #(
             end
             fifo_space <= fifo_space - (commit ? 6'd8 : 6'd0) + (pop ? 6'd1 : 6'd0);
         end
+        // Valid falls at the edge before the unit's reset takes effect, so no
+        // beat is handed over at an edge at which the unit is in reset.
+        if (port_reset) begin
+            corr_tvalid <= 1'b0;
+        end
     end
 
     always_ff @(posedge unit_clk) begin
@@ -224,6 +231,9 @@ module tfoe_output #(
             end else if (rpt_ready) begin
                 rpt_valid <= 1'b0;
             end
+        end
+        if (port_reset) begin
+            rpt_valid <= 1'b0;
         end
     end
 

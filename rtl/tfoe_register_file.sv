@@ -84,24 +84,27 @@ module tfoe_register_file #(
     logic clear_core;
 
     tfoe_reset_synchronizer u_reg_reset_sync (
-        .clk        (clk_reg),
-        .reset_n_in (rst_reg_n),
-        .test_mode  (test_mode),
-        .reset_out  (reg_reset)
+        .clk            (clk_reg),
+        .reset_n_in     (rst_reg_n),
+        .test_mode      (test_mode),
+        .reset_out      (reg_reset),
+        .port_reset_out ()
     );
 
     tfoe_reset_synchronizer u_core_in_reg_reset_sync (
-        .clk        (clk_reg),
-        .reset_n_in (rst_core_n),
-        .test_mode  (test_mode),
-        .reset_out  (core_reset_in_reg)
+        .clk            (clk_reg),
+        .reset_n_in     (rst_core_n),
+        .test_mode      (test_mode),
+        .reset_out      (core_reset_in_reg),
+        .port_reset_out ()
     );
 
     tfoe_reset_synchronizer u_reg_in_core_reset_sync (
-        .clk        (clk),
-        .reset_n_in (rst_reg_n),
-        .test_mode  (test_mode),
-        .reset_out  (reg_reset_in_core)
+        .clk            (clk),
+        .reset_n_in     (rst_reg_n),
+        .test_mode      (test_mode),
+        .reset_out      (reg_reset_in_core),
+        .port_reset_out ()
     );
 
     // The handshake is held clear while either domain is in reset, so that

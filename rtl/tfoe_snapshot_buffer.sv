@@ -339,4 +339,11 @@ module tfoe_snapshot_buffer #(
         end
     end
 
+    // No write or read is presented to a column while its stage still routes
+    // the BIST bus to the column's macros
+    a_write_not_in_test: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        !(write_valid && stage_active[write_group[1:0]]));
+    a_read_not_in_test: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        !(read_valid && stage_active != '0));
+
 endmodule

@@ -158,6 +158,10 @@ module tfoe_sram #(
                                       || (take_base[b / 16] && (b % 2 == 0 ? pattern.even : pattern.odd))
                                       || (!test_active && write_data[b]);
         end
+
+        // No functional access while the macro still takes the BIST bus
+        a_access_not_in_test: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+            !(access && test_active));
     end
 
     // ------------------------------------------------------------------------

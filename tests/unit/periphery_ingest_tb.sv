@@ -30,6 +30,7 @@ module periphery_ingest_tb;
     tfoe_ingest dut (
         .clk             (clk),
         .reset           (reset),
+        .port_reset      (reset),
         .scan_en         (1'b0),
         .snap_tdata      (snap_tdata),
         .snap_tvalid     (snap_tvalid),

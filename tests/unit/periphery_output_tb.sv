@@ -35,6 +35,7 @@ module periphery_output_tb #(
     tfoe_output #(.NUM_LANES(NUM_LANES)) dut (
         .clk          (clk),
         .reset        (reset),
+        .port_reset   (reset),
         .scan_en      (1'b0),
         .sample_valid (sample_valid),
         .sample_data  (sample_data),
