@@ -253,9 +253,9 @@ its chain.
 ---------------
 
 Memory BIST runs in functional mode on ``clk_core`` and is started through the register port. It
-applies March C- to all 19 macros in parallel with four data backgrounds, in 4 x 10 x 256 core
-cycles and a few more (about 7.6 us). The registers and status bits that control it are given
-below.
+applies March C- to all 19 macros in parallel with four data backgrounds. Started at idle, BIST
+holds ``snap_tready`` low for 10,270 ``clk_core`` cycles (6.85 us at 1.5 GHz). The registers and
+status bits that control it are given below.
 
 =============  ==================  ======  ====================================================
 Address        Register            Access  Use

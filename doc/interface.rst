@@ -62,8 +62,12 @@ A user is 2,048 beats in the order of the specification (beat n = 1024 s + 8 k +
 transferred in a cycle in which ``snap_tvalid`` and ``snap_tready`` are both high. The tag of a
 user is ``snap_tuser`` of its first beat. ``snap_tready`` is high when the block is enabled
 (``CONTROL.ENABLE``), out of reset, a snapshot is free or being filled, and no memory BIST is
-pending or running. Between users ``snap_tready`` can fall at any time. Within a user it stays
-high once the first beat has been taken, so a user is never split by the block.
+pending or running. ``snap_tready`` follows these conditions one ``clk_core`` cycle later, and a
+core reset as section 5.2 gives. A snapshot counts as being filled from the cycle of its user's
+first beat to the cycle before its last beat, so ``snap_tready`` can be low from the cycle after a
+last beat. A snapshot is free again once the last pass of its user has read it, before that user's
+report. Within a user ``snap_tready`` stays high once the first beat has been taken, so a user is
+never split by the block.
 
 A user is well formed when ``snap_tlast`` is high on beat 2047 and on no other beat, and every beat
 carries the tag of the first. The block drops any other user whole:
@@ -133,7 +137,8 @@ An access is a four-phase handshake on ``clk_reg``. The master raises ``reg_req`
 after ``reg_ack`` is low. For a write, ``reg_rdata`` is 0. While ``rst_reg_n`` is high,
 ``reg_rdata`` takes a new value other than 0 only in the cycle in which ``reg_ack`` rises. The
 request crosses into ``clk_core`` by a toggle and the acknowledge returns by a toggle, each through
-three synchronizer stages, so an access to an ordinary register takes about six ``clk_reg`` cycles.
+three synchronizer stages. A master that raises ``reg_req`` after a ``clk_reg`` edge sees
+``reg_ack`` high at the sixth edge after it, for an ordinary register.
 
 Addresses are word addresses. An unmapped address reads 0, ignores a write, and is acknowledged.
 A read of a write-only register reads 0.
@@ -152,7 +157,7 @@ Address      Name                 Access  Reset         Fields
 0x0002       ``LAGS``             RW      0x00000024    [1:0] LAG0, [3:2] LAG1, [5:4] LAG2 (log2 of the lag)
 0x0003       ``ITERATIONS``       RW      0x00000223    [3:0] SWEEPS0, [7:4] SWEEPS1, [11:8] SWEEPS2
 0x0004       ``STATUS``           RO      0x00000000    see below
-0x0005       ``USERS_DONE``       RO      0x00000000    reports issued, modulo 2^32
+0x0005       ``USERS_DONE``       RO      0x00000000    reports taken, modulo 2^32
 0x0006       ``FRAMING_ERRORS``   RW      0x00000000    [15:0] dropped users, saturating; a write clears it
 0x0010       ``BIST_CONTROL``     WO      0x00000000    [0] START
 0x0011       ``BIST_FAIL``        RO      0x00000000    [18:0] fail flag per macro
@@ -169,7 +174,7 @@ also clears ``STATUS.FRAMING``.
 Bit   Name            Meaning
 ====  ==============  ==============================================================
 0     INGEST          a user is being received
-1     BUSY            an accepted user is waiting or in its passes
+1     BUSY            a user received whole is waiting or in its passes
 2     BIST_PENDING    a BIST start waits for the block to drain
 3     BIST_RUNNING    BIST owns the memories
 4     BIST_DONE       BIST has ended since the last start
@@ -203,11 +208,16 @@ Case                                             Outcome
 ===============================================  ==============================================================
 Phasor table access while a user is processed    The access waits until the current user's passes end. The next
                                                  user does not start until it is done. ``reg_ack`` rises after it.
-Phasor table access during BIST                  The access waits until BIST ends.
+Phasor table access during BIST                  The access waits until BIST ends and is then performed. A read
+                                                 returns the entry as BIST left it.
+Phasor table access while BIST is pending        performed before BIST, which then overwrites the table. An
+                                                 access that the core takes in the last cycle in which BIST
+                                                 is pending waits until BIST ends.
 BIST start during traffic                        BIST is pending. Ingest takes no new user, the user being
                                                  received completes, and every accepted user is processed and
-                                                 reported. BIST then runs. ``snap_tready`` stays low until BIST
-                                                 ends. The corrected stream of the last user may still drain.
+                                                 reported. BIST then runs, while the last report may still be
+                                                 held and the last corrected stream may still drain.
+                                                 ``snap_tready`` stays low until BIST ends.
 BIST start while BIST is pending or running      ignored
 Configuration write during processing            takes effect at the next user (section 3.3)
 Register access while the core is in reset       not taken; ``reg_ack`` stays low; taken after the reset ends
@@ -217,6 +227,7 @@ Input stall (``snap_tvalid`` low in a user)      no effect but time
 Output backpressure (``corr_tready`` low)        lanes stop at a tone boundary; no beat is lost
 Report backpressure (``rpt_ready`` low)          the next user's last pass waits (section 2.3)
 Report and corrected stream of one user          independent; the report may leave before the stream ends
+``FRAMING_ERRORS`` write in the cycle of a drop  the drop is counted after the clear
 ===============================================  ==============================================================
 
 5. Resets
@@ -226,30 +237,36 @@ Report and corrected stream of one user          independent; the report may lea
 ------------------
 
 Each reset must be held low for at least 10 ``clk_reg`` cycles (100 ns) while both clocks run.
-This covers the two synchronizer and two pipeline stages of the reset in its own domain, the same
+This covers the two synchronizer stages of the reset and its pipeline in its own domain (three
+stages for the core reset, two for the register-port reset), the two synchronizer and two pipeline
 stages in the other domain, and two more ``clk_reg`` cycles for the handshake to clear. A reset
 can start in any cycle. After a reset ends, every port is usable 8 ``clk_reg`` cycles later.
 
 5.2 Core reset alone
 --------------------
 
-While ``rst_core_n`` is low, and until its synchronized release, ``snap_tready``, ``corr_tvalid``
-and ``rpt_valid`` are low. Every core register takes its reset value, so the block is disabled
-(``CONTROL.ENABLE`` is 0), every user in flight is lost, and the registers return to their reset
-values. The phasor table content is kept, except that a table write that the core reset
-interrupts may be left undone. The register-port side holds ``reg_ack`` low and takes no request.
-An access that was in flight and not yet acknowledged is taken again after the reset ends, if
-``reg_req`` is still high, and is then performed and acknowledged once. A write that the core had
-performed before the reset is lost with the other register values. An access that had been
-acknowledged is not taken again: the block waits for ``reg_req`` to fall.
+A stream transfer can still complete at each of the first three ``clk_core`` edges after
+``rst_core_n`` falls, while the units behind the ports are still out of reset. ``snap_tready``,
+``corr_tvalid`` and ``rpt_valid`` are low after the third edge and stay low until the synchronized
+release, and the units are reset from the fourth edge. Every core register takes its reset value,
+so the block is disabled (``CONTROL.ENABLE`` is 0), every user in flight is lost, and the registers
+return to their reset values. The phasor table content is kept, except that a table write that the
+core reset interrupts may be left undone. From the third ``clk_reg`` edge after ``rst_core_n``
+falls, the register-port side holds ``reg_ack`` low and takes no request. Up to then ``reg_ack``
+can still rise for an access that the core performed before the reset. An access that was in flight
+and not yet acknowledged is taken again after the reset ends, if ``reg_req`` is still high, and is
+then performed and acknowledged once. A write that the core had performed before the reset is lost
+with the other register values. An access that had been acknowledged is not taken again: the block
+waits for ``reg_req`` to fall.
 
 5.3 Register-port reset alone
 -----------------------------
 
 While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is taken. The core side of the
 handshake is cleared. An access that the core had already taken completes in the core, but its
-acknowledge is dropped. Whether an access in flight when the reset starts is performed is free.
-Core registers, streams and processing are not affected.
+acknowledge is dropped. An access made after the reset waits until that access completes, and a
+phasor table access can then also wait for the passes of the next user. Whether an access in flight
+when the reset starts is performed is free. Core registers, streams and processing are not affected.
 
 5.4 Both resets
 ---------------
@@ -261,7 +278,7 @@ Both resets together clear the whole block as in 5.2 and 5.3. They may start and
 
 While ``test_mode`` is 1, each reset bypasses its synchronizers, so what it clears in 5.2 or 5.3 is
 reset at the first edge of each clock at which it is low and released at the first edge after it
-rises, with no minimum length. ``snap_tready`` is then low from the first ``clk_core`` edge of
-``rst_core_n``, and ``reg_ack`` and ``reg_rdata`` are 0 from the first ``clk_reg`` edge of either
-reset. ``test_mode`` must fall only while both resets are low, and both are then held for the
-minimum length of 5.1.
+rises, and each reset must be low across at least one rising edge of both clocks. ``snap_tready`` is
+then low from the first ``clk_core`` edge of ``rst_core_n``, and ``reg_ack`` and ``reg_rdata`` are 0
+from the first ``clk_reg`` edge of either reset. ``test_mode`` must fall only while both resets are
+low, and both are then held for the minimum length of 5.1.

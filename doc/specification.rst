@@ -417,12 +417,16 @@ three clock gates, 10,951 behind two, 770 behind one and 38 behind none.
 5.2 Resets
 ----------
 
-Each reset input passes a two-flop synchronizer with asynchronous assertion and then two plain
+Each reset input passes a two-flop synchronizer with asynchronous assertion and then plain
 flip-flops, and only the output of the last flop is used, synchronously, by the registers and by
-the clock-gate enables. The plain stages keep the asynchronous assertion edge away from any D
-input or gate enable (design review finding R12). ``test_mode`` bypasses the synchronizers
-through one AND-OR-invert cell for each synchronizer, instantiated in the RTL and kept through
-synthesis, so the raw reset reaches only its synchronizer and that cell (finding R15). No ASAP7
+the clock-gate enables. The core reset in ``clk_core`` has three plain stages and every other
+synchronized reset two. The second stage of the core reset clears ``snap_tready``,
+``corr_tvalid`` and ``rpt_valid`` one cycle ahead of the units, so no stream port completes a
+transfer at an edge at which the unit behind it is in reset (interface specification, section
+5.2). At least two plain stages keep the asynchronous assertion edge away from any D input or gate
+enable (design review finding R12). ``test_mode`` bypasses the synchronizers through one
+AND-OR-invert cell for each synchronized output, instantiated in the RTL and kept through
+synthesis, so the raw reset reaches only its synchronizer and those cells (finding R15). No ASAP7
 scan flip-flop has an asynchronous reset, so every other register resets synchronously.
 
 Each domain's reset is also synchronized into the other domain, and the register-port handshake is
@@ -441,7 +445,8 @@ enters each group once, so most hops join two flip-flops on one gate's net, whic
 shift mode (design review finding R21). The reset synchronizers stay out of the chains. In shift mode
 ``clk_test`` drives both clock ports, ``test_mode`` is 1, both resets are held inactive and
 ``scan_en`` is timed as a signal.
-SRAM chip enables are held low while ``scan_en`` is high.
+SRAM chip enables are held low while ``scan_en`` is high. After scan shift the phasor table content
+is free, so the table is written again after the reset (integration notes, section 3.2, step 5).
 
 5.4 Memory BIST
 ---------------
@@ -453,8 +458,12 @@ odd addresses), walking one (word w holds a single one at bit w mod width) and w
 complement). The walking patterns are the register patterns of the read-write test in
 High-Level Decision Diagram Tests, slide "Test Data Generation for READ-WRITE Test". A read
 compares the read word with the expected word in the wrapper, in the cycle after the read, and
-sets the macro's fail flag on a mismatch. BIST takes 4 x 10 x 256 cycles plus a few cycles of overhead, and overwrites
-both snapshots, the correlations and the phasor table.
+sets the macro's fail flag on a mismatch. The march makes 4 x 10 x 256 accesses to each macro, and
+BIST overwrites both snapshots, the correlations and the phasor table. Each SRAM wrapper, and
+each column of the snapshot buffer, takes the BIST bus one register after the controller, so the
+controller hands the macros back to the sequencer in the cycle after its own bus is released. A
+table access or a user that waited for BIST then finds every macro free. Started at idle, BIST
+holds ``snap_tready`` low for 10,270 ``clk_core`` cycles.
 
 6. Floorplan
 ============
