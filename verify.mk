@@ -45,7 +45,7 @@ MUTANT_PROOFS     ?=
 # The entries that answer each survivor, with their failing contexts, in
 # minutes; the undecided attempts and the slower window entries are left to
 # the full target.
-MUTANT_PROOFS_QUICK := bist_alone bist_sequencer \
+MUTANT_PROOFS_QUICK := bist_alone bist_lemma bist_lemma_wrong \
                        lane_gate_alone lane_gate_context \
                        angle_alone angle_window_early sequencer_window angle_lemma_wrong \
                        $(foreach s,0 1 2 3 4 5 6 7,angle_lemma_s$(s))
