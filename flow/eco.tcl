@@ -83,11 +83,33 @@ proc tree_hold_pins {margin} {
     return [lsort -unique $pins]
 }
 
+# And so do the ends of input ports. Their delays count from a reference
+# pin at the mean arrival of the tree, which sign-off picks and extracts on
+# its own: at snap_tdata[252] on the layout of run lanes2_ports it read the
+# reference 4.4 ps earlier and the capture clock 3.0 ps later than the flow,
+# -0.4 ps of hold against the flow's +8.5 ps.
+proc port_hold_pins {margin} {
+    set pins {}
+    foreach scene [flow_scenes] {
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                          -endpoint_path_count 1 -corner $scene] {
+            set start [get_property $path startpoint]
+            set pin [get_property $path endpoint]
+            if {![llength [get_ports -quiet [get_full_name $start]]]} continue
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 proc margin_hold_pins {} {
-    lsort -unique [concat [sram_hold_pins $::eco(sram_hold_margin)] [tree_hold_pins $::eco(tree_hold_margin)]]
+    lsort -unique [concat [sram_hold_pins $::eco(sram_hold_margin)] [tree_hold_pins $::eco(tree_hold_margin)] \
+        [port_hold_pins $::eco(port_hold_margin)]]
 }
 set margin_pins [margin_hold_pins]
 set first_tree_pins [llength [tree_hold_pins $eco(tree_hold_margin)]]
+set first_port_pins [llength [port_hold_pins $eco(port_hold_margin)]]
 set padded {}
 
 # ----------------------------------------------------------------------------
@@ -129,7 +151,7 @@ if {$rounds == 0} {
 
 set summary [open $::env(FLOW_RESULT).rpt w]
 puts $summary "rounds          $rounds"
-puts $summary "margin_pins     [llength $padded] padded ($first_tree_pins between trees first), [llength $margin_pins] under their margin after"
+puts $summary "margin_pins     [llength $padded] padded ($first_tree_pins between trees, $first_port_pins at input ports first), [llength $margin_pins] under their margin after"
 set index 0
 foreach scene [flow_scenes] {
     foreach side {max min} {

@@ -221,12 +221,14 @@ set route(routed_hold_margin)  7
 # ----------------------------------------------------------------------------
 
 # The ECO repairs what the routed layout still misses, on extracted wires.
-# SRAM inputs and the ends between clock trees that share no path keep a
-# margin of their own, in up to three rounds of routing.
+# SRAM inputs, the ends between clock trees that share no path, and the
+# input ports' ends keep a margin of their own, in up to three rounds of
+# routing.
 set eco(setup_margin)        0
 set eco(hold_margin)         7
 set eco(sram_hold_margin)    13
 set eco(tree_hold_margin)    13
+set eco(port_hold_margin)    13
 set eco(sram_hold_cell)      HB1xp67_ASAP7_75t_R
 set eco(rounds)              3
 
