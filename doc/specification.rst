@@ -664,7 +664,10 @@ that it adds stay and the route stage pads again what the placement estimates mi
 1.4 the ends between clock trees that share no path below the ports (the ``clk_reg`` and
 ``clk_core`` trees in shift mode, and the spare flops' tree) keep 13 ps at the ECO too, since
 sign-off read one of them 8.8 ps worse than the flow, past the margin of 7 ps (record
-lanes2_v1_4, section 3).
+lanes2_v1_4, section 3). The ends of input ports keep 13 ps as well. Their delays count from a
+reference pin at the mean arrival of the tree, which sign-off picks and extracts on its own, and it
+read ``snap_tdata[252]`` 8.9 ps worse than the flow, -0.4 ps at FF in shift mode (record
+lanes2_ports, section 4).
 
 9. The 1.5 GHz grade
 ====================
@@ -726,8 +729,8 @@ Layout repair          Scan flip-flops are sized and take their threshold flavou
 Layout effort          Every stage runs at high effort (finding R32).
 Scan chains            Stitched on the timing-driven placement, so the last flop of each chain stays
                        near its output buffer (finding R33).
-ECO                    Ends between clock trees that share no path keep the SRAM inputs' hold margin
-                       of 13 ps (finding R34).
+ECO                    Ends between clock trees that share no path, and the ends of input ports, keep
+                       the SRAM inputs' hold margin of 13 ps (finding R34, section 8.1).
 =====================  =============================================================================
 
 The power targets scale with the clock: standard-cell power at full load at most 45.5 mW at TT,

@@ -29,14 +29,17 @@ Release  Build                 Build run and verdict       Release     Release r
          065c29a,              fault entry (R30), 29
          signoff_base_v1_3,    checks pass; faults_v1_3,
          PASS, 29 checks)      PASS, 14 of 14
-1.4      e4fc3ae               signoff_1500_v1_4, PASS,    not yet     not yet made                   lanes2_v1_4
+1.4      e4fc3ae               signoff_1500_v1_4, PASS,    none        not made                       lanes2_v1_4
          (the 1.5 GHz grade)   29 checks; signoff_v1_4
                                (740 ps), PASS, 29 checks
 =======  ====================  ==========================  ==========  =============================  ===============
 
 Release 1.4 is the 1.5 GHz grade, a new layout on all layers judged by two configurations,
 ``signoff/tfoe_1500.toml`` at 666.7 ps and ``signoff/tfoe.toml`` at 740 ps. Its build run made both
-whole runs with ``--record``; its release runs, one for each configuration, are still to come.
+whole runs with ``--record``, and no release run was made of it. Its RTL has two faults at the
+ports, which commit a45488c mends. The layout built from the mended RTL at commit b73cc77 (record
+lanes2_ports, runs signoff_1500_ports and signoff_ports, both with ``--record``) is not a release
+either: no release run has been made of it.
 
 Releases 1.0, 1.1, 1.2 and 1.3 are tagged ``v1.0``, ``v1.1``, ``v1.2`` and ``v1.3`` on their
 release commits (6dcea44, 1a6fbec, 28f1635 and 03272f5) in the repository where they were made.

@@ -70,3 +70,9 @@ a2_1500,lanes2_v1_4.rst,62359be,2,final,114468,17.3,0,7.3,,0,20072
 lanes2_v1_4,lanes2_v1_4.rst,e4fc3ae,2,final,114468,17.3,0,7.3,,0,20072
 signoff_1500_v1_4,lanes2_v1_4.rst,e4fc3ae,2,signoff,92539,19.4,0,1.2,0,0,20087
 signoff_v1_4,lanes2_v1_4.rst,e4fc3ae,2,signoff,92539,92.7,0,1.2,0,0,20087
+lanes2_ports_a0,lanes2_ports.rst,a45488c,2,final,109263,5.5,0,7.2,,0,19372
+signoff_1500_ports_a0,lanes2_ports.rst,a45488c,2,signoff,,,,-0.4,,,
+lanes2_ports,lanes2_ports.rst,b73cc77,2,final,109271,5.5,0,7.2,,0,19372
+slack_ports,lanes2_ports.rst,b73cc77,2,signoff,,13.3,0,4.7,,,
+signoff_1500_ports,lanes2_ports.rst,b73cc77,2,signoff,92337,13.3,0,4.7,0,0,19388
+signoff_ports,lanes2_ports.rst,b73cc77,2,signoff,92337,86.6,0,4.7,0,0,19388
