@@ -660,10 +660,18 @@ module tfoe #(
     // Turnaround: 25 cycles after Gt enters the arctangent in a pass that is
     // not the last, lane 0 derotates samples of the next pass, which then
     // follow without a gap. A pass start that waits for a held report or for
-    // room in the output FIFO is not judged.
+    // room in the output FIFO is not judged, nor one that a core reset (of
+    // one cycle or more) meets before the check.
     a_turnaround: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
         $past(angle_valid, 25) && !$past(angle_valid, 26) && !$past(word_output, 25)
         && !$past(report_full, 25) && $past(fifo_space, 25) >= 6'd8
+        && {
+            $past(reset, 1), $past(reset, 2), $past(reset, 3), $past(reset, 4), $past(reset, 5),
+            $past(reset, 6), $past(reset, 7), $past(reset, 8), $past(reset, 9), $past(reset, 10),
+            $past(reset, 11), $past(reset, 12), $past(reset, 13), $past(reset, 14), $past(reset, 15),
+            $past(reset, 16), $past(reset, 17), $past(reset, 18), $past(reset, 19), $past(reset, 20),
+            $past(reset, 21), $past(reset, 22), $past(reset, 23), $past(reset, 24), $past(reset, 25)
+        } == 25'd0
         |-> g_lane[0].u_lane.y_valid);
 
 endmodule

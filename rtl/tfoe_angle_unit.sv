@@ -239,10 +239,10 @@ module tfoe_angle_unit (
         estimate_done |-> $past(angle_valid && angle_symbol, 11));
 
     a_tau_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-        tau != $past(tau) |-> $past(estimate_clear) || $past(angle_valid && !angle_symbol, 11));
+        tau != $past(tau) |-> $past(estimate_clear || reset) || $past(angle_valid && !angle_symbol, 11));
 
     a_nu_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-        nu != $past(nu) |-> $past(estimate_clear) || $past(angle_valid && angle_symbol, 11));
+        nu != $past(nu) |-> $past(estimate_clear || reset) || $past(angle_valid && angle_symbol, 11));
 
     // Zero flag only from a zero input, cleared only with the estimate
     a_zero_from_input: assert property (@(posedge clk) disable iff (reset !== 1'b0)

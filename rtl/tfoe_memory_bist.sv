@@ -198,7 +198,13 @@ module tfoe_memory_bist (
     logic [18:0] fail_arrived;
     logic        accepted_start;
 
-    assign accepted_start = bist_start && !bist_pending && !bist_running;
+    // The sequencer grants the macros (bist_run) from the cycle after it
+    // leaves pending until the cycle after bist_done. A start is taken
+    // under the sequencer's own condition, so both take or ignore it in the
+    // same cycles, and STATUS.BIST_RUNNING is the grant: 1 in every cycle in
+    // which BIST owns the memories.
+    assign accepted_start = bist_start && !bist_pending && !bist_run;
+    assign bist_running   = bist_run;
 
     always_ff @(posedge unit_clk) begin
         fail_arrived <= fail;
@@ -215,13 +221,11 @@ module tfoe_memory_bist (
         if (reset) begin
             drain_ended  <= 1'b0;
             bist_done    <= 1'b0;
-            bist_running <= 1'b0;
             bist_ended   <= 1'b0;
             bist_fail    <= '0;
         end else begin
             drain_ended  <= state == STATE_DRAIN && drain_count == 4'd1;
             bist_done    <= drain_ended;
-            bist_running <= state != STATE_IDLE;
             if (accepted_start) begin
                 bist_ended <= 1'b0;
                 bist_fail  <= '0;
