@@ -77,8 +77,9 @@ carries the tag of the first. The block drops any other user whole:
   is accepted and discarded.
 * A user whose tag changes on any beat is dropped at its end.
 
-A dropped user leaves its snapshot free and produces no stream and no report. It increments
-``FRAMING_ERRORS`` and sets ``STATUS.FRAMING``.
+A dropped user leaves its snapshot free from the fourth ``clk_core`` cycle after its last beat, so
+``snap_tready`` can be low for the four cycles after that beat. A dropped user produces no stream
+and no report. It increments ``FRAMING_ERRORS`` and sets ``STATUS.FRAMING``.
 
 2.2 Corrected snapshot output
 -----------------------------
