@@ -102,8 +102,9 @@ layout-checks:
 	echo "==== equivalence of the final layout"; $(MAKE) --no-print-directory equiv || status=1; \
 	exit $$status
 
-# The top's unit bench of the table hand-over after BIST and of the stream
-# ports in a core reset, at both lane counts
+# The top's unit bench of the table hand-over after BIST, the stream ports in
+# a core reset, a second BIST start around the end of BIST and one-cycle core
+# resets in test mode, at both lane counts
 ports-tests:
 	$(MAKE) --no-print-directory -f tests/unit/core.mk core_ports_2 core_ports_4 BUILD=$(BUILD)/rtl_core/unit
 

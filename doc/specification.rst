@@ -463,7 +463,12 @@ BIST overwrites both snapshots, the correlations and the phasor table. Each SRAM
 each column of the snapshot buffer, takes the BIST bus one register after the controller, so the
 controller hands the macros back to the sequencer in the cycle after its own bus is released. A
 table access or a user that waited for BIST then finds every macro free. Started at idle, BIST
-holds ``snap_tready`` low for 10,270 ``clk_core`` cycles.
+holds ``snap_tready`` low for 10,270 ``clk_core`` cycles. The sequencer's grant, from the cycle
+after BIST stops pending to the cycle of the hand-back, is ``STATUS.BIST_RUNNING``. The sequencer
+and the controller take a start under one condition, that BIST is neither pending nor granted, so
+a start in the cycle of the hand-back is ignored, one in the next cycle runs BIST, and a start
+never clears ``BIST_DONE`` and ``BIST_FAIL`` without running BIST. ``BIST_DONE`` rises two cycles
+before the grant ends, so ``STATUS`` can read both bits in those two cycles.
 
 6. Floorplan
 ============

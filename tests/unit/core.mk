@@ -81,7 +81,8 @@ core_top:
 	$(BUILD)/$@/obj/Vcore_top_tb +vectors=$(BUILD)/$@/vectors
 
 # ----------------------------------------------------------------------------
-# Table hand-over after BIST and stream ports in reset, through the top
+# Table hand-over after BIST, stream ports in reset, a second BIST start
+# around the end of BIST and one-cycle core resets in test mode, through the top
 # ----------------------------------------------------------------------------
 
 $(PORTS_TESTS): core_ports_%:
