@@ -471,6 +471,8 @@ module core_ports_tb #(
     // and BIST_FAIL as the first BIST left them, or runs a second BIST, which
     // sets them again (interface specification, sections 3.2 and 4). A stuck
     // bit in the phasor table makes BIST_FAIL bit 18 the result of each BIST.
+    // Between the two, STATUS must show the first BIST running, its start
+    // having cleared BIST_DONE and BIST_FAIL.
     task automatic second_start(input int offset, output bit ran);
         realtime     first_time;
         realtime     second_time;
@@ -488,6 +490,13 @@ module core_ports_tb #(
         first_time    = half_cycle_point();
         second_time   = real'(longint'(first_time * 1000.0 + 0.5) + 666 * (BIST_READY_LOW + offset)) / 1000.0;
         timed_bist_start(first_time, {name, ", first"});
+
+        // the first start has cleared BIST_DONE and BIST_FAIL, and BIST runs
+        reg_read(STATUS, status);
+        reg_read(BIST_FAIL, fail);
+        expect_equal({name, ": STATUS during the first BIST"}, status, 32'h0000_0008);
+        expect_equal({name, ": BIST_FAIL during the first BIST"}, fail, 32'h0000_0000);
+
         timed_bist_start(second_time, {name, ", second"});
 
         // every start has reached the core; wait for the last BIST to end
