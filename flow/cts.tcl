@@ -145,6 +145,26 @@ foreach gate $group_gates {
 set_dont_use $gate_masters
 detailed_placement
 build_trees
+
+# The buffers from the clk_core port down to the first branch, the root
+# buffer aside, take cts(trunk_buffer), so that every arrival moves alike.
+set trunk {}
+set net [[$block findBTerm clk_core] getNet]
+while 1 {
+    set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ne $cts(root_buffer) && $master ni $cts(buffers)} break
+    if {$master in $cts(buffers) && $master ne $cts(trunk_buffer)} {
+        replace_cell [get_cells [$inst getName]] $cts(trunk_buffer)
+        lappend trunk "[$inst getName] $master"
+    }
+    set net [[$inst findITerm Y] getNet]
+}
+detailed_placement
+set trunk_line "trunk   [llength $trunk] buffers to $cts(trunk_buffer): [join $trunk {, }]"
+puts $trunk_line
 report_cts -out_file $::env(FLOW_RESULT)_tree.rpt
 
 # ----------------------------------------------------------------------------
@@ -287,6 +307,7 @@ foreach inst [$block getInsts] {
 }
 puts $summary "hold_cells      $hold_cells"
 puts $summary $balance_line
+puts $summary $trunk_line
 close $summary
 
 report_checks -path_delay max -corner func_SS -group_path_count 20 -format full_clock_expanded \

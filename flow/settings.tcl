@@ -171,6 +171,12 @@ set cts(cluster_size)        24
 set cts(cluster_diameter)    60
 set cts(buffers)             {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer)         BUFx16f_ASAP7_75t_L
+# The buffers from the root to the first branch of the clk_core tree carry
+# every sink's clock. The tree builder sizes them for slew alone, and on the
+# layout of 0c3ab47 left a BUFx4 on the 120 um trunk; with BUFx12f each
+# arrival came 45 ps earlier at the tree stage and the spread stayed the
+# same, and BUFx16f gave 3 ps less (record lanes2_bistfix).
+set cts(trunk_buffer)        BUFx12f_ASAP7_75t_L
 
 # Clock gates. Gates of up to cts(group_limit) sinks within cts(group_span)
 # drive them straight; others drive a tree. Every gate is cts(gate).
