@@ -402,9 +402,10 @@ behind it. Hold misses afterwards take spare delay cells within 20 um of the pin
 slack through the padded net allows; a miss that none can take is listed, and one under 0 ps
 stops the stage. The ``ID`` revision moves by tie cells
 only. The base itself is rebuilt from its commit and must match the digests of the signed-off
-base, so the sign-off metal-only check always compares with that layout. From release 1.4 the base
-is the grade's layout of commit e4fc3ae (``flow/base_digest.txt``), and no change is pending
-(``PATCH_REGISTERS`` is empty).
+base, so the sign-off metal-only check always compares with that layout. The base is the grade's
+layout of commit 16f6204 (``flow/base_digest.txt``, record lanes2_bistfix), which mends the port
+and BIST start faults of release 1.4's layout of commit e4fc3ae and passed both whole sign-off
+runs without a release run, and no change is pending (``PATCH_REGISTERS`` is empty).
 
 Release 1.3 used 18 of the 2,320 spares of its base (record lanes2_v1_3); in the grade's layout
 all 2,320 are free. Every logic module still holds its two inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,

@@ -39,7 +39,10 @@ Release 1.4 is the 1.5 GHz grade, a new layout on all layers judged by two confi
 whole runs with ``--record``, and no release run was made of it. Its RTL has two faults at the
 ports, which commit a45488c mends. The layout built from the mended RTL at commit b73cc77 (record
 lanes2_ports, runs signoff_1500_ports and signoff_ports, both with ``--record``) is not a release
-either: no release run has been made of it.
+either: no release run has been made of it. Its RTL takes a BIST start in the cycle of the BIST
+hand-over only in part, which commit 0c3ab47 mends; the layout of commit 16f6204 (record
+lanes2_bistfix, runs signoff_1500_bistfix and signoff_bistfix, both with ``--record``) has no
+release run either.
 
 Releases 1.0, 1.1, 1.2 and 1.3 are tagged ``v1.0``, ``v1.1``, ``v1.2`` and ``v1.3`` on their
 release commits (6dcea44, 1a6fbec, 28f1635 and 03272f5) in the repository where they were made.

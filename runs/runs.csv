@@ -76,3 +76,8 @@ lanes2_ports,lanes2_ports.rst,b73cc77,2,final,109271,5.5,0,7.2,,0,19372
 slack_ports,lanes2_ports.rst,b73cc77,2,signoff,,13.3,0,4.7,,,
 signoff_1500_ports,lanes2_ports.rst,b73cc77,2,signoff,92337,13.3,0,4.7,0,0,19388
 signoff_ports,lanes2_ports.rst,b73cc77,2,signoff,92337,86.6,0,4.7,0,0,19388
+lanes2_bistfix_a0,lanes2_bistfix.rst,0c3ab47,2,final,111848,14.6,0,7.2,,0,20028
+lanes2_bistfix,lanes2_bistfix.rst,16f6204,2,final,111839,7.1,0,7.6,,0,19831
+slack_bistfix,lanes2_bistfix.rst,16f6204,2,signoff,,9.6,0,3.1,,,
+signoff_1500_bistfix,lanes2_bistfix.rst,16f6204,2,signoff,91945,9.6,0,3.1,0,0,19847
+signoff_bistfix,lanes2_bistfix.rst,16f6204,2,signoff,91945,82.9,0,3.1,0,0,19847
